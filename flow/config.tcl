@@ -1,0 +1,82 @@
+# Citrine-SRP flow settings
+
+# Kit and views
+set design citrine_srp
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/citrine_srp"}]
+set threads 6
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set lib_slow $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_view_dir $build_dir/views
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set port_buffer sky130_fd_sc_hd__buf_4
+
+# Cells never placed by synthesis or repair
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+  sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
+  sky130_fd_sc_hd__dfbbn_* sky130_fd_sc_hd__dfbbp_*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dlxbn_* sky130_fd_sc_hd__dlxbp_*
+}
+
+# Synthesis
+# delay: ABC maps for delay with a Kogge-Stone carry map; noabc: -noabc fine mapping, adders left as gates
+set synth_mode delay
+
+# Scan: functional flop master and its scan twin
+set scan_twins {
+  sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+  sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+  sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+  sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+  sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+  sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+  sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+  sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+  sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+}
+set scan_max_chain 300
+set scan_controller_pattern {*u_clock_mux}
+
+# Floorplan
+set core_utilization 0.45
+set utilization_tolerance 0.02
+set aspect_ratio 1.3
+set core_margin 10.0
+set bus_channel_width 180.0
+set macro_gap 60.0
+set macro_halo 5.0
+set tap_distance 14
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 54.4
+set met5_pitch 54.4
+set ring_width 1.6
+set ring_spacing 1.7
+set ring_margin 3.0
+
+# Placement
+set place_density 0.55
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set setup_margin 0.0
+set hold_margin 0.05
+
+# Trial clock tree insertion budget at ss (ns)
+set budget_controller 0.6
+set budget_trunk 2.2
+set budget_leaves 0.5
+set insertion_limit 3.5

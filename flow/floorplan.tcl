@@ -1,0 +1,138 @@
+# Citrine-SRP floorplan
+
+source flow/config.tcl
+source flow/views.tcl
+set floorplan_dir $build_dir/floorplan
+file mkdir $floorplan_dir $build_dir/reports
+read_db $build_dir/scan/$design.odb
+set block [ord::get_db_block]
+
+# Size the core from the scanned netlist and the macros
+initialize_floorplan -utilization [expr {$core_utilization * 100}] -aspect_ratio $aspect_ratio \
+  -core_space $core_margin -site $site
+source $platform_dir/make_tracks.tcl
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+puts [format "floorplan: core %.1f x %.1f um" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+# Find the memories by name
+proc macro {pattern} {
+  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+  }] $pattern]
+  if {[llength $found] != 1} { error "macro $pattern matches [llength $found] instances" }
+  return [[ord::get_db_block] findInst [lindex $found 0]]
+}
+proc macro_width {inst} { return [ord::dbu_to_microns [[$inst getMaster] getWidth]] }
+proc macro_height {inst} { return [ord::dbu_to_microns [[$inst getMaster] getHeight]] }
+
+# Snap a coordinate down to the placement grid so that rows are cut on whole sites
+set site_width 0.46
+set row_height 2.72
+proc snap {value origin pitch} { return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}] }
+proc snap_up {value origin pitch} { return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}] }
+
+# Columns, west to east
+# The pulse lists stand against the west edge. The bus channel follows their east faces, then the two
+# 256-word columns with a pin gap between them.
+set pulse_list_0 [macro u_pulse_list_0*]
+set pulse_list_1 [macro u_pulse_list_1*]
+set column_0 $core_x0
+set channel_x0 [expr {$column_0 + [macro_width $pulse_list_0]}]
+set channel_x1 [expr {$channel_x0 + $bus_channel_width}]
+set column_1 [snap_up $channel_x1 $core_x0 $site_width]
+set column_2 [snap_up [expr {$column_1 + [macro_width [macro u_modes_buf_0*]] + $macro_gap}] $core_x0 $site_width]
+set east_face [expr {$column_2 + [macro_width [macro u_modec_list*]]}]
+if {$east_face + $tap_distance > $core_x1} {
+  error [format "floorplan: macro columns end at %.1f um, beyond the core's east edge %.1f less a tapped strip" $east_face $core_x1]
+}
+
+# Rows, north to south
+# The north and south rows stand flush with the core edges, the middle row at mid-height.
+set north_y [snap [expr {$core_y1 - [macro_height $pulse_list_0]}] $core_y0 $row_height]
+set middle_y [snap [expr {($core_y0 + $core_y1 - [macro_height [macro u_track_range*]]) / 2}] $core_y0 $row_height]
+set south_y $core_y0
+
+# Place the memories
+# Mirrored pulse lists turn their west-face control pins towards the bus channel. MX puts port 0's data on
+# the north face, towards band 2.
+set placements [list \
+  u_pulse_list_0* $column_0 $north_y MY \
+  u_modes_buf_0* $column_1 $north_y R0 \
+  u_modec_list* $column_2 $north_y R0 \
+  u_track_range* $column_1 $middle_y R0 \
+  u_track_alt* $column_2 $middle_y R0 \
+  u_pulse_list_1* $column_0 $south_y R180 \
+  u_modes_buf_1* $column_1 $south_y MX \
+  u_assoc_table* $column_2 $south_y MX]
+foreach {pattern x y orientation} $placements {
+  set inst [macro $pattern]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %-28s %8.2f %8.2f %s" [$inst getName] $x $y $orientation]
+}
+
+# Keep standard cells clear of the macro edges
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins on the west edge, beside the front end in the middle row
+set middle_y1 [expr {$middle_y + [macro_height [macro u_track_range*]]}]
+set west_pins [concat \
+  [lmap bterm [$block getBTerms] {expr {[string match {adc_*} [$bterm getName]] ? [$bterm getName] : [continue]}}] \
+  clk_fe rst_fe_n \
+  [lmap bterm [$block getBTerms] {expr {[string match {scan_fe_*} [$bterm getName]] ? [$bterm getName] : [continue]}}]]
+set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle_y - 200}]-[expr {$middle_y1 + 200}]
+
+# Display bus in bit order over the channel, bus_out straight below bus_in
+# The bits are spread across the middle of the channel at five met2 tracks each.
+set bus_pitch 2.3
+set bus_width [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {bus_in*}]]
+set bus_x0 [snap [expr {($channel_x0 + $channel_x1) / 2 - ($bus_width - 1) * $bus_pitch / 2}] 0.23 0.46]
+set die [$block getDieArea]
+set die_y1 [ord::dbu_to_microns [$die yMax]]
+set die_y0 [ord::dbu_to_microns [$die yMin]]
+for {set bit 0} {$bit < $bus_width} {incr bit} {
+  set x [expr {$bus_x0 + $bit * $bus_pitch}]
+  place_pin -pin_name "bus_in\[$bit\]" -layer met2 -location [list $x $die_y1] -pin_size {0.28 1.0} -force_to_die_boundary
+  place_pin -pin_name "bus_out\[$bit\]" -layer met2 -location [list $x $die_y0] -pin_size {0.28 1.0} -force_to_die_boundary
+}
+
+# East edge: host link and transmitter above mid-height, the core clock at it, test pins below
+# The three regions must not overlap, or the pin placer gives up.
+set die_y_middle [expr {($die_y0 + $die_y1) / 2}]
+set host_pins {}
+set test_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^(host_|xmtr_)} $name]} { lappend host_pins $name }
+  if {[regexp {^(scan_core_|scan_trigger_)} $name] || $name in {rst_core_n scan_clk scan_en scan_mode}} { lappend test_pins $name }
+}
+set_io_pin_constraint -pin_names $host_pins -region right:[expr {$die_y_middle + 20}]-[expr {$die_y1 - 50}]
+set_io_pin_constraint -pin_names clk_core -region right:[expr {$die_y_middle - 10}]-[expr {$die_y_middle + 10}]
+set_io_pin_constraint -pin_names $test_pins -region right:[expr {$die_y0 + 50}]-[expr {$die_y_middle - 20}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+# Report the starting utilization
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set handle [open $build_dir/reports/floorplan.txt w]
+set line [format "floorplan: utilization %.1f%% (%.0f um2 of cells and macros in %.0f um2 of core), core %.1f x %.1f um, aspect %.3f" \
+  [expr {100 * $cell_area / $core_area}] $cell_area $core_area [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+  [expr {($core_y1 - $core_y0) / ($core_x1 - $core_x0)}]]
+puts $line
+puts $handle $line
+puts $handle [format "channel %.2f %.2f" $channel_x0 $channel_x1]
+close $handle
+
+write_db $floorplan_dir/$design.odb

@@ -1,0 +1,60 @@
+# Citrine-SRP placement
+
+source flow/config.tcl
+set view_corners {slow fast}
+source flow/views.tcl
+set place_dir $build_dir/place
+file mkdir $place_dir $build_dir/reports
+read_db $build_dir/pdn/$design.odb
+read_sdc constraints/func.sdc
+set_thread_count $threads
+
+# Wire models and layers
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+
+# Keep tie cells off their neighbours
+# conb_1 beside some cells breaks npc.2 in the kit's deck.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Global placement
+set start [clock seconds]
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+puts "place: global placement [expr {[clock seconds] - $start}] s"
+
+# Stitch scan chains by location
+source flow/stitch.tcl
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+puts "place: repair_design [expr {[clock seconds] - $start}] s"
+
+# Legalize
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one
+set start [clock seconds]
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+puts "place: repair_timing [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slack per clock
+source flow/timing_report.tcl
+timing_report $build_dir/reports/place_timing.txt
+
+write_db $place_dir/placed.odb

@@ -1,0 +1,138 @@
+# Citrine-SRP scan chain stitching
+
+# Read the chain counts from the package
+set handle [open rtl/citrine_pkg.sv]
+set package_text [read $handle]
+close $handle
+foreach {domain parameter} {clk_fe SCAN_FE_CHAINS clk_core SCAN_CORE_CHAINS} {
+  if {![regexp "parameter\\s+int\\s+$parameter\\s*=\\s*(\\d+)" $package_text -> count]} {
+    error "stitch: $parameter not found in the package"
+  }
+  set chain_count($domain) $count
+}
+set port_prefix(clk_fe) scan_fe
+set port_prefix(clk_core) scan_core
+
+set block [ord::get_db_block]
+
+# Gather placed scan flops by their domain
+# A flop's domain is the controller mux at the root of its clock net.
+proc scan_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    if {[string match $::scan_controller_pattern [$cell getName]]} { return [$cell getName] }
+    set clock_input [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$cell findITerm $clock_input] getNet]
+  }
+  return ""
+}
+proc domain_of_root {root} {
+  set net [[[[ord::get_db_block] findInst $root] findITerm A0] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set cell [$iterm getInst] }
+    }
+    set clock_input [expr {[$cell findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set net [[$cell findITerm $clock_input] getNet]
+  }
+  return ""
+}
+set flops(clk_fe) {}
+set flops(clk_core) {}
+set root_domain {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+  set root [scan_root $inst]
+  if {![dict exists $root_domain $root]} { dict set root_domain $root [domain_of_root $root] }
+  set domain [dict get $root_domain $root]
+  if {$domain ni {clk_fe clk_core}} { error "stitch: [$inst getName] has no controller clock" }
+  lassign [$inst getLocation] x y
+  lappend flops($domain) [list $inst $x $y]
+}
+
+# Order flops along a serpentine of horizontal stripes, then cut the path into equal chains
+# Stripes of about 50 um keep each hop short.
+set stripe [ord::microns_to_dbu 50.0]
+set synchronizer_first {*stage[0]*}
+set chain_report {}
+foreach domain {clk_fe clk_core} {
+  set ordered {}
+  foreach item $flops($domain) {
+    lassign $item inst x y
+    set row [expr {$y / $stripe}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend ordered [list $row $key $inst]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 0 -stable $ordered]
+  set total [llength $ordered]
+  set chains $chain_count($domain)
+  set length [expr {int(ceil(double($total) / $chains))}]
+  if {$length > $::scan_max_chain} {
+    error "stitch: $domain needs $length flops a chain in $chains chains, over $::scan_max_chain"
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [lmap item [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 2}]
+    if {![llength $members]} { error "stitch: $domain chain $chain is empty" }
+
+    # Move a synchronizer's first stage away from the chain's end
+    set last [expr {[llength $members] - 1}]
+    for {set index $last} {$index >= 0 && [string match $synchronizer_first [[lindex $members $index] getName]]} {incr index -1} {}
+    if {$index < 0} { error "stitch: $domain chain $chain holds only synchronizer first stages" }
+    if {$index != $last} {
+      set moved [lindex $members $index]
+      set members [lreplace $members $index $index]
+      lappend members $moved
+    }
+
+    # Connect the scan input port to the first flop
+    set in_net [$block findNet "$port_prefix($domain)_in\[$chain\]"]
+    if {$in_net eq "NULL"} {
+      set in_net [[$block findBTerm "$port_prefix($domain)_in\[$chain\]"] getNet]
+    }
+    [[lindex $members 0] findITerm SCD] connect $in_net
+
+    # Connect each flop's output to the next flop's scan input
+    for {set index 1} {$index < [llength $members]} {incr index} {
+      set previous [[[lindex $members [expr {$index - 1}]] findITerm Q] getNet]
+      [[lindex $members $index] findITerm SCD] connect $previous
+    }
+
+    # Drive the scan output port from the last flop through its port buffer
+    set out_net [[$block findBTerm "$port_prefix($domain)_out\[$chain\]"] getNet]
+    set driver ""
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set last_q [[[lindex $members end] findITerm Q] getNet]
+    if {$driver ne "" && [[$driver getMaster] getName] eq "sky130_fd_sc_hd__buf_2"} {
+      set input [$driver findITerm A]
+      $input disconnect
+      $input connect $last_q
+    } else {
+      if {$driver ne ""} { [$driver findITerm [expr {[$driver findITerm LO] ne "NULL" ? "LO" : "X"}]] disconnect }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_${domain}_$chain"]
+      [$buffer findITerm A] connect $last_q
+      [$buffer findITerm X] connect $out_net
+      lassign [[lindex $members end] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    lappend chain_report [list $domain $chain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]]
+  }
+  puts "stitch: $domain $total flops in $chains chains of at most $length"
+}
+
+# Write the chain list for the checks
+set handle [open $build_dir/reports/scan_chains.txt w]
+foreach item $chain_report {
+  puts $handle [join $item " "]
+}
+close $handle

@@ -1,0 +1,198 @@
+"""Reference model self-test"""
+
+import math
+
+import numpy as np
+
+import citrine_model as model
+
+
+def test_crc32_bytes_check_value():
+    assert model.crc32_bytes(b"123456789") == 0x0376E6E7
+
+
+def bitwise_crc32(bits):
+    crc = 0xFFFFFFFF
+    for bit in bits:
+        feedback = bit ^ (crc >> 31)
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= 0x04C11DB7
+    return crc
+
+
+def test_crc32_words_match_bitwise_reference():
+    rng = np.random.default_rng(5)
+    for _ in range(20):
+        words = [int(w) for w in rng.integers(0, 1 << 32, size=int(rng.integers(1, 9)))]
+        bits = [b for word in words for b in model.int_to_bits(word, 32)]
+        assert model.crc32_words(words) == bitwise_crc32(bits)
+
+
+def test_crc32_words_match_bytes():
+    words = [0xA5010002, 0x00000007, 0x00000123]
+    data = b"".join(word.to_bytes(4, "big") for word in words)
+    assert model.crc32_words(words) == model.crc32_bytes(data)
+
+
+def polynomial_remainder(value, length):
+    # Long division by the Mode S generator, written out independently
+    generator = 0x1FFF409
+    for shift in range(length - 1, 23, -1):
+        if value >> shift & 1:
+            value ^= generator << (shift - 24)
+    return value
+
+
+def test_df17_parity_and_syndrome():
+    # Published DF17 identification message, ICAO address 4840D6
+    body = 0x8D4840D6202CC371C32CE0
+    parity = polynomial_remainder(body << 24, 112)
+    assert parity == 0x576098
+    message = (body << 24) | parity
+    bits = model.int_to_bits(message, 112)
+    assert model.modes_syndrome(bits) == 0
+    bits[40] ^= 1
+    assert model.modes_syndrome(bits) != 0
+
+
+def test_address_overlay_syndrome_is_address():
+    value, bits = model.build_modes(4, [0] * 14 + model.int_to_bits(model.ac_field(200), 13),
+                                    0xABCDEF, True)
+    assert model.modes_syndrome(bits) == 0xABCDEF
+    reply = model.modes_reply({"data": value << 56, "syndrome": 0xABCDEF})
+    assert reply == {"address": 0xABCDEF, "alt_valid": True, "altitude": 200}
+
+
+def test_cordic_against_float():
+    rng = np.random.default_rng(1)
+    i_values = rng.integers(-512, 512, 2000)
+    q_values = rng.integers(-512, 512, 2000)
+    magnitude, phase = model.cordic(i_values, q_values)
+    gain = np.prod([math.sqrt(1 + 4.0 ** -n) for n in range(10)])
+    expected = np.hypot(i_values, q_values) * gain
+    assert np.all(np.abs(magnitude - expected) <= 8)
+    angle = (np.arctan2(q_values, i_values) / (2 * math.pi) * 1024) % 1024
+    error = (phase - angle + 512) % 1024 - 512
+    big = np.hypot(i_values, q_values) > 40
+    assert np.all(np.abs(error[big]) <= 4)
+
+
+def test_cordic_hand_values():
+    magnitude, phase = model.cordic([100, 0, -100, 0], [0, 100, 0, -100])
+    assert list(phase) == [0, 256, 512, 768]
+    # truncated shifts leave the gain a little above 1.6468
+    assert list(magnitude) == [168, 167, 168, 168]
+
+
+def test_bearing_cordic():
+    assert model.bearing_cordic(0, 0) == 0
+    assert model.bearing_cordic(0, 1000) == 0
+    assert model.bearing_cordic(1000, 0) == 32
+    assert model.bearing_cordic(0, -1000) == 64
+    assert model.bearing_cordic(-1000, 0) == 96
+    for degrees in range(0, 360, 7):
+        ew = round(3000 * math.sin(math.radians(degrees)))
+        ns = round(3000 * math.cos(math.radians(degrees)))
+        got = model.bearing_cordic(ew, ns)
+        diff = (got - degrees * 128 / 360 + 64) % 128 - 64
+        assert abs(diff) <= 1
+
+
+def test_gillham_is_a_bijection():
+    seen = {}
+    for code in range(4096):
+        if code & 1:
+            continue
+        altitude = model.gillham_to_altitude(code)
+        if altitude is not None:
+            assert altitude not in seen
+            seen[altitude] = code
+    assert min(seen) == -12 and max(seen) == 1267
+    assert len(seen) == 1280
+
+
+def test_gillham_hand_values():
+    # 100 ft steps in the C subcode: 1000 ft and 1100 ft
+    assert model.gillham_to_altitude(model.altitude_to_gillham(10)) == 10
+    code = model.slots_from_code(model.altitude_to_gillham(-12))
+    assert code["C1"] + code["C2"] + code["C4"] >= 1
+
+
+def test_pulse_and_bearing_from_samples():
+    config = model.FrontEndConfig(window_len=600, amp_threshold=600, modes_threshold=600)
+    pulses = [model.Pulse(100, 10, 200, 45.0, 0.3)]
+    entries, messages, _, _ = model.front_end_window(pulses, config)
+    assert len(entries) == 1 and not messages
+    entry = entries[0]
+    assert entry["time"] == 100 and entry["width"] == 10
+    assert abs(entry["bearing"] - 16) <= 1
+    assert entry["amplitude"] == (4 * 329) >> 7 or abs(entry["amplitude"] - 10) <= 1
+
+
+def test_modes_round_trip():
+    config = model.FrontEndConfig(window_len=4000, amp_threshold=600, modes_threshold=600)
+    body = 0x8D4840D6202CC371C32CE0
+    message = (body << 24) | 0x576098
+    bits = model.int_to_bits(message, 112)
+    pulses = model_pulses_modes(200, bits)
+    entries, messages, _, _ = model.front_end_window(pulses, config)
+    assert len(messages) == 1
+    assert messages[0]["data"] == message and messages[0]["syndrome"] == 0
+    # the earliest start that passes the 10-of-12 rule is two ticks early,
+    # so no pulse has a leading edge at t0 and the bearing is invalid
+    assert messages[0]["time"] == 198 and messages[0]["bearing"] is None
+
+
+def model_pulses_modes(t0, bits):
+    pulses = [model.Pulse(t0 + s, 12, 200, 100.0, 0.1) for s in (0, 24, 84, 108)]
+    for n, bit in enumerate(bits):
+        pulses.append(model.Pulse(t0 + 192 + 24 * n + (0 if bit else 12), 12, 200, 100.0, 0.1))
+    return pulses
+
+
+def test_modec_frame_and_code():
+    config = model.FrontEndConfig(window_len=2000, amp_threshold=600, modes_threshold=4000)
+    code = model.altitude_to_gillham(50)
+    slots = model.slots_from_code(code)
+    pulses = [model.Pulse(300, 10, 200, 10.0, 0.0), model.Pulse(787, 10, 200, 10.0, 0.0)]
+    for k, name in enumerate(model.SLOT_NAMES):
+        if name != "X" and slots[name]:
+            pulses.append(model.Pulse(300 + model.SLOT_OFFSETS[k], 10, 200, 10.0, 0.0))
+    entries, _, _, _ = model.front_end_window(pulses, config)
+    replies = model.modec_replies(entries, config.window_len)
+    assert len(replies) == 1
+    assert replies[0]["code"] == code and replies[0]["altitude"] == 200
+    assert replies[0]["garble_mask"] == 0 and not replies[0]["phantom"]
+
+
+def test_alpha_beta_filter_hand_values():
+    tracker = model.Tracker()
+    reply = {"kind": 0, "range": 1000, "alt_valid": True, "altitude": 100,
+             "bearing_valid": True, "bearing": 5, "address": 0}
+    assert tracker.file_reply(reply) == ("new", 0)
+    tracker.scan_end()
+    # measured 990: e = 15840 - 16000 = -160, r = 16000 - 80, v = -40
+    assert tracker.file_reply(dict(reply, range=990)) == ("update", 0)
+    track = tracker.tracks[0]
+    assert track.r == 15920 and track.v == -40
+    _, snapshots = tracker.scan_end()
+    assert snapshots[0]["confirmed"] and track.r_pred == 15880
+
+
+def test_threat_tables():
+    # closing at 2 ticks per scan from 100 ticks: tau 50 scans, no TA at level 3
+    assert not model.threat_test(100, -32, 0, 0, True, 25, 98, 34)
+    assert model.threat_test(97, -32, 0, 0, True, 25, 98, 34)
+    assert model.threat_test(400, -320, 10, 0, True, 25, 98, 34)
+    assert not model.threat_test(400, -320, 100, 0, True, 25, 98, 34)
+    assert model.threat_test(400, -320, 100, -80, True, 25, 98, 34)
+
+
+def test_interface_crc_examples():
+    examples = [([0xA5030000], 0x29FA85AC), ([0xA5020001, 0x00000064], 0x169109FA),
+                ([0xA5010002, 0x00000007, 0x00000258], 0x05BDC317),
+                ([0xA5040001, 0x00000000], 0x0E02D460),
+                ([0x5A830002, 0x00000000, 0x53520001], 0x787F69A6)]
+    for words, crc in examples:
+        assert model.crc32_words(words) == crc
