@@ -191,7 +191,9 @@ The receiver works on the same ``sum`` with its own threshold, so
 preamble is tested at every tick with start t0 equal to the current tick minus
 191. Relative to t0, the spans [0,12), [24,36), [84,96) and [108,120) must each
 hold at least 10 ticks with q, and the quiet spans [13,23), [37,83) and
-[121,191) at most 2 each.
+[121,191) at most 2 each. The tick t0 must also be a leading edge, with q at
+t0 and not at t0 - 1, because the span counts alone already pass two ticks
+before a clean preamble starts.
 
 After a preamble, bit n (from 0) covers ticks t0 + 192 + 24n to
 t0 + 192 + 24n + 23. E1 is the sum of ``sum`` over its first 12 ticks and E2

@@ -31,6 +31,8 @@ set start [clock seconds]
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
+write_db $place_dir/global.odb
+
 # Stitch scan chains by location
 source flow/stitch.tcl
 

@@ -27,7 +27,7 @@ foreach {label from to} [list \
     "middle leg" $north $south \
     "south port leg" $south [get_ports {bus_out[*]}]] {
   puts $handle "== $label"
-  puts $handle [sta::with_output_to_variable report_checks -from $from -to $to -corner slow -format full_clock_expanded -fields {cap slew}]
+  puts $handle [sta::with_output_to_variable report_checks -from $from -to $to -scenes slow -format full_clock_expanded -fields {capacitance slew}]
 }
 close $handle
 

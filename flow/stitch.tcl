@@ -71,7 +71,7 @@ foreach domain {clk_fe clk_core} {
     lappend ordered [list $row $key $inst]
   }
   set ordered [lsort -integer -index 1 $ordered]
-  set ordered [lsort -integer -index 0 -stable $ordered]
+  set ordered [lsort -integer -index 0 $ordered]
   set total [llength $ordered]
   set chains $chain_count($domain)
   set length [expr {int(ceil(double($total) / $chains))}]

@@ -2,13 +2,13 @@
 
 proc timing_report {file} {
   set handle [open $file w]
-  foreach corner [lmap corner [sta::corners] {$corner name}] {
+  foreach corner [sta::scenes] {
     foreach clock {clk_fe_tree clk_core_tree} {
       foreach side {max min} {
         set worst ""
         set total 0.0
         set count 0
-        foreach path_end [find_timing_paths -path_group $clock -path_delay $side -corner $corner \
+        foreach path_end [find_timing_paths -path_group $clock -path_delay $side -scenes $corner \
                             -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
           set slack [sta::time_sta_ui [$path_end slack]]
           if {$worst eq "" || $slack < $worst} { set worst $slack }

@@ -232,8 +232,9 @@ def front_end_window(pulses, config, offset=0):
     offset shifts the window start (stamp) against the reference tick.
     """
     end_rel = config.window_len + WINDOW_EXT
+    # a Mode S message begun just before the end runs on for up to 2,880 ticks
     first_tick = offset - 200
-    tick_count = end_rel + 400
+    tick_count = end_rel + 3300
     i_samples, q_samples = synthesize(pulses, first_tick, tick_count)
     magnitude, phase = cordic(i_samples, q_samples)
     sums = magnitude.sum(axis=1)
@@ -286,6 +287,7 @@ def modes_receive(sums, rel, config, entries):
             break
         good = all(q[t0 + a:t0 + b].sum() >= 10 for a, b in pulse_spans)
         good = good and all(q[t0 + a:t0 + b].sum() <= 2 for a, b in quiet_spans)
+        good = good and bool(q[t0]) and not (t0 > 0 and bool(q[t0 - 1]))
         if not good:
             n += 1
             continue

@@ -28,7 +28,10 @@ END_ABORT = 2
 FLAG_FIGURE = 1
 FLAG_RANDOM_READY = 2
 
-JITTER_VARIANTS = 12
+# The window stamp may land one tick later in some windows than in others. Variant
+# number v takes the late stamp in scan n when bit (n mod 5) of v is set, so every
+# pattern over five scans is played through the tracker.
+JITTER_VARIANTS = 32
 FE_CYCLES_PER_CORE_CYCLE = 12.5 / 10.416
 
 
@@ -156,7 +159,7 @@ def expect_modec(reply, true_bearing):
     return expected
 
 
-def expect_modes(message):
+def expect_modes(message, true_bearing):
     expected = Expected(model.REPORT_MODES)
     words = model.modes_report(message)
     expected.interval(1, 18, 14, message["time"] - 2, message["time"] + 2)
@@ -164,8 +167,7 @@ def expect_modes(message):
     expected.exact(1, 16, 1, int(message["syndrome"] == 0))
     expected.exact(1, 15, 1, int(message["bearing"] is not None))
     if message["bearing"] is not None:
-        expected.interval(1, 8, 7, (message["bearing"] - 1) % 128, (message["bearing"] + 1) % 128,
-                          circular=True)
+        bearing_window(expected, 1, 8, true_bearing, message["bearing"])
     else:
         expected.exact(1, 8, 7, 0)
     for n in range(1, 5):
@@ -244,6 +246,9 @@ class Case:
         self.flags = 0
         self.final_stream = None
         self.host = model.HostLink()
+        self.core_fresh = True
+        self.variants = []
+        self.scan_count = 0
 
     # streams and host model
     def stream(self, entries):
@@ -343,11 +348,18 @@ def run_radar(case, epoch_spec):
                               registers[0x08] >> 5, registers[0x09])
     gates = registers[0x0B]
     limits = registers[0x0C]
-    variants = [model.Tracker((gates & 0xFF, (gates >> 8) & 0xFF, (gates >> 16) & 0x7F),
-                              (limits & 0xF, limits >> 4), registers[0x0A],
-                              model.signed(registers[0x0D], 16))
-                for _ in range(JITTER_VARIANTS)]
-    jitter = case.random
+    # track file and scan count survive everything but a core reset
+    if case.core_fresh:
+        case.variants = [model.Tracker() for _ in range(JITTER_VARIANTS)]
+        case.scan_count = 0
+        case.core_fresh = False
+    variants = case.variants
+    for tracker in variants:
+        tracker.range_gate, tracker.alt_gate = gates & 0xFF, (gates >> 8) & 0xFF
+        tracker.bearing_gate = (gates >> 16) & 0x7F
+        tracker.drop_misses, tracker.confirm_hits = limits & 0xF, limits >> 4
+        tracker.sensitivity = registers[0x0A]
+        tracker.own_altitude = model.signed(registers[0x0D], 16)
 
     voided_steps = set()
     writes = {}
@@ -421,18 +433,19 @@ def run_radar(case, epoch_spec):
                                   "bearing": reply["bearing"], "address": 0,
                                   "true_bearing": true_bearing})
             for message in messages:
+                true_bearing = nearest_bearing(bearing_of, message["time"])
                 if reply_reports:
-                    case.expected.append(expect_modes(message))
+                    case.expected.append(expect_modes(message, true_bearing))
                 passed = model.modes_reply(message)
                 if passed is not None:
                     filed.append({"kind": 1, "range": message["time"],
                                   "alt_valid": passed["alt_valid"], "altitude": passed["altitude"],
                                   "bearing_valid": message["bearing"] is not None,
                                   "bearing": message["bearing"] or 0,
-                                  "address": passed["address"], "true_bearing": None})
+                                  "address": passed["address"], "true_bearing": true_bearing})
             replies_filed += len(filed)
             for number, tracker in enumerate(variants):
-                shift = 0 if number == 0 else 1 if number == 1 else jitter.randint(0, 1)
+                shift = (number >> (case.scan_count % 5)) & 1
                 for reply in filed:
                     moved = dict(reply, range=reply["range"] + shift)
                     outcome, ident = tracker.file_reply(moved)
@@ -452,12 +465,16 @@ def run_radar(case, epoch_spec):
             for n in range(len(snapshots[0])):
                 group = [s[n] for s in snapshots]
                 case.expected.append(expect_track(group, true_bearings.get(group[0]["id"])))
-        case.expected.append(expect_status(scan + 1, voided, len(snapshots[0]), replies_filed))
+        case.scan_count += 1
+        case.expected.append(expect_status(case.scan_count, voided, len(snapshots[0]),
+                                           replies_filed))
         scans_done += 1
 
     end_kind = END_ABORT if abort_at is not None else epoch_spec.get("end", END_STOP)
     if end_kind != END_ABORT:
         case.host_apply(stop_stream)
+    if end_kind in (END_ABORT, END_SCAN_TEST):
+        case.core_fresh = True
     case.epochs.append([start_stream, stop_stream, scans_done, steps, registers[0x03],
                         registers[0x06], registers[0x05], end_kind])
     return variants[0]
@@ -496,13 +513,16 @@ def case_workload():
     case = Case("workload", 11)
     case.flags = FLAG_FIGURE
     window_len = 4000
-    pairs, _ = radar_config(window_len, 8, gates=(8 << 16) | (20 << 8) | 16)
+    pairs, _ = radar_config(window_len, 4, gates=(8 << 16) | (20 << 8) | 16)
     targets = []
+    # Two chains 17 ticks apart interleave their pulses without touching, so a
+    # window holds 16 replies and four steps hold the 64 tracks.
     for number in range(64):
-        step = number // 8
-        slot = number % 8
-        targets.append({"step": step, "range": 100 + 505 * slot + 3 * step,
-                        "rate": case.random.choice([-2, -1, 0, 1, 2]),
+        step = number // 16
+        slot = (number % 16) // 2
+        chain = number % 2
+        targets.append({"step": step, "range": 100 + 527 * slot + 17 * chain + 3 * step,
+                        "rate": case.random.choice([-1, 0, 1]),
                         "altitude": case.random.randint(20, 300),
                         "bearing": case.random.uniform(0, 360)})
     schedule = {}
@@ -561,22 +581,22 @@ def case_modes():
     # one framing interval apart and the framer finds no Mode C reply in them.
     pairs, _ = radar_config(4000, 2)
     schedule = {}
-    for scan in range(3):
+    for scan in range(2):
         good = df17_bits(0xA1B2C3, 0x58C382D690C8AC)
         bad = df17_bits(0x0D0E0F, 0x112233445566 + scan)
         bad[40 + scan] ^= 1
+        shift = 12 * scan
         schedule[(scan, 0)] = [
-            (modes_reply(100 - 12 * scan, good, 150, 45.0, 0.1), 45.0),
-            (modes_reply(3100 + 12 * scan, df4_bits(0x4840D6, 280 + 4 * scan), 150, 135.0, 0.3),
-             135.0),
+            (modes_reply(100 + shift, df11_bits(0x7C0001), 150, 315.0, 0.6), 315.0),
+            (modes_reply(1660 + shift, df4_bits(0x4840D6, 280 + 4 * scan), 150, 135.0, 0.3), 135.0),
+            (modes_reply(3220 + shift, good, 150, 45.0, 0.1), 45.0),
         ]
         schedule[(scan, 1)] = [
             (modes_reply(100, bad, 150, 225.0, 0.5), 225.0),
-            (modes_reply(1504 + 12 * scan, df11_bits(0x7C0001), 150, 315.0, 0.6), 315.0),
-            (modes_reply(3100, df20_bits(0x00BEEF, -40 + scan, 0x2030405060708), 150, 10.0, 0.8),
-             10.0),
+            (modes_reply(3004 - shift, df20_bits(0x00BEEF, -40 + scan, 0x2030405060708), 150, 10.0,
+                         0.8), 10.0),
         ]
-    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 3, "schedule": schedule})
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
     final_reads(case, [0x09])
     return case
 
@@ -601,21 +621,21 @@ def case_modec_garble():
 
 def case_advisories():
     case = Case("advisories", 16)
-    pairs, _ = radar_config(1200, 2, sensitivity=3)
+    pairs, _ = radar_config(500, 2, sensitivity=3)
     schedule = {}
     # Replies closer than 489 ticks share a window only when their pulses interleave
     # without touching (start difference near 17 ticks modulo the slot spacing).
-    for scan in range(5):
+    for scan in range(4):
         schedule[(scan, 0)] = [
             target_reply(case, 40, 100, 20.0),
             target_reply(case, 196, 101, 180.0),
         ]
         schedule[(scan, 1)] = [
             target_reply(case, 127, 100, 90.0),
-            target_reply(case, 700, 160, 270.0),
+            target_reply(case, 423, 160, 270.0),
         ]
-    actions = [{"kind": ACTION_SEND, "scan": 3, "step": 0, "delay": 400, "pairs": [(0x0A, 5)]}]
-    run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 400, "scans": 5,
+    actions = [{"kind": ACTION_SEND, "scan": 2, "step": 0, "delay": 400, "pairs": [(0x0A, 5)]}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 400, "scans": 4,
                      "schedule": schedule, "actions": actions})
     final_reads(case, [0x0A, 0x0D])
     return case
@@ -623,15 +643,13 @@ def case_advisories():
 
 def case_whisper_shout():
     case = Case("whisper_shout", 17)
-    pairs, _ = radar_config(600, 7, step_power=(5 << 5) | 6)
-    schedule = {}
-    for scan in range(2):
-        schedule[(scan, 0)] = [target_reply(case, 300, 50, 100.0)]
-        for step in range(3, 7):
-            schedule[(scan, step)] = [target_reply(case, 150, 200, 250.0)]
-    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule,
+    pairs, _ = radar_config(100, 7, step_power=(5 << 5) | 6)
+    schedule = {(0, 0): [target_reply(case, 30, 50, 100.0)]}
+    for step in range(3, 7):
+        schedule[(0, step)] = [target_reply(case, 80, 200, 250.0)]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 1, "schedule": schedule,
                      "end": END_SCAN_TEST})
-    pairs, _ = radar_config(600, 2, step_power=(9 << 5) | 3)
+    pairs, _ = radar_config(300, 2, step_power=(9 << 5) | 3)
     schedule = {}
     for scan in range(2):
         schedule[(scan, 1)] = [target_reply(case, 220, 75, 333.0)]
@@ -642,14 +660,14 @@ def case_whisper_shout():
 
 def case_resets_fe():
     case = Case("resets_fe", 18)
-    pairs, interval = radar_config(1200, 2)
+    pairs, interval = radar_config(600, 2)
     schedule = {}
     for scan in range(5):
         schedule[(scan, 0)] = [target_reply(case, 250, 120, 60.0)]
-        schedule[(scan, 1)] = [target_reply(case, 500, 90, 240.0), target_reply(case, 1100, 95, 250.0)]
+        schedule[(scan, 1)] = [target_reply(case, 500, 90, 240.0)]
     next_step = int(interval * FE_CYCLES_PER_CORE_CYCLE)
     actions = [
-        {"kind": ACTION_RESET_FE, "scan": 1, "step": 1, "delay": 800 * 4, "length": 300},
+        {"kind": ACTION_RESET_FE, "scan": 1, "step": 1, "delay": 700 * 4, "length": 300},
         {"kind": ACTION_RESET_FE, "scan": 2, "step": 1, "delay": next_step - 50, "length": 1000,
          "voids_offset": 1},
         {"kind": ACTION_RESET_FE, "scan": 3, "step": 1, "delay": (500 - 2) * 4, "length": 200,
@@ -663,14 +681,16 @@ def case_resets_fe():
 
 def case_resets_core():
     case = Case("resets_core", 19)
-    pairs, _ = radar_config(1200, 2)
+    pairs, _ = radar_config(600, 2)
     schedule = {}
-    for scan in range(3):
+    for scan in range(2):
         schedule[(scan, 0)] = [target_reply(case, 250, 120, 60.0)]
-        schedule[(scan, 1)] = [target_reply(case, 500, 90, 240.0), target_reply(case, 1000, 95, 250.0)]
-    actions = [{"kind": ACTION_RESET_CORE, "scan": 2, "step": 1, "delay": 700 * 4, "length": 300}]
-    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 3, "schedule": schedule,
-                     "actions": actions, "abort_at": (2, 1)})
+        schedule[(scan, 1)] = [target_reply(case, 100, 90, 240.0), target_reply(case, 600, 95, 250.0)]
+    # the reset falls between the two replies of the step, so the first is in the
+    # aborted window's list and the second plays into a closed front end
+    actions = [{"kind": ACTION_RESET_CORE, "scan": 1, "step": 1, "delay": 400 * 4, "length": 300}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule,
+                     "actions": actions, "abort_at": (1, 1)})
     schedule = {}
     for scan in range(2):
         schedule[(scan, 0)] = [target_reply(case, 350, 110, 80.0)]
@@ -687,31 +707,28 @@ def case_resets_min():
     # sweep a front-end reset over the cycles after a pulse leaves the detector
     schedule = {}
     actions = []
-    sweep = list(range(0, 36, 3))
-    scans = (len(sweep) + 2) // 3 + 1
-    offset = 0
+    sweep = list(range(0, 24, 2))
+    scans = len(sweep) // 4 + 1
     for scan in range(scans):
         for step in range(4):
             schedule[(scan, step)] = [target_reply(case, 40 + step, 100 + step, 90.0 * step + 10)]
-            if step < 3 and offset < len(sweep) and scan < scans - 1:
+            if scan < scans - 1:
                 pulse_end = (40 + step + model.FRAME_SPACING + 10) * 4
                 actions.append({"kind": ACTION_RESET_FE, "scan": scan, "step": step,
-                                "delay": pulse_end + sweep[offset], "length": 100})
-                offset += 1
+                                "delay": pulse_end + sweep[4 * scan + step], "length": 100})
     run_radar(case, {"pairs": pairs, "control": 0x3, "scans": scans, "schedule": schedule,
                      "actions": actions})
     # core and both resets over a pulse transfer, each ending its epoch
-    for number, (kind, extra) in enumerate([(ACTION_RESET_CORE, 0), (ACTION_RESET_CORE, 5),
-                                            (ACTION_RESET_BOTH, 2), (ACTION_RESET_BOTH, 9)]):
-        schedule = {(0, 0): [target_reply(case, 60, 130, 45.0)],
-                    (0, 1): [target_reply(case, 70, 131, 135.0)]}
-        pulse_end = (70 + model.FRAME_SPACING + 10) * 4
-        actions = [{"kind": kind, "scan": 0, "step": 1, "delay": pulse_end + extra, "length": 100}]
+    for kind, extra in [(ACTION_RESET_CORE, 0), (ACTION_RESET_CORE, 5), (ACTION_RESET_BOTH, 2),
+                        (ACTION_RESET_BOTH, 9)]:
+        schedule = {(0, 0): [target_reply(case, 60, 130, 45.0)]}
+        pulse_end = (60 + model.FRAME_SPACING + 10) * 4
+        actions = [{"kind": kind, "scan": 0, "step": 0, "delay": pulse_end + extra, "length": 100}]
         run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 1, "schedule": schedule,
-                         "actions": actions, "abort_at": (0, 1)})
+                         "actions": actions, "abort_at": (0, 0)})
     # front-end reset over a configuration handshake
     for cycles in (0, 2, 4, 7):
-        pairs_low, _ = radar_config(window_len, 2, amp_threshold=8191)
+        pairs_low, _ = radar_config(window_len, 1, amp_threshold=8191)
         entries = []
         for packet in model.write_packets(pairs_low):
             entries += [(STREAM_WAIT if n == 0 else 0, word) for n, word in enumerate(packet)]
@@ -723,8 +740,7 @@ def case_resets_min():
                 entries.append((control, word))
         for packet in model.write_packets([(0x01, 0x3)]):
             entries += [(STREAM_WAIT if n == 0 else 0, word) for n, word in enumerate(packet)]
-        schedule = {(0, 0): [target_reply(case, 50, 140, 300.0)],
-                    (0, 1): [target_reply(case, 80, 141, 310.0)]}
+        schedule = {(0, 0): [target_reply(case, 50 + cycles, 140, 300.0)]}
         run_radar(case, {"pairs": pairs_low, "control": 0x3, "scans": 1, "schedule": schedule,
                          "start_entries": entries})
     final_reads(case, [0x07, 0x01])

@@ -139,9 +139,8 @@ def test_modes_round_trip():
     entries, messages, _, _ = model.front_end_window(pulses, config)
     assert len(messages) == 1
     assert messages[0]["data"] == message and messages[0]["syndrome"] == 0
-    # the earliest start that passes the 10-of-12 rule is two ticks early,
-    # so no pulse has a leading edge at t0 and the bearing is invalid
-    assert messages[0]["time"] == 198 and messages[0]["bearing"] is None
+    # t0 must be a leading edge, so the preamble's first pulse gives the bearing
+    assert messages[0]["time"] == 200 and messages[0]["bearing"] is not None
 
 
 def model_pulses_modes(t0, bits):

@@ -38,6 +38,7 @@ module degarbler
   localparam int POSITIONS = SLOTS + 2;
   localparam logic [8:0] F2_BASE = 9'd485;
   localparam logic signed [14:0] OVERLAP = 15'sd489;
+  localparam logic signed [14:0] REACH = 15'sd491;
   localparam logic [8:0] SLOT_BASE [SLOTS] = '{
     9'd33, 9'd68, 9'd102, 9'd137, 9'd172, 9'd207,
     9'd276, 9'd311, 9'd346, 9'd381, 9'd416, 9'd450
@@ -60,7 +61,6 @@ module degarbler
   } state_t;
 
   state_t       state;
-  logic         pass;
   logic [5:0]   count;
   logic [5:0]   r_index;
   logic [7:0]   r_base;
@@ -68,7 +68,6 @@ module degarbler
   logic [7:0]   s_base;
   logic [5:0]   low_index;
   logic [7:0]   low_base;
-  logic [63:0]  phantom;
 
   // Record loader
   logic [7:0]   load_base;
@@ -96,11 +95,14 @@ module degarbler
   logic signed [14:0] measured_distance;
   logic         s_below;
   logic         s_above;
+  logic         s_overlap;
   logic signed [11:0] s_distance;
   logic [SLOTS-1:0] s_theirs;
   logic [4:0]   position_step;
 
   // Position pipeline
+  logic         base_valid;
+  logic [8:0]   base;
   logic         position_valid;
   logic signed [11:0] position;
   logic         hit_valid;
@@ -173,25 +175,25 @@ module degarbler
   // Distance from the reply under test to the other reply
   assign distance = $signed({1'b0, b_time}) - $signed({1'b0, r_time});
 
-  // Stage 1: one position of the other reply, relative to the reply under test
+  // Stage 1: select one position of the other reply
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      position_valid <= 1'b0;
-      position <= '0;
+      base_valid <= 1'b0;
+      base <= '0;
     end else begin
-      position_valid <= 1'b0;
+      base_valid <= 1'b0;
       if (state == POSITIONS_S && position_step < 5'(POSITIONS)) begin
         if (position_step == 5'd0) begin
-          position_valid <= 1'b1;
-          position <= s_distance;
+          base_valid <= 1'b1;
+          base <= '0;
         end else if (position_step == 5'd1) begin
-          position_valid <= 1'b1;
-          position <= s_distance + $signed({3'b0, F2_BASE + 9'(b_f2_offset)});
+          base_valid <= 1'b1;
+          base <= F2_BASE + 9'(b_f2_offset);
         end else begin
           for (int s = 0; s < SLOTS; s++) begin
             if (position_step == 5'(s + 2)) begin
-              position_valid <= b_present[s];
-              position <= s_distance + $signed({3'b0, SLOT_BASE[s] + 9'(b_offset[s])});
+              base_valid <= b_present[s];
+              base <= SLOT_BASE[s] + 9'(b_offset[s]);
             end
           end
         end
@@ -199,7 +201,18 @@ module degarbler
     end
   end
 
-  // Stage 2: compare with every position of the reply under test
+  // Stage 2: make it relative to the reply under test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_valid <= 1'b0;
+      position <= '0;
+    end else begin
+      position_valid <= base_valid;
+      position <= s_distance + $signed({3'b0, base});
+    end
+  end
+
+  // Stage 3: compare with every position of the reply under test
   logic [POSITIONS-1:0] hit_next;
 
   always_comb begin
@@ -220,7 +233,7 @@ module degarbler
     end
   end
 
-  // Stage 3: accumulate coincidences and garbled slots
+  // Stage 4: accumulate coincidences and garbled slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coincide <= 1'b0;
@@ -233,7 +246,7 @@ module degarbler
     end else if (hit_valid) begin
       coincide <= coincide | hit[0] | hit[1];
       for (int s = 0; s < SLOTS; s++) begin
-        if (hit[s + 2]) begin
+        if (hit[s + 2] && s_overlap) begin
           garbled[s] <= garbled[s] | ~(r_mine[s] ^ s_theirs[s]);
           claimed[s] <= claimed[s] | (s_theirs[s] & ~r_mine[s]);
         end
@@ -241,11 +254,10 @@ module degarbler
     end
   end
 
-  // Sequence the two passes
+  // Sequence the replies under test and the replies around each
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      pass <= 1'b0;
       count <= '0;
       r_index <= '0;
       r_base <= '0;
@@ -253,7 +265,6 @@ module degarbler
       s_base <= '0;
       low_index <= '0;
       low_base <= '0;
-      phantom <= '0;
       load_base <= '0;
       load_issued <= '0;
       load_received <= '0;
@@ -276,6 +287,7 @@ module degarbler
       measured_distance <= '0;
       s_below <= 1'b0;
       s_above <= 1'b0;
+      s_overlap <= 1'b0;
       s_theirs <= '0;
       position_step <= '0;
       done <= 1'b0;
@@ -297,8 +309,6 @@ module degarbler
         IDLE: begin
           if (start) begin
             count <= record_count;
-            pass <= 1'b0;
-            phantom <= '0;
             r_index <= '0;
             r_base <= '0;
             low_index <= '0;
@@ -342,7 +352,7 @@ module degarbler
         NEXT_S: begin
           if (s_index == count) begin
             state <= FINISH_R;
-          end else if (s_index == r_index || (pass && phantom[s_index])) begin
+          end else if (s_index == r_index) begin
             s_index <= s_index + 6'd1;
             s_base <= s_base + 8'd5;
           end else begin
@@ -360,10 +370,12 @@ module degarbler
         end
 
         // Register the distance ahead of the decision to keep the subtractor off the state fan-out
+        // Replies up to 491 ticks away are visited because an F2 can still meet their F1 within 2 ticks.
         MEASURE_S: begin
           measured_distance <= distance;
-          s_below <= distance < -OVERLAP;
-          s_above <= distance > OVERLAP;
+          s_below <= distance < -REACH;
+          s_above <= distance > REACH;
+          s_overlap <= (distance >= -OVERLAP) && (distance <= OVERLAP);
           state <= CHECK_S;
         end
 
@@ -389,7 +401,7 @@ module degarbler
         // Run the positions through the pipeline and let it drain
         POSITIONS_S: begin
           position_step <= position_step + 5'd1;
-          if (position_step == 5'(POSITIONS + 1)) begin
+          if (position_step == 5'(POSITIONS + 2)) begin
             s_index <= s_index + 6'd1;
             s_base <= s_base + 8'd5;
             state <= NEXT_S;
@@ -397,24 +409,9 @@ module degarbler
         end
 
         FINISH_R: begin
-          if (!pass || output_phase == 2'd0) begin
-            if (!pass) begin
-              phantom[r_index] <= coincide & ~within_three(r_amplitude, r_f2_amplitude);
-            end
+          if (output_phase == 2'd0) begin
             if (r_index + 6'd1 == count) begin
-              r_index <= '0;
-              r_base <= '0;
-              low_index <= '0;
-              low_base <= '0;
-              if (pass) begin
-                state <= DRAIN;
-              end else begin
-                pass <= 1'b1;
-                state <= LOAD_R;
-                load_base <= '0;
-                load_issued <= '0;
-                load_received <= '0;
-              end
+              state <= DRAIN;
             end else begin
               r_index <= r_index + 6'd1;
               r_base <= r_base + 8'd5;
@@ -482,15 +479,15 @@ module degarbler
     end else begin
       case (output_phase)
         2'd0: begin
-          if (state == FINISH_R && pass) begin
+          if (state == FINISH_R) begin
             output_phase <= 2'd1;
             result_time <= r_time;
             result_bearing <= r_bearing;
             result_amplitude <= r_amplitude;
-            result_phantom <= phantom[r_index];
+            result_phantom <= coincide & ~within_three(r_amplitude, r_f2_amplitude);
             for (int s = 0; s < SLOTS; s++) begin
               result_mask[CODE_BIT[s]] <= garbled[s];
-              result_code[CODE_BIT[s]] <= r_present[s] & (garbled[s] | ~claimed[s]);
+              result_code[CODE_BIT[s]] <= r_present[s] & ~claimed[s];
             end
           end
         end

@@ -26,6 +26,8 @@ module interrogation_sequencer
   logic        scan_active;
   logic [23:0] scan_countdown;
   logic [19:0] step_countdown;
+  logic        scan_expired;
+  logic        step_expired;
   logic [4:0]  steps_left;
   logic [5:0]  power;
   logic [1:0]  end_holdoff;
@@ -55,8 +57,8 @@ module interrogation_sequencer
 
   // Start a scan when its period has run out and the previous scan has ended
   assign run_rise = cfg.run & ~run_seen;
-  assign scan_start = cfg.run & scan_armed & ~run_rise & (scan_countdown == 24'd0) & ~scan_active;
-  assign step_due = cfg.run & scan_active & (steps_left != 5'd0) & (step_countdown == 20'd0);
+  assign scan_start = cfg.run & scan_armed & ~run_rise & scan_expired & ~scan_active;
+  assign step_due = cfg.run & scan_active & (steps_left != 5'd0) & step_expired;
   assign fire = scan_start | step_due;
 
   // End the scan once no step is left and every window is processed
@@ -72,22 +74,27 @@ module interrogation_sequencer
       scan_active <= 1'b0;
       scan_countdown <= '0;
       step_countdown <= '0;
+      scan_expired <= 1'b0;
+      step_expired <= 1'b0;
       steps_left <= '0;
       power <= '0;
       end_holdoff <= '0;
     end else begin
       run_seen <= cfg.run;
 
-      // Scan timing
+      // Scan timing, with the zero flag registered beside each counter
       if (run_rise) begin
         scan_armed <= 1'b1;
         scan_countdown <= RUN_START_DELAY;
+        scan_expired <= 1'b0;
       end else if (!cfg.run) begin
         scan_armed <= 1'b0;
       end else if (scan_start) begin
         scan_countdown <= period_less_one;
-      end else if (scan_countdown != 24'd0) begin
+        scan_expired <= period_less_one == 24'd0;
+      end else if (!scan_expired) begin
         scan_countdown <= scan_countdown - 24'd1;
+        scan_expired <= scan_countdown == 24'd1;
       end
 
       // Step timing and power
@@ -95,13 +102,16 @@ module interrogation_sequencer
         scan_active <= 1'b1;
         steps_left <= steps_per_scan - 5'd1;
         step_countdown <= interval_less_one;
+        step_expired <= interval_less_one == 20'd0;
         power <= (cfg.step_power_first + cfg.step_power_increment > 6'd31) ? 6'd31 : {1'b0, cfg.step_power_first} + {1'b0, cfg.step_power_increment};
       end else if (step_due) begin
         steps_left <= steps_left - 5'd1;
         step_countdown <= interval_less_one;
+        step_expired <= interval_less_one == 20'd0;
         power <= (power_sum > 6'd31) ? 6'd31 : power_sum;
-      end else if (step_countdown != 20'd0) begin
+      end else if (!step_expired) begin
         step_countdown <= step_countdown - 20'd1;
+        step_expired <= step_countdown == 20'd1;
       end
 
       // Wait two cycles after a step so that list_writer shows the new window

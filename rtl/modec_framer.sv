@@ -65,6 +65,20 @@ module modec_framer
   logic [5:0]  first_amplitude;
   logic [6:0]  first_bearing;
 
+  // Pulse time relative to F1, in two steps
+  logic        split_valid;
+  logic        split_first;
+  logic        split_last;
+  logic [13:0] split_time;
+  logic [7:0]  split_low;
+  logic [5:0]  split_amplitude;
+  logic        relative_valid;
+  logic        relative_first;
+  logic        relative_last;
+  logic        relative_beyond;
+  logic [13:0] relative_time;
+  logic [5:0]  relative_amplitude;
+
   // Decoded pulse
   logic        decoded_valid;
   logic        decoded_first;
@@ -85,7 +99,6 @@ module modec_framer
   logic [5:0]  slot_amplitude [SLOTS];
 
   logic [13:0] word_time;
-  logic [13:0] relative;
   logic [SLOTS-1:0] hit;
   logic [2:0]  hit_offset;
   logic        candidate_end;
@@ -98,20 +111,65 @@ module modec_framer
   assign word_time = pulse_read_data[31:18];
   assign next_candidate = candidate + 10'd1;
 
-  // Decode a pulse's time against F2 and the code slots
-  assign relative = word_time - first_time;
+  // Subtract the low half of F1's time first
+  // The 14-bit subtraction is split over two stages because the word arrives through the list select.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      split_valid <= 1'b0;
+      split_first <= 1'b0;
+      split_last <= 1'b0;
+      split_time <= '0;
+      split_low <= '0;
+      split_amplitude <= '0;
+      first_time <= '0;
+      first_amplitude <= '0;
+      first_bearing <= '0;
+    end else begin
+      split_valid <= capture_valid & ~candidate_end;
+      split_first <= capture_first;
+      split_last <= capture_last;
+      split_time <= word_time;
+      split_low <= {1'b0, word_time[6:0]} - {1'b0, first_time[6:0]};
+      split_amplitude <= pulse_read_data[12:7];
+      if (capture_valid && capture_first) begin
+        first_time <= word_time;
+        first_amplitude <= pulse_read_data[12:7];
+        first_bearing <= pulse_read_data[6:0];
+      end
+    end
+  end
 
+  // Finish with the high half and the borrow
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relative_valid <= 1'b0;
+      relative_first <= 1'b0;
+      relative_last <= 1'b0;
+      relative_beyond <= 1'b0;
+      relative_time <= '0;
+      relative_amplitude <= '0;
+    end else begin
+      relative_valid <= split_valid & ~candidate_end;
+      relative_first <= split_first;
+      relative_last <= split_last;
+      relative_beyond <= split_time > cfg.window_len;
+      relative_time <= {split_time[13:7] - first_time[13:7] - 7'(split_low[7]), split_low[6:0]};
+      relative_amplitude <= split_amplitude;
+    end
+  end
+
+  // Decode the relative time against F2 and the code slots
   always_comb begin
     hit = '0;
     hit_offset = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if ((relative >= SLOT_OFFSET[s] - 14'd2) && (relative <= SLOT_OFFSET[s] + 14'd2)) begin
+      if ((relative_time >= SLOT_OFFSET[s] - 14'd2) && (relative_time <= SLOT_OFFSET[s] + 14'd2)) begin
         hit[s] = 1'b1;
-        hit_offset = 3'(relative - (SLOT_OFFSET[s] - 14'd2));
+        hit_offset = 3'(relative_time - (SLOT_OFFSET[s] - 14'd2));
       end
     end
-    if ((relative >= F2_FIRST) && (relative <= F2_LAST)) begin
-      hit_offset = 3'(relative - F2_FIRST);
+    if ((relative_time >= F2_FIRST) && (relative_time <= F2_LAST)) begin
+      hit_offset = 3'(relative_time - F2_FIRST);
     end
   end
 
@@ -126,24 +184,16 @@ module modec_framer
       decoded_hit <= '0;
       decoded_offset <= '0;
       decoded_amplitude <= '0;
-      first_time <= '0;
-      first_amplitude <= '0;
-      first_bearing <= '0;
     end else begin
-      decoded_valid <= capture_valid & ~candidate_end;
-      decoded_first <= capture_first;
-      decoded_last <= capture_last;
-      decoded_beyond <= word_time > cfg.window_len;
-      decoded_over <= relative > F2_LAST;
-      decoded_f2 <= (relative >= F2_FIRST) && (relative <= F2_LAST);
+      decoded_valid <= relative_valid & ~candidate_end;
+      decoded_first <= relative_first;
+      decoded_last <= relative_last;
+      decoded_beyond <= relative_beyond;
+      decoded_over <= relative_time > F2_LAST;
+      decoded_f2 <= (relative_time >= F2_FIRST) && (relative_time <= F2_LAST);
       decoded_hit <= hit;
       decoded_offset <= hit_offset;
-      decoded_amplitude <= pulse_read_data[12:7];
-      if (capture_valid && capture_first) begin
-        first_time <= word_time;
-        first_amplitude <= pulse_read_data[12:7];
-        first_bearing <= pulse_read_data[6:0];
-      end
+      decoded_amplitude <= relative_amplitude;
     end
   end
 

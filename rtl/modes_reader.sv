@@ -34,11 +34,12 @@ module modes_reader
   output logic         done
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     LOAD,
     DECODE,
-    HOLD
+    HOLD,
+    ADVANCE
   } state_t;
 
   state_t       state;
@@ -156,19 +157,24 @@ module modes_reader
           state <= HOLD;
         end
 
+        // Act on the handshake one cycle later to keep the ready path short
         HOLD: begin
           if (modes_item_ready) begin
             modes_item_valid <= 1'b0;
-            if (message + 6'd1 == count) begin
-              done <= 1'b1;
-              state <= IDLE;
-            end else begin
-              message <= message + 6'd1;
-              load_base <= load_base + 8'd5;
-              load_issued <= '0;
-              load_received <= '0;
-              state <= LOAD;
-            end
+            state <= ADVANCE;
+          end
+        end
+
+        ADVANCE: begin
+          if (message + 6'd1 == count) begin
+            done <= 1'b1;
+            state <= IDLE;
+          end else begin
+            message <= message + 6'd1;
+            load_base <= load_base + 8'd5;
+            load_issued <= '0;
+            load_received <= '0;
+            state <= LOAD;
           end
         end
 

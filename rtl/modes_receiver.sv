@@ -70,6 +70,7 @@ module modes_receiver (
   logic               t0_final_stage3;
 
   logic [HISTORY-1:0] history;
+  logic               history_before;
   logic [6:0]         span_count [SPANS];
   logic [SPANS-1:0]   span_ok;
   logic               preamble;
@@ -128,6 +129,15 @@ module modes_receiver (
     end
   end
 
+  // Keep the tick before t0 for the leading-edge test
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_before <= 1'b0;
+    end else if (tick_stage2) begin
+      history_before <= history[HISTORY-1];
+    end
+  end
+
   // Keep a running count of q ticks in each span
   // A span [a, b) gains the bit that moves into history[192-b] and loses the bit
   // that moves out of history[191-a], so no span is ever summed in full.
@@ -150,7 +160,8 @@ module modes_receiver (
     end
   end
 
-  assign preamble = &span_ok;
+  // The span counts alone already pass two ticks early, so t0 must also be a leading edge.
+  assign preamble = &span_ok & history[HISTORY-1] & ~history_before;
 
   // Remember the bearings of the latest pushed pulses
   always_ff @(posedge clk or negedge rst_n) begin

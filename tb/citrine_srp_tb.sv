@@ -97,6 +97,7 @@ module citrine_srp_tb;
   int epoch_interval = 0;
   int epoch_period = 0;
   int epoch_power = 0;
+  int epoch_end_kind = 0;
   int step_counter = 0;
   int status_in_epoch = 0;
   logic epoch_abort = 1'b0;
@@ -306,7 +307,7 @@ module citrine_srp_tb;
                          core_cycle - last_trigger_cycle, epoch_interval));
         end
         if (last_trigger_cycle == core_cycle - 1) fail("xmtr_trigger high for two cycles");
-        if (epoch_scans > 0 && step_counter >= epoch_scans * epoch_steps)
+        if (epoch_end_kind != END_ABORT && step_counter >= epoch_scans * epoch_steps)
           fail($sformatf("step %0d beyond the %0d scans of epoch %0d", step_counter, epoch_scans,
                          epoch));
         last_trigger_cycle = core_cycle;
@@ -322,7 +323,10 @@ module citrine_srp_tb;
 
   // ------------------------------------------------------------ resets
 
+  time core_reset_time = 0;
+
   task automatic pulse_reset(input logic front_end, input logic core, input int length_ns);
+    if (core) core_reset_time = $time;
     if (front_end) rst_fe_n = 1'b0;
     if (core) rst_core_n = 1'b0;
     #(length_ns * 1.0ns);
@@ -367,11 +371,8 @@ module citrine_srp_tb;
   endtask
 
   // Port rules while the core is in reset
-  time core_reset_time = 0;
-  always @(negedge rst_core_n) core_reset_time = $time;
-
   always @(negedge clk_core) begin
-    if (checks_on && !scan_test_active && !rst_core_n) begin
+    if (checks_on && !scan_test_active && !rst_core_n && $time > core_reset_time) begin
       if (host_rx_ready)
         fail($sformatf("host_rx_ready high during core reset (asserted at %0t)", core_reset_time));
       if (host_tx_valid) fail("host_tx_valid high during core reset");
@@ -677,6 +678,7 @@ module citrine_srp_tb;
       epoch_period = case_word(base + 5);
       epoch_power = case_word(base + 6);
       end_kind = case_word(base + 7);
+      epoch_end_kind = end_kind;
       epoch = e;
       step_counter = 0;
       status_in_epoch = 0;

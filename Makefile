@@ -1,0 +1,94 @@
+# Citrine-SRP build
+
+DESIGN := citrine_srp
+BUILD := build/$(DESIGN)
+OPENROAD := openroad -no_splash -threads 6 -exit
+YOSYS := TMPDIR=/tmp yosys -q
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
+
+.PHONY: all synth scan floorplan pdn place cts_trial reports early check clean FORCE
+all: place
+
+# Stage settings: the common block of flow/config.tcl and the stage's own block
+settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
+
+# Rewrite a stage's input hash only when the inputs' content changes, so that make's time rules follow content
+define hash
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); $(call settings,$(1)) | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Memory views for the tools
+# The Liberty copy drops the 0.04 ns input transition limit, which the SDC replaces. The LEF copy gives every input a gate area, so that antenna repair sees the pins.
+$(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+$(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: design.json $(SOURCES) flow/synth.tcl flow/abc_delay.script $(VIEWS) FORCE
+	$(call hash,Synthesis)
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	$(YOSYS) -c flow/synth.tcl -l $(BUILD)/synth/synth.log
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# Scan flop replacement
+$(BUILD)/scan/inputs.sha: $(BUILD)/synth/$(DESIGN).v flow/scan.tcl flow/views.tcl $(VIEWS) FORCE
+	$(call hash,Scan)
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/scan/inputs.sha
+	$(OPENROAD) -log $(BUILD)/scan/scan.log flow/scan.tcl
+scan: $(BUILD)/scan/$(DESIGN).odb
+
+# Floorplan, macros, pins and taps
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/scan/$(DESIGN).odb flow/floorplan.tcl flow/views.tcl FORCE
+	$(call hash,Floorplan)
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	$(OPENROAD) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+# Power grid
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/pdn.tcl flow/views.tcl FORCE
+	$(call hash,Power grid)
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
+	$(OPENROAD) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+
+# Placement, scan stitching and repair
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/timing_report.tcl flow/views.tcl rtl/citrine_pkg.sv $(SDC) FORCE
+	$(call hash,Placement)
+$(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
+	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
+place: $(BUILD)/place/placed.odb
+
+# Trial clock tree against the insertion budget
+$(BUILD)/cts_trial/inputs.sha: $(BUILD)/place/placed.odb flow/cts_trial.tcl flow/views.tcl $(SDC) FORCE
+	$(call hash,Trial clock tree)
+$(BUILD)/reports/cts_trial.txt: $(BUILD)/cts_trial/inputs.sha
+	$(OPENROAD) -log $(BUILD)/cts_trial/cts_trial.log flow/cts_trial.tcl
+	grep -q "cts_trial: pass" $@
+cts_trial: $(BUILD)/reports/cts_trial.txt
+
+# Placement reports: slack per clock, bus legs, memory pins, global route overflow
+$(BUILD)/reports/inputs.sha: $(BUILD)/place/placed.odb flow/reports.tcl flow/timing_report.tcl $(SDC) FORCE
+	$(call hash,Placement)
+$(BUILD)/reports/congestion.rpt: $(BUILD)/reports/inputs.sha
+	$(OPENROAD) -log $(BUILD)/reports/reports.log flow/reports.tcl
+reports: $(BUILD)/reports/congestion.rpt
+
+# Floorplan and scan targets on the placed design
+check: $(BUILD)/place/placed.odb
+	openroad -python -exit tools/check_floorplan.py $(BUILD)/place/placed.odb
+
+# Constraints and taps before routing
+early: $(BUILD)/place/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+# Four-state reset simulation
+#
+# --self-test runs the same check on a copy of the netlist in which the flop that
+# drives host_alarm has no reset, and that run must end in FAIL.
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist_tools as tools
+
+TOOL = "reset_x_sim"
+FIELDS = ["cycle", "released", "host_rx_ready", "host_tx_valid", "host_alarm", "xmtr_trigger", "xmtr_step",
+          "scan_fe_out", "scan_core_out", "host_tx_data", "bus_out", "bus_expected", "bus_driven"]
+CONTROL = ["host_rx_ready", "host_tx_valid", "host_alarm", "xmtr_trigger", "xmtr_step", "scan_fe_out", "scan_core_out"]
+CLOSED_IN_RESET = ["host_rx_ready", "host_tx_valid", "xmtr_trigger"]
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
+
+
+def unknown(value):
+    return any(character in "xXzZ" for character in value)
+
+
+def check_samples(samples):
+    failures = []
+    first_unknown = {}
+    in_reset = [sample for sample in samples if sample["released"] == "0"]
+    running = [sample for sample in samples if sample["released"] == "1"]
+    if len(in_reset) < 4 or len(running) < 100:
+        return [f"too few samples ({len(in_reset)} in reset, {len(running)} after it)"]
+
+    # Ports closed during the second half of reset
+    for sample in in_reset[len(in_reset) // 2:]:
+        for name in CLOSED_IN_RESET:
+            if sample[name] != "0" and name not in first_unknown:
+                first_unknown[name] = f"{sample[name]} during reset"
+
+    # Control outputs known after reset
+    for sample in running:
+        for name in CONTROL:
+            if unknown(sample[name]) and name not in first_unknown:
+                first_unknown[name] = f"{sample[name]} at cycle {sample['cycle']} after release"
+        if sample["host_tx_valid"] == "1" and unknown(sample["host_tx_data"]) and "host_tx_data" not in first_unknown:
+            first_unknown["host_tx_data"] = f"unknown with host_tx_valid at cycle {sample['cycle']}"
+    for name, text in first_unknown.items():
+        failures.append(f"{name} is {text}")
+
+    # Display bus known and delayed by two edges once driven
+    driven = [int(sample["bus_driven"]) for sample in running if int(sample["bus_driven"]) >= 0]
+    if not driven:
+        failures.append("bus_in was never driven")
+    else:
+        start = driven[0] + 3
+        checked = 0
+        for sample in running:
+            if int(sample["cycle"]) < start:
+                continue
+            checked += 1
+            if unknown(sample["bus_out"]):
+                failures.append(f"bus_out unknown at cycle {sample['cycle']}, bus_in driven from cycle {driven[0]}")
+                break
+            if sample["bus_out"] != sample["bus_expected"]:
+                failures.append(f"bus_out differs from bus_in two edges earlier at cycle {sample['cycle']}")
+                break
+        tools.log(TOOL, f"bus_out checked in {checked} cycles from cycle {start}")
+
+    # Report when each output became known
+    for name in CONTROL + ["host_tx_data", "bus_out"]:
+        known = [sample["cycle"] for sample in running if not unknown(sample[name])]
+        last_unknown = [sample["cycle"] for sample in running if unknown(sample[name])]
+        state = "never unknown after release" if not last_unknown else f"last unknown at cycle {last_unknown[-1]}"
+        tools.log(TOOL, f"{name:14s} {state}, known in {len(known)} of {len(running)} cycles")
+    return failures
+
+
+def break_netlist(source, folder):
+    # Remove the reset of the flop behind host_alarm
+    netlist = tools.Netlist(source)
+    drivers = {bit: instance for instance in netlist.instances for pin, bits in instance.pins.items()
+               if pin in ("X", "Y", "Q") for bit in bits}
+    net = "host_alarm"
+    for left, right in netlist.assigns:
+        if left == "host_alarm":
+            net = right
+    flop = None
+    for _ in range(10):
+        driver = drivers.get(net)
+        if driver is None:
+            break
+        if "df" in driver.master:
+            flop = driver
+            break
+        if not BUFFER.match(driver.master):
+            break
+        net = driver.pins["A"][0]
+    if flop is None or "RESET_B" not in flop.pins:
+        raise tools.CheckError("no flop with a reset found behind host_alarm for the broken copy")
+    text = tools.replace_instance(source.read_text(), flop.name, "sky130_fd_sc_hd__dfxtp_1", {})
+    pattern = re.compile(r"(" + re.escape(tools.verilog_name(flop.name).rstrip()) + r"\s*\((?:(?!\);).)*?),?\s*\.RESET_B\([^)]*\)", re.S)
+    text, count = pattern.subn(r"\1", text, count=1)
+    if count != 1:
+        raise tools.CheckError(f"RESET_B of {flop.name} not found for the broken copy")
+    broken = folder / "broken_netlist.v"
+    broken.write_text(text)
+    tools.log(TOOL, f"self-test: {broken} has {flop.name} as dfxtp_1 without reset")
+    return broken
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset")
+    parser.add_argument("netlist", nargs="?", help="top netlist (default: the flow's latest)")
+    parser.add_argument("--work", help="work folder")
+    parser.add_argument("--self-test", action="store_true", help="check a copy with the alarm flop's reset removed")
+    options = parser.parse_args()
+
+    try:
+        netlist_path = Path(options.netlist) if options.netlist else tools.default_netlist()
+        if netlist_path is None:
+            tools.abort(TOOL, f"no netlist under {tools.FLOW_DIR}")
+        folder = tools.work_folder(TOOL, options.work)
+        if options.self_test:
+            netlist_path = break_netlist(netlist_path, folder)
+        tools.log(TOOL, f"netlist {netlist_path} (gate level, Icarus four-state, every flop and memory word unknown at start)")
+
+        netlist = tools.Netlist(netlist_path)
+        chains = [len(netlist.port_bits(name)) for name in ("scan_fe_in", "scan_core_in")]
+        sources = [Path(__file__).resolve().parent / "reset_x_tb.sv", *tools.cell_models(),
+                   *tools.sram_models(folder), netlist_path.resolve()]
+        image = tools.icarus(TOOL, folder, "reset_x_tb", sources,
+                             defines=[f"SCAN_FE_CHAINS={chains[0]}", f"SCAN_CORE_CHAINS={chains[1]}"])
+        tools.log(TOOL, "simulating")
+        code, lines = tools.simulate(TOOL, folder, image)
+        samples = []
+        for line in lines:
+            fields = line.split()
+            if fields and fields[0] == "sample" and len(fields) == len(FIELDS) + 1:
+                samples.append(dict(zip(FIELDS, fields[1:])))
+        failures = []
+        if code != 0 or not any(line.startswith("tb: done") for line in lines):
+            failures.append(f"simulation did not finish (vvp exit {code})")
+        failures += check_samples(samples)
+    except tools.CheckError as error:
+        tools.abort(TOOL, str(error))
+    tools.finish(TOOL, failures)
+
+
+if __name__ == "__main__":
+    main()
