@@ -7,10 +7,10 @@ YOSYS := TMPDIR=/tmp yosys -q
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := $(wildcard constraints/*.sdc)
+FLOW_SDC := $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcard constraints/*.sdc))
 VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 
-.PHONY: all synth scan floorplan pdn place cts_trial reports early check clean FORCE
+.PHONY: all synth scan floorplan pdn place cts_trial reports early check check_faults picture clean FORCE
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
@@ -61,14 +61,14 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 
 # Placement, scan stitching and repair
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/timing_report.tcl flow/views.tcl rtl/citrine_pkg.sv $(SDC) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/timing_report.tcl flow/views.tcl rtl/citrine_pkg.sv $(FLOW_SDC) FORCE
 	$(call hash,Placement)
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
 place: $(BUILD)/place/placed.odb
 
 # Trial clock tree against the insertion budget
-$(BUILD)/cts_trial/inputs.sha: $(BUILD)/place/placed.odb flow/cts_trial.tcl flow/views.tcl $(SDC) FORCE
+$(BUILD)/cts_trial/inputs.sha: $(BUILD)/place/placed.odb flow/cts_trial.tcl flow/views.tcl $(FLOW_SDC) FORCE
 	$(call hash,Trial clock tree)
 $(BUILD)/reports/cts_trial.txt: $(BUILD)/cts_trial/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts_trial/cts_trial.log flow/cts_trial.tcl
@@ -76,15 +76,32 @@ $(BUILD)/reports/cts_trial.txt: $(BUILD)/cts_trial/inputs.sha
 cts_trial: $(BUILD)/reports/cts_trial.txt
 
 # Placement reports: slack per clock, bus legs, memory pins, global route overflow
-$(BUILD)/reports/inputs.sha: $(BUILD)/place/placed.odb flow/reports.tcl flow/timing_report.tcl $(SDC) FORCE
+$(BUILD)/reports/inputs.sha: $(BUILD)/place/placed.odb flow/reports.tcl flow/timing_report.tcl $(FLOW_SDC) FORCE
 	$(call hash,Placement)
 $(BUILD)/reports/congestion.rpt: $(BUILD)/reports/inputs.sha
 	$(OPENROAD) -log $(BUILD)/reports/reports.log flow/reports.tcl
 reports: $(BUILD)/reports/congestion.rpt
 
 # Floorplan and scan targets on the placed design
+CHECK := openroad -python -exit tools/check_floorplan.py $(BUILD)/place/placed.odb --floorplan $(BUILD)/floorplan/$(DESIGN).odb
+FAULTS := orientation channel pin_side bus_order utilization chain_length layers
 check: $(BUILD)/place/placed.odb
-	openroad -python -exit tools/check_floorplan.py $(BUILD)/place/placed.odb
+	$(CHECK)
+
+# Break each target in memory once and require the check to fail
+check_faults: $(BUILD)/place/placed.odb
+	@mkdir -p $(BUILD)/reports
+	@for fault in $(FAULTS); do \
+	  if $(CHECK) --fault $$fault > $(BUILD)/reports/fault_$$fault.txt 2>&1; then \
+	    echo "check_faults: $$fault passed unseen"; exit 1; \
+	  else echo "check_faults: $$fault caught"; fi; \
+	done
+
+# Layout picture
+$(BUILD)/reports/placed.png: $(BUILD)/place/placed.odb flow/picture.tcl flow/picture.py
+	$(OPENROAD) flow/picture.tcl
+	python3 flow/picture.py
+picture: $(BUILD)/reports/placed.png
 
 # Constraints and taps before routing
 early: $(BUILD)/place/placed.odb

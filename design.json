@@ -70,9 +70,25 @@
       "tb/citrine_srp_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets_fe",
+      "+test=resets_core",
+      "+test=resets_min +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=formation",
+      "+test=window_edge",
+      "+test=host_errors",
+      "+test=host_flow",
+      "+test=modes",
+      "+test=modec_garble",
+      "+test=advisories",
+      "+test=whisper_shout"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/citrine_model.py",

@@ -1,8 +1,9 @@
 # Citrine-SRP capture mode
 
 # Select at-speed capture
-# Test mode with shift off: each controller issues two functional-rate pulses per trigger and every scan flop takes its D input.
+# Hold test mode on: the controllers give two functional-rate pulses per trigger and resets come from the pins
 set_case_analysis 1 [get_ports scan_mode]
+# Hold shift off: every scan flop takes its D input for capture
 set_case_analysis 0 [get_ports scan_en]
 
 # Select the tree clocks

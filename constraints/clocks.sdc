@@ -8,9 +8,12 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 # Tree clocks behind the controllers
 # Each controller's output mux gets one combinational generated clock, from the clock that the mode's case analysis selects.
 # Its registers then form their own clock, apart from the controller's synchronizer flops on the port clock.
+
+# Name the front-end tree at its controller's mux
 create_generated_clock -name clk_fe_tree -combinational \
   -source [get_ports $fe_tree_master] -master_clock $fe_tree_master \
   [get_pins $fe_clock_mux]
+# Name the core tree at its controller's mux
 create_generated_clock -name clk_core_tree -combinational \
   -source [get_ports $core_tree_master] -master_clock $core_tree_master \
   [get_pins $core_clock_mux]

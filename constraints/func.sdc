@@ -1,8 +1,9 @@
 # Citrine-SRP functional mode
 
 # Hold the test controls inactive
-# Functional operation: both controllers pass their functional clock and every scan flop takes its D input.
+# Hold test mode off: the controllers pass their functional clocks and resets come through their synchronizers
 set_case_analysis 0 [get_ports scan_mode]
+# Hold shift off: every scan flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
 
 # Select the tree clocks

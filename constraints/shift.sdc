@@ -1,8 +1,9 @@
 # Citrine-SRP scan shift mode
 
 # Select shift
-# Test mode with shift on: both controllers pass scan_clk and every scan flop takes its scan input.
+# Hold test mode on: resets come from the pins, so shifted data never resets a domain
 set_case_analysis 1 [get_ports scan_mode]
+# Hold shift on: the controllers pass scan_clk and every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 # Select the tree clocks
@@ -28,7 +29,5 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_core_in[*]}]
 set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_core_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_core_out[*]}]
 
-# Functional ports during shift
-# The functional ports keep their budgets against the shift clock, so that no register input is left unconstrained.
-source $constraint_dir/functional_ports.sdc
+# Resets and triggers during shift
 source $constraint_dir/asynchronous.sdc

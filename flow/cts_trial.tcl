@@ -21,6 +21,7 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 puts "cts_trial: tree [expr {[clock seconds] - $start}] s"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
 
 # Latest rising arrival of a clock at a pin
 proc late_arrival {pin_name} {
@@ -37,11 +38,15 @@ proc late_arrival {pin_name} {
 }
 
 # Split each sink's insertion into controller, trunk and leaf
-# The leaf is the last buffer and its wire, the trunk everything between the controller's output and that buffer.
+# The controller part ends at the loads of its output mux, the leaf is the last buffer and its wire, and the trunk lies between.
 set handle [open $build_dir/reports/cts_trial.txt w]
 set verdict pass
 foreach {clock mux} [list clk_fe_tree u_clock_controller_fe.u_clock_mux/X clk_core_tree u_clock_controller_core.u_clock_mux/X] {
-  set controller [late_arrival $mux]
+  set controller 0.0
+  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $mux]] -filter "direction == input"] {
+    set arrival [late_arrival [get_full_name $load]]
+    if {$arrival ne ""} { set controller [expr {max($controller, $arrival)}] }
+  }
   set worst_total 0.0
   set worst_leaf 0.0
   set worst_trunk 0.0
@@ -53,8 +58,12 @@ foreach {clock mux} [list clk_fe_tree u_clock_controller_fe.u_clock_mux/X clk_co
     if {$total eq ""} continue
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    set driver_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-    set leaf [expr {$total - [late_arrival [get_full_name [lindex $driver_input 0]]]}]
+    set driver_arrival ""
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      set arrival [late_arrival [get_full_name $input]]
+      if {$arrival ne "" && ($driver_arrival eq "" || $arrival > $driver_arrival)} { set driver_arrival $arrival }
+    }
+    set leaf [expr {$driver_arrival eq "" ? 0.0 : $total - $driver_arrival}]
     set trunk [expr {$total - $controller - $leaf}]
     set worst_total [expr {max($worst_total, $total)}]
     set worst_leaf [expr {max($worst_leaf, $leaf)}]

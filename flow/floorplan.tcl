@@ -52,7 +52,10 @@ if {$east_face + $tap_distance > $core_x1} {
 
 # Rows, north to south
 # The north and south rows stand flush with the core edges, the middle row at mid-height.
-set north_y [snap [expr {$core_y1 - [macro_height $pulse_list_0]}] $core_y0 $row_height]
+proc north_y {pattern} {
+  global core_y0 core_y1 row_height
+  return [snap [expr {$core_y1 - [macro_height [macro $pattern]]}] $core_y0 $row_height]
+}
 set middle_y [snap [expr {($core_y0 + $core_y1 - [macro_height [macro u_track_range*]]) / 2}] $core_y0 $row_height]
 set south_y $core_y0
 
@@ -60,9 +63,9 @@ set south_y $core_y0
 # Mirrored pulse lists turn their west-face control pins towards the bus channel. MX puts port 0's data on
 # the north face, towards band 2.
 set placements [list \
-  u_pulse_list_0* $column_0 $north_y MY \
-  u_modes_buf_0* $column_1 $north_y R0 \
-  u_modec_list* $column_2 $north_y R0 \
+  u_pulse_list_0* $column_0 [north_y u_pulse_list_0*] MY \
+  u_modes_buf_0* $column_1 [north_y u_modes_buf_0*] R0 \
+  u_modec_list* $column_2 [north_y u_modec_list*] R0 \
   u_track_range* $column_1 $middle_y R0 \
   u_track_alt* $column_2 $middle_y R0 \
   u_pulse_list_1* $column_0 $south_y R180 \

@@ -1,4 +1,4 @@
-# Citrine-SRP layout picture
+# Citrine-SRP placed DEF for the picture
 
 source flow/config.tcl
 read_lef $tech_lef
@@ -7,10 +7,4 @@ foreach master $sram_masters {
   read_lef $sram_view_dir/$master.lef
 }
 read_db [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "$build_dir/place/placed.odb"}]
-
-# Save the whole die with supplies hidden
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::fit
-gui::save_image $build_dir/reports/placed.png 1600
-exit
+write_def $build_dir/reports/placed.def

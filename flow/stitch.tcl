@@ -57,10 +57,26 @@ foreach inst [$block getInsts] {
   lappend flops($domain) [list $inst $x $y]
 }
 
+# Tell a synchronizer's first stage by its D input: a port, a tie cell or a flop of the other domain
+foreach domain {clk_fe clk_core} {
+  foreach item $flops($domain) { set domain_of([[lindex $item 0] getName]) $domain }
+}
+proc first_stage {inst domain} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match sky130_fd_sc_hd__conb* [[$driver getMaster] getName]]} { return 1 }
+    if {[info exists ::domain_of([$driver getName])] && $::domain_of([$driver getName]) ne $domain} { return 1 }
+  }
+  return 0
+}
+
 # Order flops along a serpentine of horizontal stripes, then cut the path into equal chains
 # Stripes of about 50 um keep each hop short.
 set stripe [ord::microns_to_dbu 50.0]
-set synchronizer_first {*stage[0]*}
 set chain_report {}
 foreach domain {clk_fe clk_core} {
   set ordered {}
@@ -84,7 +100,7 @@ foreach domain {clk_fe clk_core} {
 
     # Move a synchronizer's first stage away from the chain's end
     set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0 && [string match $synchronizer_first [[lindex $members $index] getName]]} {incr index -1} {}
+    for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
     if {$index < 0} { error "stitch: $domain chain $chain holds only synchronizer first stages" }
     if {$index != $last} {
       set moved [lindex $members $index]

@@ -452,13 +452,11 @@ def modes_reply(message):
             return None
         return {"address": (data >> 80) & 0xFFFFFF, "alt_valid": False, "altitude": 0}
     if df in (0, 4, 16, 20):
-        ac = (data >> 80) & 0x1FFF
         m_bit = (data >> 86) & 1
         q_bit = (data >> 84) & 1
         if m_bit == 0 and q_bit == 1:
             n = (((data >> 87) & 0x3F) << 5) | (((data >> 85) & 1) << 4) | ((data >> 80) & 0xF)
             return {"address": message["syndrome"], "alt_valid": True, "altitude": n - 40}
-        del ac
         return {"address": message["syndrome"], "alt_valid": False, "altitude": 0}
     return None
 
@@ -594,7 +592,10 @@ class Tracker:
                 track.hits = min(track.hits + 1, 15)
                 track.misses = 0
             else:
+                # a missed track coasts at its rate
                 track.misses += 1
+                track.r = track.r_pred
+                track.a = track.a_pred
             if track.misses > self.drop_misses:
                 if track.level != 0:
                     track.level = 0

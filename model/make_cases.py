@@ -367,7 +367,11 @@ def run_radar(case, epoch_spec):
         key = action["scan"] * steps + action["step"]
         delay = action.get("delay", 0)
         if action["kind"] == ACTION_SEND:
-            stream = case.packets_stream(model.write_packets(action["pairs"]), wait_first=False)
+            entries = [(0, word) for packet in model.write_packets(action["pairs"]) for word in packet]
+            if "reset_fe_cycles" in action:
+                flags, word = entries[-1]
+                entries[-1] = (flags | STREAM_RESET_FE | (action["reset_fe_cycles"] << 8), word)
+            stream = case.stream(entries)
             writes[key] = action["pairs"]
             case.actions.append([ACTION_SEND, (epoch_index << 16) | key, delay, 0, 0, stream])
             continue
@@ -649,10 +653,10 @@ def case_whisper_shout():
         schedule[(0, step)] = [target_reply(case, 80, 200, 250.0)]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 1, "schedule": schedule,
                      "end": END_SCAN_TEST})
-    pairs, _ = radar_config(300, 2, step_power=(9 << 5) | 3)
+    pairs, _ = radar_config(300, 1, step_power=(9 << 5) | 3)
     schedule = {}
     for scan in range(2):
-        schedule[(scan, 1)] = [target_reply(case, 220, 75, 333.0)]
+        schedule[(scan, 0)] = [target_reply(case, 220, 75, 333.0)]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
     final_reads(case, [0x05])
     return case
@@ -660,17 +664,18 @@ def case_whisper_shout():
 
 def case_resets_fe():
     case = Case("resets_fe", 18)
-    pairs, interval = radar_config(600, 2)
+    pairs, interval = radar_config(600, 2, gates=(8 << 16) | (20 << 8) | 40)
     schedule = {}
+    # the second target recedes 12 ticks a scan, so its missed scans show the coasting
     for scan in range(5):
         schedule[(scan, 0)] = [target_reply(case, 250, 120, 60.0)]
-        schedule[(scan, 1)] = [target_reply(case, 500, 90, 240.0)]
+        schedule[(scan, 1)] = [target_reply(case, 300 + 12 * scan, 90, 240.0)]
     next_step = int(interval * FE_CYCLES_PER_CORE_CYCLE)
     actions = [
         {"kind": ACTION_RESET_FE, "scan": 1, "step": 1, "delay": 700 * 4, "length": 300},
         {"kind": ACTION_RESET_FE, "scan": 2, "step": 1, "delay": next_step - 50, "length": 1000,
          "voids_offset": 1},
-        {"kind": ACTION_RESET_FE, "scan": 3, "step": 1, "delay": (500 - 2) * 4, "length": 200,
+        {"kind": ACTION_RESET_FE, "scan": 3, "step": 1, "delay": (336 - 2) * 4, "length": 200,
          "voids": True},
     ]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 5, "schedule": schedule,
@@ -704,30 +709,40 @@ def case_resets_min():
     case = Case("resets_min", 20)
     window_len = 100
     pairs, interval = radar_config(window_len, 4)
-    # sweep a front-end reset over the cycles after a pulse leaves the detector
+    # Sweep a front-end reset over the cycles after a pulse leaves the detector (victim
+    # scans), and over a configuration handshake started after each window of the check
+    # scans, whose next window must see the resent threshold.
     schedule = {}
     actions = []
-    sweep = list(range(0, 24, 2))
-    scans = len(sweep) // 4 + 1
+    sweep = list(range(0, 48, 4))
+    handshake = list(range(8))
+    victim_scans = len(sweep) // 4
+    scans = victim_scans + len(handshake) // 4
+    after_window = (window_len + model.WINDOW_EXT + 200) * 4
     for scan in range(scans):
         for step in range(4):
             schedule[(scan, step)] = [target_reply(case, 40 + step, 100 + step, 90.0 * step + 10)]
-            if scan < scans - 1:
+            if scan < victim_scans:
                 pulse_end = (40 + step + model.FRAME_SPACING + 10) * 4
                 actions.append({"kind": ACTION_RESET_FE, "scan": scan, "step": step,
                                 "delay": pulse_end + sweep[4 * scan + step], "length": 100})
+            else:
+                cycles = handshake[4 * (scan - victim_scans) + step]
+                actions.append({"kind": ACTION_SEND, "scan": scan, "step": step,
+                                "delay": after_window, "reset_fe_cycles": cycles,
+                                "pairs": [(0x07, 500 + 4 * cycles)]})
     run_radar(case, {"pairs": pairs, "control": 0x3, "scans": scans, "schedule": schedule,
                      "actions": actions})
     # core and both resets over a pulse transfer, each ending its epoch
-    for kind, extra in [(ACTION_RESET_CORE, 0), (ACTION_RESET_CORE, 5), (ACTION_RESET_BOTH, 2),
-                        (ACTION_RESET_BOTH, 9)]:
+    for kind, extra in [(ACTION_RESET_CORE, 0), (ACTION_RESET_BOTH, 6), (ACTION_RESET_CORE, 12),
+                        (ACTION_RESET_BOTH, 18)]:
         schedule = {(0, 0): [target_reply(case, 60, 130, 45.0)]}
         pulse_end = (60 + model.FRAME_SPACING + 10) * 4
         actions = [{"kind": kind, "scan": 0, "step": 0, "delay": pulse_end + extra, "length": 100}]
         run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 1, "schedule": schedule,
                          "actions": actions, "abort_at": (0, 0)})
     # front-end reset over a configuration handshake
-    for cycles in (0, 2, 4, 7):
+    for cycles in (1, 6):
         pairs_low, _ = radar_config(window_len, 1, amp_threshold=8191)
         entries = []
         for packet in model.write_packets(pairs_low):
@@ -809,10 +824,8 @@ def case_host_errors():
     stream = case.stream(entries)
     case.host.reset()
     case.host_apply(stream)
-    # STATUS_FLAGS holds run-time state: accept its documented bits only
-    last = case.expected[-1]
+    # STATUS_FLAGS holds run-time state, so only its window_open bit may be set
     case.expected[-1] = expect_config(0x0E, 0, 0, 0x4)
-    del last
     case.epochs.append([stream, 0xFFFFFFFF, 0, 1, 0, 0, 0, END_STOP])
     final_reads(case, [0x03, 0x0B])
     return case

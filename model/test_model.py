@@ -195,3 +195,76 @@ def test_interface_crc_examples():
                 ([0x5A830002, 0x00000000, 0x53520001], 0x787F69A6)]
     for words, crc in examples:
         assert model.crc32_words(words) == crc
+
+
+def test_host_parser_truncated_packet_swallows_the_next():
+    host = model.HostLink()
+    for word in model.write_packets([(0x03, 12345)])[0]:
+        host.word(word)
+    for word in [0xA5010002, 0x00000003]:
+        host.word(word)
+    for word in model.write_packets([(0x03, 22222)])[0]:
+        host.word(word)
+    replies = []
+    for word in model.host_packet(model.PACKET_READ, [0x03]):
+        replies += host.word(word)
+    assert replies == [(0x03, 12345)]
+    assert host.rx_errors >= 2
+
+
+def test_host_parser_bad_crc_and_register_rules():
+    host = model.HostLink()
+    packet = model.write_packets([(0x0A, 5)])[0]
+    packet[-1] ^= 1
+    for word in packet:
+        host.word(word)
+    assert host.registers[0x0A] == 1 and host.rx_errors == 1
+    for word in model.write_packets([(0x0A, 0), (0x00, 7), (0x123, 9)])[0]:
+        host.word(word)
+    assert host.registers[0x0A] == 1 and host.registers[0x00] == 0x53520001
+    replies = []
+    for word in model.host_packet(model.PACKET_READ, [0x20]):
+        replies += host.word(word)
+    assert replies == [(0x20, 0)]
+
+
+def test_tracker_drops_whisper_shout_duplicate():
+    tracker = model.Tracker()
+    reply = {"kind": 0, "range": 500, "alt_valid": True, "altitude": 80,
+             "bearing_valid": True, "bearing": 40, "address": 0}
+    assert tracker.file_reply(reply) == ("new", 0)
+    assert tracker.file_reply(dict(reply, range=501)) == ("duplicate", 0)
+    assert tracker.file_reply(dict(reply, range=510)) == ("new", 1)
+
+
+def test_degarbler_resolves_by_amplitude():
+    # a lone pulse of S in a slot of R belongs to S, so R's bit stays 0
+    config = model.FrontEndConfig(window_len=2000, amp_threshold=500, modes_threshold=8000)
+    code_r = model.altitude_to_gillham(35)
+    assert not model.slots_from_code(code_r)["A2"]
+    pulses = []
+    for start, altitude, amplitude in ((100, 35, 100), (239, 191, 300)):
+        code = model.altitude_to_gillham(altitude)
+        slots = model.slots_from_code(code)
+        pulses += [model.Pulse(start, 10, amplitude, 50.0, 0.3),
+                   model.Pulse(start + 487, 10, amplitude, 50.0, 0.3)]
+        for k, name in enumerate(model.SLOT_NAMES):
+            if name != "X" and slots[name]:
+                pulses.append(model.Pulse(start + model.SLOT_OFFSETS[k], 10, amplitude, 50.0, 0.3))
+    entries, _, _, _ = model.front_end_window(pulses, config)
+    replies = model.modec_replies(entries, 2000)
+    assert [r["time"] for r in replies] == [100, 239]
+    weak, strong = replies
+    assert not weak["phantom"] and not strong["phantom"]
+    clean = ~weak["garble_mask"] & 0xFFF
+    assert weak["code"] & clean == code_r & clean
+
+
+def test_report_framing():
+    words = model.report_words(model.REPORT_CONFIG, [0x00000000, 0x53520001])
+    assert words == [0x5A830002, 0x00000000, 0x53520001, 0x787F69A6]
+    status = model.status_report(3, 1, 0, 5, 2, 12)
+    assert status == [0x00030100, 0x0502000C]
+    modec = model.modec_report({"time": 100, "phantom": False, "garble_mask": 0x800,
+                                "bearing": 5, "amplitude": 9, "code": 0xD58})
+    assert modec == [(100 << 18) | (1 << 16) | (5 << 9) | (9 << 1), (0x800 << 20) | (0xD58 << 4)]

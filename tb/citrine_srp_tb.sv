@@ -89,6 +89,8 @@ module citrine_srp_tb;
   bit record_used [MAX_RECORDS];
   int pulse_first [int];
   int pulse_number [int];
+  int timeline_i [TIMELINE][4];
+  int timeline_q [TIMELINE][4];
 
   // Epoch and step state
   int epoch = 0;
@@ -114,7 +116,6 @@ module citrine_srp_tb;
     if (errors <= 40) $display("[%0t] ERROR %s", $time, text);
   endtask
 
-  // Clock generation
   // Start clk_fe at a phase that depends on the seed
   initial begin
     int phase_seed;
@@ -124,6 +125,7 @@ module citrine_srp_tb;
     forever #5.208 clk_fe = ~clk_fe;
   end
 
+  // Run clk_core
   initial begin
     forever #6.25 clk_core = ~clk_core;
   end
@@ -141,6 +143,12 @@ module citrine_srp_tb;
     string path;
     path = {"tests/cases/", test_name, ".hex"};
     for (int n = 0; n < CASE_WORDS; n++) case_words[n] = 32'hDEAD_BEEF;
+    for (int t = 0; t < TIMELINE; t++) begin
+      for (int k = 0; k < 4; k++) begin
+        timeline_i[t][k] = 0;
+        timeline_q[t][k] = 0;
+      end
+    end
     $readmemh(path, case_words);
     if (case_words[0] != 32'h48454144) begin
       $display("BENCH FAIL: case file %s missing or unreadable", path);
@@ -197,8 +205,6 @@ module citrine_srp_tb;
 
   // ------------------------------------------------------------ ADC samples
 
-  int timeline_i [TIMELINE][4];
-  int timeline_q [TIMELINE][4];
   int timeline_length = 0;
   longint fe_tick = 0;
   longint reference_tick = -1;
@@ -741,10 +747,15 @@ module citrine_srp_tb;
     $finish;
   end
 
-  // Watchdog
+  // Watchdog, from the scans the case asks for
   initial begin
-    #40ms;
-    $display("[%0t] ERROR watchdog: run did not finish", $time);
+    real limit_ns;
+    wait (epoch_count > 0);
+    limit_ns = 3.0e6;
+    for (int e = 0; e < epoch_count; e++)
+      limit_ns += real'(case_word(epoch_base + 8 * e + 2) + 2) * real'(case_word(epoch_base + 8 * e + 5)) * 12.5;
+    #(limit_ns);
+    $display("[%0t] ERROR watchdog: run did not finish in %0.0f ns", $time, limit_ns);
     $display("BENCH FAIL");
     $finish;
   end

@@ -103,6 +103,21 @@ def clock_root(inst, pattern):
     return None
 
 
+def scan_loads(net, seen):
+    """Scan inputs that a net reaches directly or through buffers."""
+    found = []
+    for term in net.getITerms():
+        inst = term.getInst()
+        if term.getMTerm().getName() == "SCD":
+            found.append(inst)
+        elif not term.isOutputSignal() and inst.getName() not in seen and re.search(r"__(buf|dlygate|clkbuf)", inst.getMaster().getName()):
+            seen.add(inst.getName())
+            output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
+            if output is not None and output.getNet() is not None:
+                found.extend(scan_loads(output.getNet(), seen))
+    return found
+
+
 def trace_chains(block, prefix, pattern):
     """Follow each scan input port through SCD pins to its output port."""
     chains = []
@@ -112,10 +127,10 @@ def trace_chains(block, prefix, pattern):
         net = bterm.getNet()
         members = []
         while net is not None and len(members) < 100000:
-            loads = [term for term in net.getITerms() if term.getMTerm().getName() == "SCD"]
+            loads = scan_loads(net, set())
             if not loads:
                 break
-            inst = loads[0].getInst()
+            inst = loads[0]
             members.append(inst)
             net = inst.findITerm("Q").getNet()
         roots = {clock_root(inst, pattern) for inst in members}
@@ -141,11 +156,15 @@ def main():
 
     # Inject a known fault
     if args.fault == "orientation":
+        found["u_pulse_list_0"].setPlacementStatus("PLACED")
         found["u_pulse_list_0"].setOrient("R0")
+        found["u_pulse_list_0"].setPlacementStatus("FIRM")
     if args.fault == "channel":
         inst = found["u_track_range"]
         x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
         inst.setLocation(x - int(100 * block.getDbUnitsPerMicron()), y)
+        inst.setPlacementStatus("FIRM")
     if args.fault == "pin_side":
         pin = block.findBTerm("adc_valid").getBPins()[0]
         box = pin.getBoxes()[0]
@@ -222,6 +241,8 @@ def main():
     bus_x = {}
     for bterm in block.getBTerms():
         name = bterm.getName()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         pins = bterm.getBPins()
         if not pins:
             wrong.append(name + " unplaced")
@@ -249,8 +270,8 @@ def main():
     check.result(layers == ["met1", "met4"], f"signal layers {'-'.join(layers)} (met1-met4)")
     tech = database.getTech()
     top = tech.findLayer("met4").getRoutingLevel()
-    high = [bterm.getName() for bterm in block.getBTerms() for pin in bterm.getBPins()
-            for box in pin.getBoxes() if box.getTechLayer().getRoutingLevel() > top]
+    high = [bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")
+            for pin in bterm.getBPins() for box in pin.getBoxes() if box.getTechLayer().getRoutingLevel() > top]
     high_wires = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:

@@ -5,7 +5,6 @@
 # controller's functional clock gate is a plain AND gate, and that run must end in FAIL.
 
 import argparse
-import re
 import sys
 from pathlib import Path
 
@@ -32,14 +31,17 @@ EXPECTED = {
 
 def parse_log(lines):
     edges = {"fe": [], "core": []}
+    rises = {"fe": [], "core": []}
     marks = []
     for line in lines:
         fields = line.split()
         if len(fields) == 4 and fields[0] == "edge":
             edges[fields[1]].append((float(fields[3]), fields[2]))
+        elif len(fields) == 4 and fields[0] == "rise":
+            rises[fields[1]].append((float(fields[3]), fields[2]))
         elif len(fields) == 3 and fields[0] == "mark":
             marks.append((fields[1], float(fields[2])))
-    return edges, marks
+    return edges, marks, rises
 
 
 def rising(edges, start, end):
@@ -62,7 +64,7 @@ def groups(times, period):
     return result
 
 
-def check_run(edges, marks, seed):
+def check_run(edges, marks, rises, watched, seed):
     failures = []
     names = [name for name, _ in marks]
     if "end" not in names:
@@ -124,10 +126,16 @@ def check_run(edges, marks, seed):
     # Second trigger across a burst
     for domain, other in (("fe", "core"), ("core", "fe")):
         outcomes = []
+        inside = 0
         for name, (start, end) in bounds.items():
             if not name.startswith(f"burst_{domain}_"):
                 continue
             times = rising(edges[domain], start, end)
+            if any(start <= time < end and burst == "1" for time, burst in rises[domain]):
+                inside += 1
+                if len(times) != 2:
+                    failures.append(f"seed {seed}: {name} gives {len(times)} pulses although its second "
+                                    f"trigger edge met a burst")
             bursts = groups(times, PERIOD[domain])
             sizes = [len(burst) for burst in bursts]
             outcomes.append(len(times))
@@ -140,6 +148,10 @@ def check_run(edges, marks, seed):
             if stray:
                 failures.append(f"seed {seed}: {name} pulses the {other} domain {len(stray)} times")
         tools.log(TOOL, f"seed {seed}: {domain} pulses per double trigger across the sweep: {outcomes}")
+        if domain in watched:
+            tools.log(TOOL, f"seed {seed}: {domain} synchronized trigger edges met a burst in {inside} sweep steps")
+            if not inside:
+                failures.append(f"seed {seed}: no {domain} synchronized trigger edge met a burst")
         if 2 not in outcomes:
             failures.append(f"seed {seed}: no {domain} trigger edge was ignored during a burst")
         if 4 not in outcomes:
@@ -183,13 +195,28 @@ def main():
 
         # Find the controller outputs
         netlist = tools.Netlist(netlist_path)
+        nets = {bit for instance in netlist.instances for bits in instance.pins.values() for bit in bits}
         probes = []
+        watched = []
         for domain, prefix in CONTROLLERS.items():
             mux = netlist.find(f"{prefix}.u_clock_mux")
             if mux is None or "X" not in mux.pins:
                 tools.abort(TOOL, f"{prefix}.u_clock_mux not found in the netlist")
             probes.append(f"assign {domain}_clock = {tools.net_reference(netlist, mux.pins['X'][0])};")
             tools.log(TOOL, f"{domain} controller output net {mux.pins['X'][0]}")
+
+            # Watch the burst flop and the trigger edge detector where their nets kept their names
+            names = {"burst": f"{prefix}.burst", "synced": f"{prefix}.trigger_synced",
+                     "previous": f"{prefix}.trigger_previous"}
+            if all(name in nets for name in names.values()):
+                references = {key: tools.net_reference(netlist, name) for key, name in names.items()}
+                probes.append(f"assign {domain}_burst = {references['burst']};")
+                probes.append(f"assign {domain}_trigger_rise = {references['synced']} & ~{references['previous']};")
+                watched.append(domain)
+            else:
+                probes.append(f"assign {domain}_burst = 1'b0;")
+                probes.append(f"assign {domain}_trigger_rise = 1'b0;")
+                tools.log(TOOL, f"{domain} burst nets not found by name, so triggers inside a burst are judged by pulse counts alone")
         (folder / "probes.vh").write_text("\n".join(probes) + "\n")
         chains = [len(netlist.port_bits(name)) for name in ("scan_fe_in", "scan_core_in")]
 
@@ -205,10 +232,12 @@ def main():
             if code != 0:
                 failures.append(f"seed {seed}: vvp exit {code}")
                 continue
-            edges, marks = parse_log(lines)
-            failures += check_run(edges, marks, seed)
+            edges, marks, rises = parse_log(lines)
+            failures += check_run(edges, marks, rises, watched, seed)
     except tools.CheckError as error:
         tools.abort(TOOL, str(error))
+    except Exception as error:
+        tools.abort(TOOL, f"internal error: {error!r}")
     tools.finish(TOOL, failures)
 
 

@@ -67,10 +67,18 @@ module controller_tb;
     .xmtr_trigger      (xmtr_trigger)
   );
 
-  // Probe the controller outputs
+  // Probe the controller outputs and burst state
   wire fe_clock;
   wire core_clock;
+  wire fe_burst;
+  wire fe_trigger_rise;
+  wire core_burst;
+  wire core_trigger_rise;
   `include "probes.vh"
+
+  // Log each synchronized trigger edge with the burst state it meets
+  always @(posedge clk_fe) if (fe_trigger_rise === 1'b1) $display("rise fe %b %0.3f", fe_burst, $realtime);
+  always @(posedge clk_core) if (core_trigger_rise === 1'b1) $display("rise core %b %0.3f", core_burst, $realtime);
 
   // Log every change of the controller outputs
   always @(fe_clock) $display("edge fe %b %0.3f", fe_clock, $realtime);

@@ -56,7 +56,7 @@ def default_netlist(flow_dir=FLOW_DIR):
 
 
 def work_folder(name, requested=None):
-    folder = Path(requested) if requested else WORK_DIR / name
+    folder = (Path(requested) if requested else WORK_DIR / name).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     return folder
 
@@ -94,13 +94,13 @@ def cell_models():
     return paths
 
 
-def run(tool, command, folder, log_name, timeout=3600, echo=None):
+def run(tool, command, folder, log_name, timeout=3600, echo=None, cwd=None, env=None):
     # Run a tool, keep its log, and pass selected lines to the console
     start = time.time()
     log_path = folder / log_name
     with open(log_path, "w") as handle:
-        process = subprocess.Popen([str(part) for part in command], cwd=folder, stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
+        process = subprocess.Popen([str(part) for part in command], cwd=cwd or folder, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, env=env)
         lines = []
         try:
             for line in process.stdout:
@@ -300,13 +300,6 @@ class Netlist:
                 return instance
         return None
 
-    def loads(self):
-        table = {}
-        for instance in self.instances:
-            for pin, bits in instance.pins.items():
-                for bit in bits:
-                    table.setdefault(bit, []).append((instance, pin))
-        return table
 
 
 def net_reference(netlist, bit, scope="dut"):

@@ -144,6 +144,8 @@ def main():
         failures += check_samples(samples)
     except tools.CheckError as error:
         tools.abort(TOOL, str(error))
+    except Exception as error:
+        tools.abort(TOOL, f"internal error: {error!r}")
     tools.finish(TOOL, failures)
 
 

@@ -251,6 +251,8 @@ def main():
                         f"{cleared} alarms cleared by ALARM_CLEAR")
     except tools.CheckError as error:
         tools.abort(TOOL, str(error))
+    except Exception as error:
+        tools.abort(TOOL, f"internal error: {error!r}")
     tools.finish(TOOL, failures)
 
 

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+# Clock tree skew and insertion report
+#
+# --self-test runs the same report on the placed database from before the clock
+# tree, and that run must end in FAIL because it finds no tree.
+
+import argparse
+import os
+import shutil
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist_tools as tools
+
+TOOL = "clock_tree_report"
+SKEW_LIMIT = 0.6
+INSERTION_LIMIT = 3.5
+TREE_FANOUT = 100
+TREE_STAGES = ["final", "route", "cts"]
+DOMAINS = {"func": [("clk_fe", ["clk_fe"]), ("clk_core", ["clk_core"])],
+           "shift": [("scan_clk", ["clk_fe", "clk_core"])]}
+
+
+def latest_database(stages):
+    for stage in stages:
+        found = sorted((tools.FLOW_DIR / stage).glob("*.odb"), key=lambda path: path.stat().st_mtime)
+        if found:
+            return found[-1]
+    return None
+
+
+def read_report(path):
+    trees = {}
+    controllers = {}
+    sinks = {}
+    errors = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "tree":
+            trees[fields[1]] = {"buffers": int(fields[3]), "fanout": int(fields[5]), "sinks": int(fields[7]),
+                                "root": fields[9]}
+        elif fields[0] == "controller":
+            controllers[fields[1]] = float(fields[2]) if fields[2] not in ("", "none") else None
+        elif fields[0] == "sink":
+            late = None if fields[3] == "none" else float(fields[3])
+            early = None if fields[4] == "none" else float(fields[4])
+            sinks.setdefault(fields[1], []).append((fields[2], late, early))
+        elif fields[0] == "error":
+            errors.append(" ".join(fields[1:]))
+    return trees, controllers, sinks, errors
+
+
+def judge(mode, trees, controllers, sinks, errors):
+    failures = [f"{mode}: {error}" for error in errors]
+    for tree, data in trees.items():
+        tools.log(TOOL, f"{mode}: {tree} tree from {data['root']}: {data['buffers']} tree cells, "
+                        f"largest fanout {data['fanout']}, {data['sinks']} sinks")
+        if data["buffers"] < 2 or data["fanout"] > TREE_FANOUT:
+            failures.append(f"{mode}: no clock tree on {tree} ({data['buffers']} tree cells, one net drives "
+                            f"{data['fanout']} sinks)")
+    for domain, trees_used in DOMAINS[mode]:
+        members = [item for tree in trees_used for item in sinks.get(tree, [])]
+        if not members:
+            failures.append(f"{mode}: {domain} has no sinks")
+            continue
+        unclocked = [name for name, late, early in members if late is None or early is None]
+        if unclocked:
+            failures.append(f"{mode}: {domain} has {len(unclocked)} sinks without a clock arrival, first {unclocked[0]}")
+        timed = [(name, late, early) for name, late, early in members if late is not None and early is not None]
+        if not timed:
+            continue
+        memories = sum(1 for name, _, _ in timed if "/clk0" in name or "/clk1" in name)
+        latest = max(timed, key=lambda item: item[1])
+        earliest = min(timed, key=lambda item: item[1])
+        skew = latest[1] - earliest[1]
+        spread = latest[1] - min(item[2] for item in timed)
+        controller = max(controllers.get(tree) or 0.0 for tree in trees_used)
+        tools.log(TOOL, f"{mode}: {domain:8s} {len(timed)} sinks ({memories} SRAM clock pins), controller "
+                        f"{controller:.3f} ns, insertion {latest[1]:.3f} ns at {latest[0]}, earliest "
+                        f"{earliest[1]:.3f} ns at {earliest[0]}, skew {skew:.3f} ns (late against early {spread:.3f} ns)")
+        if latest[1] > INSERTION_LIMIT:
+            failures.append(f"{mode}: {domain} insertion {latest[1]:.3f} ns over {INSERTION_LIMIT} ns at {latest[0]}")
+        if skew > SKEW_LIMIT:
+            failures.append(f"{mode}: {domain} skew {skew:.3f} ns over {SKEW_LIMIT} ns "
+                            f"({earliest[0]} to {latest[0]})")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Report clock skew and insertion per domain at the slow corner")
+    parser.add_argument("database", nargs="?", help="database after the clock tree (default: the flow's latest)")
+    parser.add_argument("--spef", help="parasitics to read instead of placement estimates")
+    parser.add_argument("--work", help="work folder")
+    parser.add_argument("--self-test", action="store_true", help="run on the database from before the tree")
+    options = parser.parse_args()
+
+    try:
+        if options.self_test:
+            database = latest_database(["place"])
+            if database is None:
+                tools.abort(TOOL, f"no placed database under {tools.FLOW_DIR / 'place'} for the self-test")
+            tools.log(TOOL, f"self-test: {database} is from before the clock tree")
+        else:
+            database = Path(options.database) if options.database else latest_database(TREE_STAGES)
+        if database is None:
+            tools.abort(TOOL, f"no database after the clock tree under {tools.FLOW_DIR} ({', '.join(TREE_STAGES)})")
+        if not database.is_file():
+            tools.abort(TOOL, f"{database} not found")
+        if not shutil.which("openroad"):
+            tools.abort(TOOL, "openroad not installed")
+        folder = tools.work_folder(TOOL, options.work)
+        tools.log(TOOL, f"database {database}, slow corner, skew limit {SKEW_LIMIT} ns, insertion limit {INSERTION_LIMIT} ns")
+
+        failures = []
+        for mode in DOMAINS:
+            report = folder / f"arrivals_{mode}.txt"
+            if report.exists():
+                report.unlink()
+            environment = dict(os.environ, CLOCK_TREE_DB=str(database.resolve()), CLOCK_TREE_MODE=mode,
+                               CLOCK_TREE_REPORT=str(report), CLOCK_TREE_SPEF=str(Path(options.spef).resolve()) if options.spef else "")
+            environment.setdefault("BUILD_DIR", str(tools.FLOW_DIR))
+            tools.log(TOOL, f"{mode}: reading the database in OpenROAD")
+            code, _ = tools.run(TOOL, ["openroad", "-no_splash", "-threads", "3", "-exit",
+                                       Path(__file__).resolve().parent / "clock_tree_report.tcl"],
+                                folder, f"openroad_{mode}.log", cwd=tools.ROOT, env=environment,
+                                echo=lambda line: "ERROR" in line or line.startswith("clock_tree_report"))
+            if code != 0 or not report.is_file():
+                failures.append(f"{mode}: openroad failed (exit {code}), see {folder / f'openroad_{mode}.log'}")
+                continue
+            failures += judge(mode, *read_report(report))
+    except tools.CheckError as error:
+        tools.abort(TOOL, str(error))
+    except Exception as error:
+        tools.abort(TOOL, f"internal error: {error!r}")
+    tools.finish(TOOL, failures)
+
+
+if __name__ == "__main__":
+    main()
