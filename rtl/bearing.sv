@@ -33,9 +33,10 @@ module bearing (
     logic [15:0] north_south;
   } pulse_record_t;
 
-  // With WIDTH_MIN of 2 or more, accepted pulses are at least 12 cycles apart,
-  // which is one engine run. Closer pulses wait in two places, and a pulse that
-  // finds both taken is lost and flagged on pulse_lost.
+  // Each iteration takes two cycles, a shift and then an add, so one engine run is
+  // 24 cycles (6 ticks). Accepted pulses at least WIDTH_MIN + 1 ticks apart never
+  // queue when WIDTH_MIN is 5 or more. Closer pulses wait in two places, and a
+  // pulse that finds both taken is lost and flagged on pulse_lost.
   pulse_record_t waiting [2];
   logic [1:0]    waiting_count;
   logic          waiting_pop;
@@ -45,6 +46,7 @@ module bearing (
 
   logic               busy;
   logic [3:0]         iteration;
+  logic               add_phase;
   logic               last_iteration;
   logic               engine_load;
   logic               end_pending;
@@ -81,7 +83,7 @@ module bearing (
   end
 
   assign head = waiting[0];
-  assign last_iteration = busy && iteration == 4'(ITERATIONS - 1);
+  assign last_iteration = busy && add_phase && iteration == 4'(ITERATIONS - 1);
   assign engine_load = waiting_count != 2'd0 && (!busy || last_iteration);
   assign waiting_pop = engine_load;
 
@@ -130,9 +132,14 @@ module bearing (
   assign load_x = 20'(signed'(head.north_south));
   assign load_y = 20'(signed'(head.east_west));
 
-  // Run the vectoring iterations
-  assign x_shifted = x >>> iteration;
-  assign y_shifted = y >>> iteration;
+  // Shift in one cycle and add in the next
+  // The variable shift and a 20-bit add do not fit one clk_fe cycle at the slow corner.
+  always_ff @(posedge clk) begin
+    if (busy && !add_phase) begin
+      x_shifted <= x >>> iteration;
+      y_shifted <= y >>> iteration;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (engine_load) begin
@@ -149,7 +156,7 @@ module bearing (
       time_rel <= head.time_rel;
       width <= head.width;
       amplitude <= head.amplitude;
-    end else if (busy) begin
+    end else if (busy && add_phase) begin
       if (!y[19]) begin
         x <= x + y_shifted;
         y <= y - x_shifted;
@@ -166,17 +173,24 @@ module bearing (
     if (!rst_n) begin
       busy <= 1'b0;
       iteration <= '0;
+      add_phase <= 1'b0;
     end else if (core_in_reset) begin
       busy <= 1'b0;
       iteration <= '0;
+      add_phase <= 1'b0;
     end else if (engine_load) begin
       busy <= 1'b1;
       iteration <= '0;
+      add_phase <= 1'b0;
     end else if (last_iteration) begin
       busy <= 1'b0;
       iteration <= '0;
+      add_phase <= 1'b0;
     end else if (busy) begin
-      iteration <= iteration + 4'd1;
+      add_phase <= !add_phase;
+      if (add_phase) begin
+        iteration <= iteration + 4'd1;
+      end
     end
   end
 
