@@ -29,5 +29,8 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_core_in[*]}]
 set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_core_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_core_out[*]}]
 
-# Resets and triggers during shift
+# Functional ports during shift
+# The tester holds the functional ports still while it shifts. They keep their budgets against the shift clock,
+# so that no register input or output is left unconstrained.
+source $constraint_dir/functional_ports.sdc
 source $constraint_dir/asynchronous.sdc

@@ -16,34 +16,23 @@ estimate_parasitics -placement
 # Slack per clock at both corners
 source flow/timing_report.tcl
 timing_report $build_dir/reports/timing_per_clock.txt
+foreach clock {clk_fe_tree clk_core_tree} {
+  report_checks -path_group $clock -scenes slow -format full_clock_expanded > $build_dir/reports/worst_$clock.txt
+}
 
 # Display bus legs: port to stage 1, stage 1 to stage 2, stage 2 to port
-set handle [open $build_dir/reports/bus_legs.txt w]
-set north [get_cells -quiet {u_bus_pipe.stage_north*}]
-set south [get_cells -quiet {u_bus_pipe.stage_south*}]
-puts $handle "stage flops: [llength $north] north, [llength $south] south"
-foreach {label from to} [list \
-    "north port leg" [get_ports {bus_in[*]}] $north \
-    "middle leg" $north $south \
-    "south port leg" $south [get_ports {bus_out[*]}]] {
-  puts $handle "== $label"
-  puts $handle [sta::with_output_to_variable report_checks -from $from -to $to -scenes slow -format full_clock_expanded -fields {capacitance slew}]
+# The second stage drives bus_out directly, so synthesis names its flops after the port.
+set north [get_cells {u_bus_pipe.stage_north*}]
+set south [get_cells {bus_out*_reg}]
+foreach {leg from to} [list north [get_ports {bus_in[*]}] $north middle $north $south south $south [get_ports {bus_out[*]}]] {
+  report_checks -from $from -to $to -scenes slow -format full_clock_expanded -fields {capacitance slew} > $build_dir/reports/bus_leg_$leg.txt
 }
-close $handle
 
 # Memory pin transitions at the slow corner
-set handle [open $build_dir/reports/sram_pins.txt w]
-set worst 0.0
-foreach pin [get_pins -of_objects [get_cells *u_macro] -filter "direction == input"] {
-  set name [get_full_name $pin]
-  if {![regexp {/(addr|wmask|csb|web|din)} $name]} continue
-  set slew [sta::time_sta_ui [sta::pin_slew [sta::find_pin $name] max]]
-  puts $handle [format "%-40s %.3f" $name $slew]
-  set worst [expr {max($worst, $slew)}]
+file delete $build_dir/reports/sram_pins.txt
+foreach pin [get_pins {*u_macro/addr* *u_macro/wmask* *u_macro/csb* *u_macro/web* *u_macro/din*}] {
+  report_slews $pin >> $build_dir/reports/sram_pins.txt
 }
-puts $handle [format "worst %.3f ns" $worst]
-close $handle
-puts [format "reports: worst memory input transition at ss %.3f ns" $worst]
 
 # Global route for the overflow estimate
 foreach {layer adjustment} $layer_adjustments {
