@@ -268,15 +268,19 @@ module threat_detector (
   end
 
   // Advisory state
+  // Decode the track into constant slices. Yosys reads a slice written at a variable
+  // base as a shift by a negative amount, which Verilator misreads in its netlist.
   logic [127:0] level_write_enable;
   logic [127:0] level_write_data;
 
   always_comb begin
     level_write_enable = '0;
     level_write_data = '0;
-    if ((state == ST_COMMIT) && level_change) begin
-      level_write_enable[2 * track +: 2] = 2'b11;
-      level_write_data[2 * track +: 2] = level_new;
+    for (int t = 0; t < 64; t++) begin
+      if ((state == ST_COMMIT) && level_change && (track == 6'(t))) begin
+        level_write_enable[2 * t +: 2] = 2'b11;
+        level_write_data[2 * t +: 2] = level_new;
+      end
     end
   end
 
