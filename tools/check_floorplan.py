@@ -23,7 +23,12 @@ PIN_SIDES = [
     (r"^bus_out\[", "south"),
     (r"^(host_|xmtr_|scan_core_|scan_trigger_)|^(clk_core|rst_core_n|scan_clk|scan_en|scan_mode)$", "east"),
 ]
-FAULTS = ["orientation", "channel", "pin_side", "bus_order", "utilization", "chain_length", "layers"]
+FAULTS = ["orientation", "channel", "pin_side", "bus_order", "utilization", "chain_length", "layers", "controller"]
+CONTROLLERS = {
+    "u_clock_controller_fe": ("clk_fe", 600.0),
+    "u_clock_controller_core": ("clk_core", None),
+}
+
 
 
 def read_settings(path):
@@ -264,6 +269,32 @@ def main():
     ordered = all(bus_x[bit]["in"] < bus_x[bit + 1]["in"] for bit in range(len(bus_x) - 1))
     check.result(bool(bus_x) and aligned and ordered,
                  f"bus_in in bit order along the north edge, bus_out straight below ({len(bus_x)} bits)")
+
+    # Clock controllers fixed where the plan puts them, their clock pins at mid-height
+    if args.fault == "controller":
+        mux = block.findInst("u_clock_controller_fe.u_clock_mux")
+        x, y = mux.getLocation()
+        mux.setPlacementStatus("PLACED")
+        mux.setLocation(x + int(300 * block.getDbUnitsPerMicron()), y)
+        mux.setPlacementStatus("FIRM")
+    core_x1 = microns(block, core.xMax())
+    middle = (core_y0 + core_y1) / 2
+    for prefix, (port, planned_x) in CONTROLLERS.items():
+        members = [inst for inst in block.getInsts() if inst.getName().startswith(prefix + ".")]
+        misplaced = []
+        for inst in members:
+            box = inst.getBBox()
+            x = microns(block, (box.xMin() + box.xMax()) // 2)
+            y = microns(block, (box.yMin() + box.yMax()) // 2)
+            near_x = abs(x - planned_x) <= 40 if planned_x is not None else core_x1 - x <= 60
+            if not (inst.isFixed() and near_x and abs(y - middle) <= 30):
+                misplaced.append(inst.getName())
+        pin = block.findBTerm(port).getBPins()[0].getBBox()
+        pin_y = microns(block, (pin.yMin() + pin.yMax()) // 2)
+        where = f"x = {planned_x:.0f} um" if planned_x is not None else "the east edge"
+        check.result(bool(members) and not misplaced and abs(pin_y - middle) <= 20,
+                     f"{prefix}: {len(members)} cells fixed by {where} at mid-height, {port} pin at y = {pin_y:.0f} um "
+                     f"{misplaced[:4] or ''}")
 
     # Routing layers
     layers = settings["signal_layers"]

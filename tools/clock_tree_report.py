@@ -123,7 +123,7 @@ def main():
                                CLOCK_TREE_REPORT=str(report), CLOCK_TREE_SPEF=str(Path(options.spef).resolve()) if options.spef else "")
             environment.setdefault("BUILD_DIR", str(tools.FLOW_DIR))
             tools.log(TOOL, f"{mode}: reading the database in OpenROAD")
-            code, _ = tools.run(TOOL, ["openroad", "-no_splash", "-threads", "3", "-exit",
+            code, _ = tools.run(TOOL, ["openroad", "-no_splash", "-threads", "2", "-exit",
                                        Path(__file__).resolve().parent / "clock_tree_report.tcl"],
                                 folder, f"openroad_{mode}.log", cwd=tools.ROOT, env=environment,
                                 echo=lambda line: "ERROR" in line or line.startswith("clock_tree_report"))
