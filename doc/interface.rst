@@ -54,8 +54,9 @@ ADC samples
 
 A sample is taken at every clk_fe rising edge with adc_valid high. Four samples
 with adc_chan 0, 1, 2 and 3 in that order make one sample set, or tick. A
-channel out of order discards the partial set and the next set starts at the
-next channel 0. Samples are ignored while the front end is in reset.
+channel 0 always starts a new set. Any other channel out of order discards the
+partial set and the next set starts at the next channel 0. Samples are ignored
+while the front end is in reset.
 
 Host receive
 ~~~~~~~~~~~~
@@ -75,7 +76,9 @@ host_tx_ready are both high. host_tx_ready enables the output register
 directly, so the block loads the next word whenever host_tx_ready is high or
 host_tx_valid is low, and runs one word a cycle. host_tx_valid never falls
 before its word has been taken. Words of one report are never interleaved with
-another report's, but there may be idle cycles between reports.
+another report's. The next report is granted without waiting for
+host_tx_ready, so a report that is ready when the previous one ends follows it
+without an idle cycle.
 
 Transmitter, alarm and bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -214,7 +217,8 @@ times are ticks from the window start.
 |          |      +---------+----------------------------------------------------+
 |          |      | [15:8]  | windows voided                                     |
 |          |      +---------+----------------------------------------------------+
-|          |      | [7:0]   | windows or entries lost for lack of room           |
+|          |      | [7:0]   | windows, entries or new tracks lost for lack of    |
+|          |      |         | room                                               |
 |          +------+---------+----------------------------------------------------+
 |          | 2    | [30:24] | valid tracks                                       |
 |          |      +---------+----------------------------------------------------+
@@ -290,7 +294,8 @@ Addr  Name               Access  Bits                                  Reset
                                  25 ft, [22:16] bearing
 0x0C  TRACK_LIMITS       RW      [3:0] misses to drop, [7:4] hits to   0x23
                                  confirm
-0x0D  OWN_ALT            RW      [15:0] signed, 25 ft                  0
+0x0D  OWN_ALT            RW      [15:0] signed, 25 ft, read back       0
+                                 without sign extension
 0x0E  STATUS_FLAGS       RO      [0] alarm, [1] front end in reset,    0
                                  [2] window open
 0x0F  ASSOC_WAIT_CYCLES  RO      [31:0] cycles with a reply waiting    0
@@ -301,10 +306,10 @@ Addr  Name               Access  Bits                                  Reset
 WINDOW_LEN, AMP_THRESHOLD, PULSE_WIDTH and MODES_THRESHOLD are also held by
 the front end, which gets them by the configuration handshake after every
 reset and every write that changes one of them. A READ returns the core's
-voted copy. ASSOC_WAIT_CYCLES and ASSOC_LOADS are cleared by a core reset only,
-and their ratio gives the association rate (64/N cycles a reply, 8 at the
-planned N = 8). The host must keep STEP_INTERVAL at least
-3.34 x (WINDOW_LEN + 520) + 9700.
+voted copy. ASSOC_WAIT_CYCLES and ASSOC_LOADS are cleared by a core reset only.
+Their ratio is the mean wait of a reply for its comparator slot, as the
+specification defines it, and not a flood rate. The host must keep
+STEP_INTERVAL at least 3.34 x (WINDOW_LEN + 520) + 9700.
 
 Resets
 ------
@@ -340,7 +345,7 @@ edge. In the table, that edge is the release.
      - as for rst_core_n
    * - host_alarm
      - unchanged, a pending front-end disagreement is dropped
-     - 0
+     - 0, then set after the release if a front-end disagreement was pending
      - 0
    * - xmtr_step, xmtr_trigger
      - unchanged, steps go on, a step fired while the core sees the front end
@@ -380,21 +385,27 @@ is correct.
      - Outcome
    * - word 0 of a track in u_track_range and u_track_alt
      - association sweep read (port 1) and tracker write (port 0)
-     - the tracker's write yields one cycle. A reply under test sees the old or
-       the new value, order free.
+     - the tracker's write waits one cycle when the sweep registers that track
+       at the same edge. A reply under test sees the old or the new value,
+       order free.
    * - u_assoc_table
      - retiring comparators' writes and tracker reads
-     - writes first, the read waits. At most two writes arrive in any 64/N
-       cycles, so no candidate is lost.
+     - writes first, the read waits. A retirement writes three words (two
+       reply words and one word with both candidates), and at most three
+       writes arrive in any 64/N cycles, so no candidate is lost.
    * - u_modec_list
-     - framer and degarbler writes and association-side reads
-     - writes first, the read waits one cycle
-   * - closed pulse list
-     - framer read and degarbler read
-     - both are served, order free
+     - framer writes and degarbler reads
+     - never together, because a window is framed before it is degarbled
    * - pulse lists and Mode S buffers
      - list_writer writes and framer or Mode S reads
      - never the same list, because the lists ping-pong per window
+   * - window lists
+     - both end entries of a new window while the previous window is still
+       processed
+     - the new window is dropped and counted in the STATUS overflows
+   * - reply stream
+     - replies of the next scan and the tracker's scan-end pass
+     - the replies wait until the pass has written the new predictions
    * - front-end configuration
      - host write of a front-end field and a configuration handshake in
        progress
@@ -412,10 +423,11 @@ is correct.
      - fixed priority, MODEC and MODES first, STATUS last, never interleaved
    * - front-end window
      - a marker while a window is open
-     - the marker is ignored and counted
+     - the marker is ignored, with no count at a port
    * - pulse and Mode S FIFOs
      - a push while the FIFO is full
-     - the entry is dropped and counted, an end-of-window entry waits for room
+     - the entry is dropped, with no count at a port. An end-of-window entry
+       waits for room.
 
 Integration
 -----------
@@ -446,9 +458,10 @@ Clocks and test
 ~~~~~~~~~~~~~~~
 
 clk_fe and clk_core are asynchronous to each other and must both run during
-either reset. scan_mode is static during a test. The tester holds scan_clk low
-while scan_en changes. A capture pattern raises one of scan_trigger_fe and
-scan_trigger_core, and the chosen domain gets exactly two functional pulses.
+either reset. scan_mode is static during a test. The tester must keep scan_en
+low whenever scan_mode changes and hold scan_clk low while scan_en changes. A
+capture pattern raises one of scan_trigger_fe and scan_trigger_core, and the
+chosen domain gets exactly two functional pulses.
 During shift, bus_out and the host outputs toggle with the chain data.
 
 Constraints by mode

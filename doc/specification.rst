@@ -29,43 +29,57 @@ else.
    =======================  ========  ==============================================
    adc_input                clk_fe    registers samples at the pins and checks the
                                       channel order
+   window_timer             clk_fe    tick counter, window stamp, opening and
+                                      closing of the window, end-of-window control
    cordic                   clk_fe    pipelined vectoring CORDIC, one sample per
                                       cycle shared by the four channels, giving
                                       magnitude and phase
    pulse_detector           clk_fe    leading edge, width and amplitude on the
                                       summed magnitude, phase differences
-                                      accumulated over the pulse, listening window
+                                      accumulated over the pulse
    bearing                  clk_fe    iterative arctangent of the accumulated phase
                                       differences, once per pulse
    modes_receiver           clk_fe    Mode S preamble correlator, bit slicer for 56
                                       and 112 bits, CRC-24 syndrome
    fe_crossing              both      pulse and Mode S FIFOs, marker, configuration
                                       and alarm crossings
+   async_fifo               both      Gray-pointer FIFO, used twice in fe_crossing
    fe_config                clk_fe    triplicated copy of the front-end thresholds
                                       with its own disagreement flag
+   reply_path               clk_core  wrapper of the reply-path units below and
+                                      their SRAM ports
    list_writer              clk_core  writes pulses and Mode S messages into the
                                       ping-pong lists and swaps them on the
-                                      end-of-window entry
+                                      end-of-window entries
    modec_framer             clk_core  finds F1 and F2 pairs in the closed pulse list
                                       and reads the code pulses
    degarbler                clk_core  resolves overlapping replies and marks garbled
                                       bits and phantoms
+   modes_reader             clk_core  reads the closed Mode S buffer, decodes
+                                      address and altitude, makes MODES reports
+   reply_merge              clk_core  puts a window's Mode C replies, then its
+                                      Mode S replies, into the reply stream and
+                                      inserts the scan_end token
    interrogation_sequencer  clk_core  whisper-shout steps, transmitter step and
                                       trigger, window markers
+   sram_port                clk_core  requester mux ahead of the pin registers of
+                                      one SRAM port, raw read data capture
    association              clk_core  ASSOC_COMPARATORS comparators sweeping the
-                                      track file
+                                      track file, candidate table writer
+   assoc_comparator         clk_core  one comparator with its best two matches
    tracker                  clk_core  candidate resolution, alpha-beta range and
                                       altitude filters, track start and drop
    threat_detector          clk_core  range and vertical tau tests, advisory state
    host_link                clk_core  packet parser with header and CRC checks,
-                                      registers, report sender
+                                      registers, report sender, front-end
+                                      configuration resend
    tmr_register             own       triplicated state with per-copy voters and a
                                       disagreement flag
    bus_pipe                 clk_core  two register stages of the 72-bit display bus
    clock_controller         own       one per fast domain, selects the functional
                                       clock, the shift clock or capture pulses
-   reset_sync, sync_cell    own       reset synchronizers and two-flop synchronizer
-                                      wrappers
+   reset_sync, sync_cell    own       reset synchronizers and flop synchronizer
+                                      wrappers of two to four stages
    =======================  ========  ==============================================
 
 The package parameter ASSOC_COMPARATORS sets the size. It is 8, may range from
@@ -87,12 +101,15 @@ Time is counted in front-end sample ticks. A sample set is four consecutive
 adc_valid cycles with adc_chan 0, 1, 2 and 3 in that order (0 is the north
 element, then east, south and west). A set completes on channel 3, and one
 completed set is one tick (24 MS/s nominal, 41.667 ns, 6.25 m of range). A
-channel out of order discards the partial set and counts an order error, and
-the next set starts at the next channel 0. A 16-bit tick counter in clk_fe
-counts completed sets and wraps.
+channel 0 always starts a new set. Any other channel out of order discards the
+partial set and the next set starts at the next channel 0. Either way a broken
+set raises one order error. A 16-bit tick counter in clk_fe counts completed
+sets and wraps.
 
 A marker from clk_core means that the transmitter fired. If no window is open,
 the marker opens one and the front end stamps it with the tick counter. The
+counter counts the sets completed at the input pins, and every set keeps that
+index through the CORDIC, so times do not depend on the CORDIC latency. The
 relative time of a tick is ``rel = tick - stamp`` modulo 2^16. A marker that
 arrives while a window is open is ignored and counted. Because the window is
 counted from the front end's own stamp, pulse times, window starts and window
@@ -106,17 +123,21 @@ very end of the window, plus the position tolerance and the widest pulse.
   ``rel < WINDOW_LEN + WINDOW_EXT``.
 * At ``rel = WINDOW_LEN + WINDOW_EXT`` the pulse path pushes an end-of-window
   entry through the same in-order path as the pulses, so it follows every pulse
-  of the window. A pulse still in progress at that tick is dropped.
-* A Mode S message whose preamble starts at ``rel < WINDOW_LEN + WINDOW_EXT``
-  is completed and pushed. The Mode S end-of-window entry is pushed once the
-  pulse end entry has been pushed and no message is in progress, so it follows
-  the window's last message.
+  of the window. A pulse still in progress at that tick is dropped, and so is a
+  pulse whose first tick not above is exactly that tick.
+* Preambles are tested only for a start t0 inside the open window, and a
+  message whose preamble starts at ``rel < WINDOW_LEN + WINDOW_EXT`` is
+  completed and pushed. The Mode S end-of-window entry is pushed once the pulse
+  end entry has been pushed, the last t0 of the window has been tested and no
+  message is in progress, so it follows the window's last message.
 * The window then closes. Pulses and messages are pushed only while a window
   is open.
 
 An end-of-window entry is never dropped. If its FIFO is full, the front end
 holds it until there is room. A pulse or message pushed into a full FIFO is
-dropped and counted as an overflow.
+dropped. The front end flags an order error, an ignored marker, a pulse lost by
+the bearing unit and an entry dropped at a full FIFO on internal strobes only,
+and none of them reaches a register or a STATUS count.
 
 WINDOW_LEN is at most 15,863, so ``WINDOW_LEN + WINDOW_EXT`` fits in 14 bits,
 the width of every time field. A core reset seen in clk_fe aborts the open
@@ -175,13 +196,20 @@ sin(theta) and ns_acc follows cos(theta).
 Bearing
 ~~~~~~~
 
-The bearing unit runs one iteration per cycle, once per accepted pulse. It is
-the vectoring CORDIC above with x = ns_acc and y = ew_acc, both sign-extended to
-20 bits, z 14-bit, the same pre-rotation, and iterations i = 0 to 11 with the
-table extended by A[10] = 3 and A[11] = 1. The bearing is (z + 64)[13:7], 7
-bits with 128 counts to one turn, where 0 is north and 32 is east. If ew_acc and
-ns_acc are both 0 the bearing is 0. The testbench allows +-1 LSB against the
-model's floating-point atan2.
+The bearing unit runs once per accepted pulse. It is the vectoring CORDIC
+above with x = ns_acc and y = ew_acc, both sign-extended to 20 bits, z 14-bit,
+the same pre-rotation, and iterations i = 0 to 11 with the table extended by
+A[10] = 3 and A[11] = 1. The bearing is (z + 64)[13:7], 7 bits with 128 counts
+to one turn, where 0 is north and 32 is east. If ew_acc and ns_acc are both 0
+the bearing is 0. The testbench allows +-1 LSB against the model's
+floating-point atan2.
+
+Each iteration takes two cycles, a shift cycle and an add cycle, because the
+variable shift and the 20-bit add do not fit one clk_fe cycle at ss. A pulse
+therefore takes 24 cycles (6 ticks). Two accepted pulses can wait for the
+engine, and a pulse that finds both places taken is lost (pulse_lost).
+Accepted pulses are at least WIDTH_MIN + 1 ticks apart, so with WIDTH_MIN of 5
+or more they never queue.
 
 Mode S receiver
 ~~~~~~~~~~~~~~~
@@ -209,26 +237,30 @@ whose parity field carries interrogator code 0.
 The pushed entry holds the length flag, data[111:0] (a 56-bit message sits in
 data[111:56] with data[55:0] zero), the syndrome, the time t0 relative to the
 window (14 bits), and the bearing. The bearing is that of the accepted pulse
-whose leading edge equals t0, and is marked invalid if no such pulse arrived.
+whose leading edge equals t0, looked up among the last 8 pulses pushed in the
+window, and is marked invalid if there is no such pulse.
 Stimulus places every edge on a tick boundary.
 
 Interrogation sequencer
 -----------------------
 
-While CONTROL.run is set, a scan starts every SCAN_PERIOD clk_core cycles, the
-first 16 cycles after run rises. A scan has SCAN_STEPS steps (0 means 16),
+While CONTROL.run is set, a scan starts every SCAN_PERIOD clk_core cycles.
+The first xmtr_trigger and marker come 16 cycles after the cycle in which the
+sequencer first reads run as 1. A scan has SCAN_STEPS steps (0 means 16),
 STEP_INTERVAL cycles apart, the first at the scan start. Step k, counted from
 0, sets xmtr_step to min(31, first + k x increment) from STEP_POWER, raises
 xmtr_trigger for one cycle, and sends a marker to the front end in the same
 cycle. xmtr_step holds its value until the next step.
 
 The scan ends once the last step's window has been processed, that is when
-list_writer has closed or voided its list and the framer has finished it. A
-scan_end token then follows that scan's replies into association. A step fired
-while the core sees the front end in reset gets no window, and its window
-counts as voided. Clearing run stops further steps. A core reset returns
-CONTROL to its reset value, so the sequencer stays stopped until the host sets
-run again.
+list_writer has closed or voided its list and the Mode S reader has finished
+it. A scan_end token then follows that window's Mode S replies into
+association. If a scan is still running when its period expires, the next scan
+starts in the cycle after it ends. A step fired while the core sees the front
+end in reset gets no window, and its window counts as voided. Clearing run
+stops further steps, but a scan already started still ends with its token. A
+core reset returns CONTROL to its reset value, so the sequencer stays stopped
+until the host sets run again.
 
 You must keep the step interval long enough for the window, a 112-bit Mode S
 message begun at its end, and margin:
@@ -242,6 +274,24 @@ must also leave room after the last step for its window and the scan-end pass.
 
 Reply processing
 ----------------
+
+Window lists
+~~~~~~~~~~~~
+
+list_writer writes each window's pulses, and its Mode S messages as five words
+each, into the free pulse list and Mode S buffer. When both end-of-window
+entries are in, it hands the pair to processing and swaps to the other pair.
+Processing runs the framer, the degarbler and the Mode S reader in turn on the
+closed window.
+
+The FIFOs never stall, so list_writer keeps taking entries in these cases:
+
+* A window holds at most 512 pulses, 51 Mode S messages and 51 framed Mode C
+  replies. Entries beyond these are lost and counted as overflows.
+* If both end entries of a window arrive while the previous window is still
+  being processed, the new window is dropped and counted as one overflow.
+* While the core sees the front end in reset, the open window is discarded and
+  window_voided strobes once. The FIFOs are drained.
 
 Mode C framing
 ~~~~~~~~~~~~~~
@@ -338,11 +388,12 @@ Association, tracking and threats
 Sweep and comparators
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each clk_core cycle the sweep address advances one track, cycling through 0 to
-63, and reads word 0 of both track halves on port 1. Comparator c is loaded
-with a waiting reply when the sweep is at track (c x 64/N) mod 64. One
-comparator therefore retires every 64/N cycles, and a loaded reply meets all 64
-tracks in 64 consecutive cycles.
+The sweep runs freely from reset. Each clk_core cycle it advances one track,
+cycling through 0 to 63, and reads word 0 (address track x 4) of both track
+halves on port 1. Each half has its own sweep address register at its pins.
+Comparator c is loaded with a waiting reply when the sweep is at track
+(c x 64/N) mod 64. One comparator therefore retires every 64/N cycles, and a
+loaded reply meets all 64 tracks in 64 consecutive cycles.
 
 A reply matches a valid track under these conditions, where r_pred is the
 track's predicted range in whole ticks:
@@ -354,14 +405,33 @@ track's predicted range in whole ticks:
   ``|r - r_pred| <= range gate``.
 
 Each comparator keeps its best two matches, the smallest ``|r - r_pred|`` first
-with ties to the lower track number, and writes them, at most two words, into
-u_assoc_table when it retires. The tracker reads them, and its reads yield to
-those writes.
+with ties to the lower track number. When it retires, it writes one entry of
+u_assoc_table in three words: the reply in words 0 and 1 and both candidates in
+word 2. The three writes fit in the 64/N cycles before the next comparator
+retires, so N may not exceed 16 and the table takes at most three writes in any
+64/N cycles. The tracker reads the entries in write order, and its reads yield
+to these writes. The table holds 64 entries, and a reply waits while no entry
+is free.
 
-The association rate is reported by the workload run as
-``FIGURE assoc_cycles_per_reply``, which is ASSOC_WAIT_CYCLES / ASSOC_LOADS
-(registers 0x0F and 0x10) read at the end of the run. While replies wait it is
-64/N, and the goal is 8 or less.
+At a scan_end token, association lets every comparator finish its sweep, writes
+a scan-end entry and loads nothing more until the tracker has finished its
+scan-end prediction pass. Replies of the next scan wait in the reply stream
+meanwhile, so none is tested against last scan's predictions. After a reset
+the tracker first clears word 0 of all 64 tracks, which takes about 70 cycles,
+and association loads nothing until then.
+
+``FIGURE assoc_cycles_per_reply`` is ASSOC_WAIT_CYCLES / ASSOC_LOADS
+(registers 0x0F and 0x10), read at the end of the workload run. The first
+counts the cycles in which an entry of the reply stream waits at association
+and the second the comparator loads, so the figure is the mean wait of a reply
+for its comparator slot. The framer hands replies over one at a time, so a
+reply seldom has another one ahead of it, and the workload run gives about 4.6
+cycles at N = 8. This is not a flood rate. Under a continuous flood a reply is
+loaded every 64/N cycles, 8 at N = 8. At N = 16 the candidate table's port,
+which the tracker's reads share with the writes, limits a flood to about one
+reply every 6 cycles instead of 4. These flood figures come from a simulation
+of association alone, which is not part of the testbench. The goal for the
+figure is 8 or less.
 
 Tracker
 ~~~~~~~
@@ -374,7 +444,7 @@ The tracker takes each reply in retire order:
 3. Otherwise, if the reply duplicates the reply that updated its best
    candidate (``|dr| <= 2`` and the same altitude), it is dropped.
 4. Otherwise it starts a new track in the lowest free slot. With no free slot
-   the reply is dropped and counted.
+   the reply is dropped and counted in the STATUS overflows (track_overflow).
 
 The range filter holds r in 1/16 tick (18 bits) and the rate v in 1/16 tick per
 scan (16 bits signed). An update with a measured range ``meas`` computes
@@ -386,9 +456,10 @@ of 25 ft and runs only on replies with alt_valid.
 At every scan end, a valid track that no reply updated in that scan coasts
 first, taking ``r = r_pred16``. Then each valid track computes
 ``r_pred16 = r + v`` and stores ``r_pred16 >> 4`` in word 0 as whole ticks, so
-a missed track keeps moving at its rate. The altitude filter coasts alike. Its hit count is the number of
-scans in which it was started or updated, saturating at 15. Its miss count is
-the number of scans since its last update, cleared by an update. The track is
+a missed track keeps moving at its rate. The altitude filter coasts alike. A
+track's hit count is the number of scans in which it was started or updated,
+saturating at 15. Its miss count is the number of scans since its last update,
+cleared by an update. The track is
 dropped once misses exceed TRACK_LIMITS.misses and is confirmed while hits are
 at least TRACK_LIMITS.hits. A dropped track's advisory level becomes none.
 
@@ -435,9 +506,15 @@ Memories and their ports
 
 All eight macros are sky130A OpenRAM 1rw1r macros on clk_core, behind the
 wrappers sram_512x32 and sram_256x32. Port 0 reads and writes and port 1 only
-reads. The address and controls are registered at a rising edge and the data is
-in the user's capture flop at the next rising edge. The macros have typical
-Liberty only, so every figure through them is an estimate with a 10% derate.
+reads. The user's pin registers set the address and controls at one rising
+edge, the macro registers them at the next, drives dout after the falling edge,
+and the data is in the user's capture flop at the rising edge after that. The
+wrappers invert the enables for the active-low csb and web pins, so one
+inverter stands between each of those pin registers and its pin. Where two
+units share a port, an sram_port selects the requester ahead of the pin
+registers, so a requester sees its data three cycles after its request. The
+macros have typical Liberty only, so every figure through them is an estimate
+with a 10% derate.
 
 .. list-table:: Macros
    :header-rows: 1
@@ -457,8 +534,8 @@ Liberty only, so every figure through them is an estimate with a 10% derate.
      - port 0 only
    * - u_modec_list
      - 256 x 32
-     - Mode C reply list
-     - port 0, shared by arbitration
+     - framed Mode C replies, five words each
+     - port 0, framer then degarbler
    * - u_assoc_table
      - 256 x 32
      - association candidate table
@@ -476,18 +553,20 @@ These rules keep every macro access legal:
 
 * list_writer and the framer never use the same pulse list, and list_writer
   and the Mode S reader never use the same Mode S buffer, because both pairs
-  swap on the end-of-window entry. The framer and the degarbler both read
-  the closed list, in either order.
+  swap on the end-of-window entries. Only the framer reads the closed pulse
+  list.
+* The framer writes a window's records into the Mode C list before the
+  degarbler starts reading them, so the two never meet. The sram_port gives
+  the write priority.
 * The macro does not allow a write on port 0 and a read on port 1 of the same
-  word in one cycle. When the sweep address equals the track that the tracker
-  writes, the tracker holds its write one cycle. A reply under test may
-  therefore see the track's old or new values, and either is correct.
-* Comparators retire one every 64/N cycles and write at most two words each,
-  so the candidate table takes at most two writes in any 64/N cycles and never
+  word in one cycle. The tracker holds a word 0 write for one cycle when the
+  track that the sweep registers at that edge is the track it writes. The
+  sweep moves on every cycle, so the write goes out at the next edge. A reply
+  under test may see the track's old or new values, and either is correct.
+* Every retirement writes three words of the candidate table within its 64/N
+  cycles, so the table takes at most three writes in any 64/N cycles and never
   loses a candidate when several comparators match one track. The tracker's
   reads wait for these writes.
-* On the Mode C list the framer and degarbler writes come first and the
-  association-side read waits one cycle.
 
 Unused port-1 enables are tied inactive. For IR analysis every macro is taken
 at 5 mW.
@@ -584,10 +663,11 @@ running domain changes asynchronously because of the other domain's reset.
      - none beyond the above
 
 After either reset ends, once the core sees itself and the front end out of
-reset, the core sends the whole front-end configuration again from its voted
+reset, host_link sends the whole front-end configuration again from its voted
 copy. After a core reset that copy holds the reset values, so the front-end
-thresholds return to their defaults until the host writes them again. The
-configuration is also sent whenever a host write changes a front-end field.
+thresholds return to their defaults until the host writes them again.
+host_link also sends the configuration whenever the voted front-end fields
+differ from the last word it sent.
 
 No port accepts a transfer while the logic behind it is in reset. During a core
 reset host_rx_ready, host_tx_valid and xmtr_trigger are 0, and during a
@@ -609,10 +689,10 @@ Each step is counted in the slower clock (12.5 ns).
    Time                Step
    ==================  ==========================================================
    3 x 12.5 = 37.5 ns  peer reset through the three-flop synchronizer
-   2 x 12.5 = 25.0 ns  cleared request or pointer back through a two-flop
-                       synchronizer
-   62.5 ns             sum
-   37.5 ns             margin for the first edge's phase, the asynchronous
+   4 x 12.5 = 50.0 ns  cleared request or pointer back through a four-stage
+                       control synchronizer
+   87.5 ns             sum
+   12.5 ns             margin for the first edge's phase, the asynchronous
                        assertion through the reset tree, and clock uncertainty
    100 ns              minimum length, eight clk_core periods
    ==================  ==========================================================
@@ -625,13 +705,12 @@ Clock-domain crossings
    =============================  ====================  ========================================
    Crossing                       Direction             Scheme
    =============================  ====================  ========================================
-   pulse FIFO                     fe to core            16 entries of 33 bits (entry and end
-                                                        flag), Gray pointers, two-flop pointer
-                                                        synchronizers
-   Mode S FIFO                    fe to core            4 entries of 160 bits, Gray pointers,
-                                                        two-flop pointer synchronizers
-   marker                         core to fe            toggle flop, two-flop synchronizer and
-                                                        edge detector
+   pulse FIFO                     fe to core            async_fifo, 16 entries of 33 bits
+                                                        (entry and end flag), Gray pointers
+   Mode S FIFO                    fe to core            async_fifo, 4 entries of 160 bits,
+                                                        Gray pointers
+   marker                         core to fe            toggle flop, synchronizer and edge
+                                                        detector
    configuration                  core to fe            four-phase request and acknowledge,
                                                         50-bit word held stable while the
                                                         request is up
@@ -644,6 +723,14 @@ Clock-domain crossings
                                                         clock
    =============================  ====================  ========================================
 
+The control synchronizers of the FIFO pointers, the marker and both handshakes
+have four stages, one more than the peer-reset synchronizers. A reset of one
+side moves that side's pointers and handshake flops at once, so the other side
+sees the peer-reset flag no later than any signal that the reset moved. The
+read side of each FIFO has an output register. The word held for the front end
+has no reset, so a core reset never changes it under a load that the front end
+has already started.
+
 The alarm crossing carries fe_config's disagreement. A disagreement sets a
 sticky pending flag in clk_fe, and pending raises the request. clk_core sets the
 sticky host alarm and raises the acknowledge. On the synchronized acknowledge
@@ -651,7 +738,8 @@ clk_fe clears pending, unless a new disagreement arrives in the same cycle, and
 drops the request. clk_core then drops the acknowledge. A disagreement during a
 handshake is covered by it, because the host alarm is sticky, and one in the
 cycle of the acknowledge keeps pending set and starts another handshake, so no
-flag is lost.
+flag is lost. Only a front-end reset clears pending. A disagreement still
+pending at a core reset is delivered after it and sets host_alarm.
 
 Every crossing path is bounded with ``set_max_delay -ignore_clock_latency`` to
 the faster clock's period (10.4 ns), which keeps the skew between Gray pointer
@@ -701,10 +789,12 @@ Triplicated state
 
 The configuration registers (CONTROL to OWN_ALT) and the advisory state are
 held in tmr_register instances on clk_core, and the front-end thresholds in a
-second one inside fe_config on clk_fe. Every protected bit has three flops.
-Every copy has its own per-bit majority voter, whose output is that copy's next
-state, so an upset in one copy is rewritten at the next edge. The logic reads
-the voted value, and a registered detector flags any copy that disagrees.
+second one inside fe_config on clk_fe. There are 339 protected bits: 161 of
+core configuration, 50 of front-end configuration and 128 of advisory state.
+Every protected bit has three flops. Every copy has its own per-bit majority
+voter, whose output is that copy's next state, so an upset in one copy is
+rewritten at the next edge. The logic reads the voted value, and a registered
+detector flags any copy that disagrees.
 
 This is the placement of voters after each replicated register, with the voter
 replicated along with the module, as described in the introduction of "An
@@ -712,15 +802,17 @@ Iterative Cell Switch Design for Hybrid Redundancy". It follows the finding of
 "On the Optimal Design of Triple Modular Redundancy Logic for SRAM-based FPGAs"
 (its abstract and its comparison of filter versions with and without voted
 registers) that the number and placement of voters, including voters on the
-registers, decide how well the triplicated logic tolerates upsets. The voters are distributed bit voters in
-the sense of section I (Introduction, on voting logic) of "Reconfigurable
-Triple Modular Redundant and N-Modular Redundant Systems with Variable
-Reliability in Multi-Processor Environment", so no single voter is a single
-point of failure.
+registers, decide how well the triplicated logic tolerates upsets. The voters
+are distributed bit voters in the sense of section I (Introduction, on voting
+logic) of "Reconfigurable Triple Modular Redundant and N-Modular Redundant
+Systems with Variable Reliability in Multi-Processor Environment", so no single
+voter is a single point of failure.
 
 host_alarm is the sticky OR of the core configuration flag, the advisory flag
 and the front-end alarm. Synthesis must keep the three copies and their voters
-apart, which needs keep attributes because Yosys merges equal registers.
+apart. Keep attributes hold the copies, but they alone let synthesis merge the
+voters, so each voter is an instantiated kit majority cell
+(sky130_fd_sc_hd__maj3_1), three for every bit.
 
 Floorplan
 ---------

@@ -59,8 +59,9 @@ module bearing (
   logic [5:0]         amplitude;
   logic signed [19:0] load_x;
   logic signed [19:0] load_y;
-  logic signed [19:0] x_shifted;
-  logic signed [19:0] y_shifted;
+  logic signed [19:0] x_step;
+  logic signed [19:0] y_step;
+  logic [13:0]        z_step;
   logic [13:0]        z_rounded;
   logic [13:0]        angle;
 
@@ -132,12 +133,20 @@ module bearing (
   assign load_x = 20'(signed'(head.north_south));
   assign load_y = 20'(signed'(head.east_west));
 
-  // Shift in one cycle and add in the next
-  // The variable shift and a 20-bit add do not fit one clk_fe cycle at the slow corner.
+  // Shift and sign the steps in one cycle, add them in the next
+  // The variable shift, the choice of direction and a 20-bit add do not fit one
+  // clk_fe cycle at the slow corner. y keeps its sign between the two cycles.
   always_ff @(posedge clk) begin
     if (busy && !add_phase) begin
-      x_shifted <= x >>> iteration;
-      y_shifted <= y >>> iteration;
+      if (!y[19]) begin
+        x_step <= y >>> iteration;
+        y_step <= -(x >>> iteration);
+        z_step <= angle;
+      end else begin
+        x_step <= -(y >>> iteration);
+        y_step <= x >>> iteration;
+        z_step <= -angle;
+      end
     end
   end
 
@@ -157,15 +166,9 @@ module bearing (
       width <= head.width;
       amplitude <= head.amplitude;
     end else if (busy && add_phase) begin
-      if (!y[19]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        z <= z + angle;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        z <= z - angle;
-      end
+      x <= x + x_step;
+      y <= y + y_step;
+      z <= z + z_step;
     end
   end
 
