@@ -2,15 +2,17 @@
 
 DESIGN := citrine_srp
 BUILD := build/$(DESIGN)
-OPENROAD := openroad -no_splash -threads 6 -exit
+OPENROAD := openroad -no_splash -threads 8 -exit
 YOSYS := TMPDIR=/tmp yosys -q
+PYTHON_EXE ?= python3
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcard constraints/*.sdc))
 VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 
-.PHONY: all synth scan floorplan pdn place cts_trial reports early check check_faults picture clean FORCE
+# ci, ci_function and ci_flow are listed below
+.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts_trial reports early check check_faults picture ci_flow clean FORCE
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
@@ -80,11 +82,13 @@ $(BUILD)/reports/inputs.sha: $(BUILD)/place/placed.odb flow/reports.tcl flow/tim
 	$(call hash,Placement)
 $(BUILD)/reports/congestion.rpt: $(BUILD)/reports/inputs.sha
 	$(OPENROAD) -log $(BUILD)/reports/reports.log flow/reports.tcl
+	sed -n '/GRT-0096/,/^Total/p' $(BUILD)/reports/reports.log > $(BUILD)/reports/overflow.txt
+	cat $(BUILD)/reports/overflow.txt
 reports: $(BUILD)/reports/congestion.rpt
 
 # Floorplan and scan targets on the placed design
 CHECK := openroad -python -exit tools/check_floorplan.py $(BUILD)/place/placed.odb --floorplan $(BUILD)/floorplan/$(DESIGN).odb
-FAULTS := orientation channel pin_side bus_order utilization chain_length layers
+FAULTS := orientation channel pin_side bus_order utilization chain_length layers controller
 check: $(BUILD)/place/placed.odb
 	$(CHECK)
 
@@ -100,12 +104,25 @@ check_faults: $(BUILD)/place/placed.odb
 # Layout picture
 $(BUILD)/reports/placed.png: $(BUILD)/place/placed.odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) flow/picture.tcl
-	python3 flow/picture.py
+	$(PYTHON_EXE) flow/picture.py
 picture: $(BUILD)/reports/placed.png
 
 # Constraints and taps before routing
 early: $(BUILD)/place/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb --out build/so_early
+
+# Continuous integration: the flow through placement, the floorplan check with its faults, and the early sign-off
+# The place stage stops on an illegal placement or an unconnected supply, and the early run on an unconstrained
+# endpoint or a constraint that matches nothing.
+ci_flow: check check_faults early
+
+# Model self-test, bench, coverage and mutants under signoff
+ci_function:
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# The test command
+ci: ci_function ci_flow
 
 clean:
 	rm -rf $(BUILD)

@@ -6,15 +6,10 @@ set_case_analysis 0 [get_ports scan_mode]
 # Hold shift off: every scan flop takes its D input
 set_case_analysis 0 [get_ports scan_en]
 
-# Select the tree clocks
-set fe_tree_master clk_fe
-set core_tree_master clk_core
-array set tree_setup_uncertainty {clk_fe_tree 0.30 clk_core_tree 0.35}
-
 set constraint_dir [file dirname [info script]]
-source $constraint_dir/controllers.sdc
 source $constraint_dir/clocks.sdc
 source $constraint_dir/interfaces.sdc
 source $constraint_dir/functional_ports.sdc
+source $constraint_dir/scan_ports.sdc
 source $constraint_dir/crossings.sdc
 source $constraint_dir/asynchronous.sdc

@@ -6,31 +6,25 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold shift on: the controllers pass scan_clk and every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
-# Select the tree clocks
-# Both trees run from scan_clk, so paths between them are timed as one synchronous clock at 25 MHz.
-set fe_tree_master scan_clk
-set core_tree_master scan_clk
-array set tree_setup_uncertainty {clk_fe_tree 1.2 clk_core_tree 1.2}
-
 set constraint_dir [file dirname [info script]]
-source $constraint_dir/controllers.sdc
 source $constraint_dir/clocks.sdc
 source $constraint_dir/interfaces.sdc
 
-# Scan data ports, against each domain's tree as scan_clk reaches it
-set fe_outside [at_mean_arrival clk_fe_tree]
-set_input_delay {*}$fe_outside -max 10.0 [get_ports {scan_fe_in[*]}]
-set_input_delay {*}$fe_outside -min 0.0 [get_ports {scan_fe_in[*]}]
-set_output_delay {*}$fe_outside -max 10.0 [get_ports {scan_fe_out[*]}]
-set_output_delay {*}$fe_outside -min 0.0 [get_ports {scan_fe_out[*]}]
-set core_outside [at_mean_arrival clk_core_tree]
-set_input_delay {*}$core_outside -max 10.0 [get_ports {scan_core_in[*]}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_core_in[*]}]
-set_output_delay {*}$core_outside -max 10.0 [get_ports {scan_core_out[*]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_core_out[*]}]
+source $constraint_dir/scan_ports.sdc
 
 # Functional ports during shift
-# The tester holds the functional ports still while it shifts. They keep their budgets against the shift clock,
-# so that no register input or output is left unconstrained.
-source $constraint_dir/functional_ports.sdc
+# The tester drives and strobes the functional ports on scan_clk while it shifts, 10 ns after the edge at the pins.
+# The limits give these ports no budget in shift, so each is bounded by the 30 ns left of the cycle, as the scan
+# data ports are, instead of by a port delay.
+set functional_inputs [get_ports {adc_i[*] adc_q[*] adc_chan[*] adc_valid host_rx_data[*] host_rx_valid host_tx_ready bus_in[*]}]
+set functional_outputs [get_ports {host_rx_ready host_tx_data[*] host_tx_valid host_alarm xmtr_step[*] xmtr_trigger bus_out[*]}]
+# Bound each functional input to its register by the tester's 30 ns
+set_max_delay 30.0 -ignore_clock_latency -from $functional_inputs
+# Keep a hold bound on each functional input
+set_min_delay 0.0 -ignore_clock_latency -from $functional_inputs
+# Bound each functional output from its register by the tester's 30 ns
+set_max_delay 30.0 -ignore_clock_latency -to $functional_outputs
+# Keep a hold bound on each functional output
+set_min_delay 0.0 -ignore_clock_latency -to $functional_outputs
+
 source $constraint_dir/asynchronous.sdc

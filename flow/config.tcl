@@ -3,7 +3,7 @@
 # Kit and views
 set design citrine_srp
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/citrine_srp"}]
-set threads 6
+set threads 8
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
@@ -80,3 +80,4 @@ set budget_controller 0.6
 set budget_trunk 2.2
 set budget_leaves 0.5
 set insertion_limit 3.5
+set skew_limit 0.6

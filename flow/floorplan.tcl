@@ -84,11 +84,120 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Clock controllers
+# Each controller's cells are found by name and packed around the point that the plan gives, then fixed, so that the
+# placer cannot pull the clock gates, the output mux and its buffer apart.
+proc clock_controller_cells {prefix} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$prefix.*" [$inst getName]]} { lappend cells $inst }
+  }
+  if {![llength $cells]} { error "floorplan: no cells of $prefix" }
+  return $cells
+}
+
+# Drive each controller's tree through a strong buffer beside its mux
+# The mux alone would drive the long wire to the tree's root buffer.
+foreach prefix {u_clock_controller_fe u_clock_controller_core} {
+  set mux [$block findInst $prefix.u_clock_mux]
+  if {$mux eq "NULL"} { error "floorplan: $prefix.u_clock_mux not found" }
+  set output [$mux findITerm X]
+  set tree_net [$output getNet]
+  set mux_net [odb::dbNet_create $block "$prefix.clock_mux_out"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] "$prefix.u_clock_buffer"]
+  $output disconnect
+  $output connect $mux_net
+  [$buffer findITerm A] connect $mux_net
+  [$buffer findITerm X] connect $tree_net
+}
+
+# Pack cells into free sites of the rows nearest a point, closest first
+proc pack_cells {cells x y} {
+  set block [ord::get_db_block]
+  set site_width [ord::microns_to_dbu 0.46]
+  set x [ord::microns_to_dbu $x]
+  set y [ord::microns_to_dbu $y]
+  set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    set origin [$row getOrigin]
+    set distance [expr {abs([lindex $origin 1] - $y)}]
+    expr {$distance < [ord::microns_to_dbu 30] ? [list $distance $row] : [continue]}
+  }]]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach item $rows {
+    set row [lindex $item 1]
+    set bounds [$row getBBox]
+    set used($row) {}
+    foreach box $placed {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < [$bounds yMax] && $y1 > [$bounds yMin]} { lappend used($row) [list $x0 $x1] }
+    }
+  }
+  foreach inst $cells {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach item $rows {
+      set row [lindex $item 1]
+      set bounds [$row getBBox]
+      set row_x0 [$bounds xMin]
+      set start [expr {$row_x0 + (($x - $width / 2 - $row_x0) / $site_width) * $site_width}]
+      set free 0
+      for {set step 0} {$step < 200} {incr step} {
+        set candidate [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site_width}]
+        if {$candidate < $row_x0 || $candidate + $width > [$bounds xMax]} continue
+        set free 1
+        foreach span $used($row) {
+          if {$candidate < [lindex $span 1] && $candidate + $width > [lindex $span 0]} { set free 0; break }
+        }
+        if {$free} break
+      }
+      if {!$free} continue
+      set cost [expr {abs($candidate + $width / 2 - $x) + [lindex $item 0]}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $candidate] }
+    }
+    if {$best eq ""} { error "floorplan: no free site for [$inst getName]" }
+    lassign $best cost row candidate
+    $inst setOrient [$row getOrient]
+    $inst setLocation $candidate [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    lappend used($row) [list $candidate [expr {$candidate + $width}]]
+  }
+}
+
+# Place the clk_core controller just inside the east edge and the clk_fe controller east of the front end, both at mid-height
+# The clock path cells go first, so they take the sites nearest the point.
+set controller_y [expr {($core_y0 + $core_y1) / 2}]
+set controller_x(u_clock_controller_core) [expr {$core_x1 - 20}]
+set controller_x(u_clock_controller_fe) 600.0
+foreach prefix {u_clock_controller_fe u_clock_controller_core} {
+  set cells [clock_controller_cells $prefix]
+  set first [lmap name {u_clock_buffer u_clock_mux u_func_gate.u_cell u_scan_gate.u_cell} {$block findInst $prefix.$name}]
+  set cells [concat $first [lmap inst $cells {expr {$inst in $first ? [continue] : $inst}}]]
+  pack_cells $cells $controller_x($prefix) $controller_y
+  set box [[lindex $cells 0] getBBox]
+  puts [format "floorplan: %s %d cells fixed at %.1f %.1f um" $prefix [llength $cells] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+}
+
+# Put the clock pins at mid-height, beside their controllers
+# scan_clk enters next to clk_core and runs on to both controllers.
+set die [$block getDieArea]
+set die_x0 [ord::dbu_to_microns [$die xMin]]
+set die_x1 [ord::dbu_to_microns [$die xMax]]
+place_pin -pin_name clk_fe -layer met3 -location [list $die_x0 $controller_y] -pin_size {1.0 0.3} -force_to_die_boundary
+place_pin -pin_name clk_core -layer met3 -location [list $die_x1 $controller_y] -pin_size {1.0 0.3} -force_to_die_boundary
+place_pin -pin_name scan_clk -layer met3 -location [list $die_x1 [expr {$controller_y - 10}]] -pin_size {1.0 0.3} -force_to_die_boundary
+
 # Pins on the west edge, beside the front end in the middle row
 set middle_y1 [expr {$middle_y + [macro_height [macro u_track_range*]]}]
 set west_pins [concat \
   [lmap bterm [$block getBTerms] {expr {[string match {adc_*} [$bterm getName]] ? [$bterm getName] : [continue]}}] \
-  clk_fe rst_fe_n \
+  rst_fe_n \
   [lmap bterm [$block getBTerms] {expr {[string match {scan_fe_*} [$bterm getName]] ? [$bterm getName] : [continue]}}]]
 set_io_pin_constraint -pin_names $west_pins -region left:[expr {$middle_y - 200}]-[expr {$middle_y1 + 200}]
 
@@ -106,18 +215,17 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
   place_pin -pin_name "bus_out\[$bit\]" -layer met2 -location [list $x $die_y0] -pin_size {0.28 1.0} -force_to_die_boundary
 }
 
-# East edge: host link and transmitter above mid-height, the core clock at it, test pins below
-# The three regions must not overlap, or the pin placer gives up.
+# East edge: host link and transmitter above mid-height, test pins below
+# The two regions keep clear of the clock pins at mid-height, or the pin placer gives up.
 set die_y_middle [expr {($die_y0 + $die_y1) / 2}]
 set host_pins {}
 set test_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^(host_|xmtr_)} $name]} { lappend host_pins $name }
-  if {[regexp {^(scan_core_|scan_trigger_)} $name] || $name in {rst_core_n scan_clk scan_en scan_mode}} { lappend test_pins $name }
+  if {[regexp {^(scan_core_|scan_trigger_)} $name] || $name in {rst_core_n scan_en scan_mode}} { lappend test_pins $name }
 }
 set_io_pin_constraint -pin_names $host_pins -region right:[expr {$die_y_middle + 20}]-[expr {$die_y1 - 50}]
-set_io_pin_constraint -pin_names clk_core -region right:[expr {$die_y_middle - 10}]-[expr {$die_y_middle + 10}]
 set_io_pin_constraint -pin_names $test_pins -region right:[expr {$die_y0 + 50}]-[expr {$die_y_middle - 20}]
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 

@@ -33,6 +33,13 @@ puts "place: global placement [expr {[clock seconds] - $start}] s"
 
 write_db $place_dir/global.odb
 
+# Give every tied pin its own tie cell
+# Synthesis leaves one tie cell for each value, and its nets spread over the die reach the unused memory ports
+# with transitions of about 7 ns.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+repair_tie_fanout -separation 5 $tie_library/$tie_cell/LO
+repair_tie_fanout -separation 5 $tie_library/$tie_cell/HI
+
 # Stitch scan chains by location
 source flow/stitch.tcl
 
@@ -54,6 +61,11 @@ puts "place: repair_timing [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Stop on a cell that the grid does not reach
+foreach net {vccd1 vssd1} {
+  if {![check_power_grid -net $net]} { error "place: $net does not reach every cell" }
+}
 
 # Report slack per clock
 source flow/timing_report.tcl

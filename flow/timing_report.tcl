@@ -3,7 +3,7 @@
 proc timing_report {file} {
   set handle [open $file w]
   foreach corner [sta::scenes] {
-    foreach clock {clk_fe_tree clk_core_tree} {
+    foreach clock {clk_fe clk_core scan_clk} {
       foreach side {max min} {
         set worst ""
         set total 0.0
@@ -14,8 +14,12 @@ proc timing_report {file} {
           if {$worst eq "" || $slack < $worst} { set worst $slack }
           if {$slack < 0} { set total [expr {$total + $slack}]; incr count }
         }
-        set line [format "timing: %-5s %-13s %s WNS %8.3f TNS %10.3f failing %d" $corner $clock \
-          [expr {$side eq "max" ? "setup" : "hold "}] [expr {$worst eq "" ? 0 : $worst}] $total $count]
+        if {$worst eq ""} {
+          set line [format "timing: %-5s %-8s %s no paths" $corner $clock [expr {$side eq "max" ? "setup" : "hold "}]]
+        } else {
+          set line [format "timing: %-5s %-8s %s WNS %8.3f TNS %10.3f failing %d" $corner $clock \
+            [expr {$side eq "max" ? "setup" : "hold "}] $worst $total $count]
+        }
         puts $line
         puts $handle $line
       }
