@@ -331,7 +331,7 @@ exceptions:
 A framed pair whose F1 or F2 lies within +-2 ticks of a pulse position of
 another framed reply, and whose F1 and F2 amplitudes differ by more than 3, is
 a phantom. A phantom is reported with phantom set (when reply reports are on)
-and is not passed to association. A phantom still counts as a framed reply S in
+and is not passed to association. A garbled slot reports its code bit as present (1), with its bit set in the garble mask. A phantom still counts as a framed reply S in
 the degarbling of the others, since its pulses are real pulses of the list.
 A slot claimed by one reply's amplitude reads 0 for R even where a third reply
 would garble it.

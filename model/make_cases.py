@@ -27,6 +27,7 @@ END_ABORT = 2
 
 FLAG_FIGURE = 1
 FLAG_RANDOM_READY = 2
+FLAG_ADC_GAPS = 4
 
 # The window stamp may land one tick later in some windows than in others. Variant
 # number v takes the late stamp in scan n when bit (n mod 5) of v is set, so every
@@ -153,9 +154,7 @@ def expect_modec(reply, true_bearing):
     bearing_window(expected, 1, 9, true_bearing, reply["bearing"])
     expected.interval(1, 1, 6, reply["amplitude"] - 1, reply["amplitude"] + 1)
     expected.exact(2, 20, 12, reply["garble_mask"])
-    for n in range(12):
-        if not reply["garble_mask"] >> n & 1:
-            expected.exact(2, 4 + n, 1, reply["code"] >> n)
+    expected.exact(2, 4, 12, reply["code"])
     return expected
 
 
@@ -332,7 +331,9 @@ def run_radar(case, epoch_spec):
     if epoch_spec.get("start_entries") is not None:
         start_stream = case.stream(epoch_spec["start_entries"])
     else:
-        packets = model.write_packets(pairs)
+        packets = [model.host_packet(model.PACKET_READ, [address])
+                   for address in epoch_spec.get("first_reads", [])]
+        packets += model.write_packets(pairs)
         if epoch_spec.get("own_alt") is not None:
             packets.append(model.host_packet(model.PACKET_OWN_ALT, [epoch_spec["own_alt"] & 0xFFFF]))
         packets += model.write_packets([(0x01, control)])
@@ -581,6 +582,8 @@ def case_window_edge():
 
 def case_modes():
     case = Case("modes", 14)
+    # idle ADC cycles change no tick, so they change no message
+    case.flags = FLAG_ADC_GAPS
     # Message starts in one window stay 12 ticks apart, so no two of their pulses sit
     # one framing interval apart and the framer finds no Mode C reply in them.
     pairs, _ = radar_config(4000, 2)
@@ -605,6 +608,37 @@ def case_modes():
     return case
 
 
+def single_slot_code(index):
+    return 1 << (11 - model.CODE_ORDER.index(model.SLOT_NAMES[index]))
+
+
+def shared_slot_pair(case, start, slot, amplitudes, phase_step, gap):
+    """R with one code pulse in slot, and S with one code pulse in the slot before it,
+    placed so the two land on one pulse. Phases and bearing are drawn until that merged
+    pulse is within 2 steps of R's F1 amplitude and gap(S's F1 amplitude, merged) holds."""
+    before = slot - 1 if model.SLOT_NAMES[slot - 1] != "X" else slot - 2
+    offset = model.SLOT_OFFSETS[slot] - model.SLOT_OFFSETS[before]
+    config = model.FrontEndConfig(2000, 100, 8, 16, 8191)
+    while True:
+        bearing = case.random.uniform(0, 360)
+        phase = case.random.random()
+        other = phase + (phase_step if phase_step is not None else case.random.random())
+        r = modec_reply(start, 0, amplitudes[0], bearing, phase, code=single_slot_code(slot))
+        s = modec_reply(start + offset, 0, amplitudes[1], bearing, other,
+                        code=single_slot_code(before))
+        entries, _, _, _ = model.front_end_window(r.pulses + s.pulses, config)
+        margins = []
+        framed = model.modec_replies(entries, 2000, margins)
+        if any(m in (3, 4) for m in margins) or len(framed) != 2 or any(f["phantom"] for f in framed):
+            continue
+        amplitude = {e["time"]: e["amplitude"] for e in entries}
+        merged = amplitude.get(start + model.SLOT_OFFSETS[slot])
+        if merged is None or [f["time"] for f in framed] != [start, start + offset]:
+            continue
+        if abs(merged - amplitude[start]) <= 2 and gap(amplitude[start + offset], merged):
+            return [(r, bearing), (s, bearing)]
+
+
 def case_modec_garble():
     case = Case("modec_garble", 15)
     pairs, _ = radar_config(2000, 1)
@@ -618,6 +652,29 @@ def case_modec_garble():
         second = target_reply(case, 900 + 974, 140, 175.0, amplitude=300)
         schedule[(scan, 0)] = [weak, strong, first, second]
     run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 2, "schedule": schedule,
+                     "clean": False})
+
+    # Put a shared pulse on each of R's slots but C1, in two kinds of pair. A weak S 17
+    # or 18 steps below the merged pulse leaves the slot to R. Equal replies a third of
+    # a turn apart garble the slot, which still reads as present.
+    pairs, _ = radar_config(2000, 6, amp_threshold=100)
+    slots = [k for k in range(1, 13) if model.SLOT_NAMES[k] != "X"]
+    scenes = [shared_slot_pair(case, 0, k, (400, 30), None,
+                               lambda weak, merged: abs(merged - weak) in (17, 18))
+              for k in slots]
+    scenes += [shared_slot_pair(case, 0, k, (250, 250), case.random.choice([1 / 3, -1 / 3]),
+                                lambda other, merged: abs(merged - other) <= 1)
+               for k in slots]
+    schedule = {}
+    for number, scene in enumerate(scenes):
+        start = 100 + 600 * (number % 4)
+        moved = []
+        for reply, bearing in scene:
+            shifted = [model.Pulse(p.start + start, p.width, p.amplitude, p.bearing, p.phase)
+                       for p in reply.pulses]
+            moved.append((Reply(shifted, reply.label, reply.code), bearing))
+        schedule.setdefault((0, number // 4), []).extend(moved)
+    run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 1, "schedule": schedule,
                      "clean": False})
     final_reads(case, [0x08])
     return case
@@ -640,8 +697,29 @@ def case_advisories():
         ]
     actions = [{"kind": ACTION_SEND, "scan": 2, "step": 0, "delay": 400, "pairs": [(0x0A, 5)]}]
     run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 400, "scans": 4,
-                     "schedule": schedule, "actions": actions})
-    final_reads(case, [0x0A, 0x0D])
+                     "schedule": schedule, "actions": actions, "end": END_SCAN_TEST})
+
+    # A distant target closing fast draws its advisories from the tau tests at level 6,
+    # beyond 4096 ticks. The others jump 220 ticks after their first scan, and 225 ticks
+    # past the prediction two scans later, inside the widest range gate. Each has a decoy
+    # 17 ticks ahead at its altitude, which only the bearing gate keeps off its track, on
+    # a new bearing every scan. The fourth scan has no decoys, so its jumps reach the
+    # comparators one after another.
+    pairs, _ = radar_config(5000, 1, sensitivity=6, gates=(8 << 16) | (20 << 8) | 255)
+    schedule = {}
+    turns = [90.0, 180.0, 270.0, 135.0, 225.0]
+    for scan in range(5):
+        replies = [target_reply(case, 4950 - 150 * scan, 100, 75.0)]
+        for slot in range(6):
+            start = 300 + 527 * slot + [0, 220, 220, 486, 486][scan]
+            bearing = 40.0 * slot + 7
+            if scan != 3:
+                replies.append(target_reply(case, start - 17, 40 + 20 * slot, bearing + turns[scan]))
+            replies.append(target_reply(case, start, 40 + 20 * slot, bearing))
+        schedule[(scan, 0)] = replies
+    run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 400, "scans": 5,
+                     "schedule": schedule})
+    final_reads(case, [0x0A, 0x0D, 0x0B])
     return case
 
 
@@ -700,7 +778,9 @@ def case_resets_core():
     for scan in range(2):
         schedule[(scan, 0)] = [target_reply(case, 350, 110, 80.0)]
         schedule[(scan, 1)] = [target_reply(case, 600, 90, 240.0)]
-    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
+    # the reset fell inside an open window, which must read as closed afterwards
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule,
+                     "first_reads": [0x0E, 0x01]})
     final_reads(case, [0x01, 0x03])
     return case
 
@@ -819,7 +899,21 @@ def case_host_errors():
     write(0x0A, 0)
     read(0x0A)
     add(model.write_packets([(0x04, 7), (0x05, 0x1FF), (0x0C, 0x45), (0x0D, 0x0123)])[0])
-    for address in (0x04, 0x05, 0x0C, 0x0D, 0x0E):
+    for address in (0x04, 0x05, 0x0C, 0x0D):
+        read(address)
+    # put OWN_ALT and its one-bit aliases in every pair of a write
+    for position in range(4):
+        pairs = [(0x0C, 0x30 + position), (0x04, 8 + position), (0x0A, 2 + position),
+                 (0x05, 0x40 + position)]
+        pairs[position] = (0x0D, 0x0200 + 17 * position)
+        add(model.write_packets(pairs)[0])
+        read(0x0D)
+        aliases = [(0x0D | (1 << bit), 0x7700 + bit) for bit in (4, 5, 6, 7)]
+        aliases[position] = (0x0D | 0x100, 0x7800)
+        add(model.write_packets(aliases)[0])
+        read(0x0D)
+        read(0x4D)
+    for address in (0x0C, 0x04, 0x0A, 0x05, 0x0E):
         read(address)
     stream = case.stream(entries)
     case.host.reset()

@@ -78,6 +78,7 @@ module citrine_srp_tb;
   logic scan_test_active = 1'b0;
   logic random_ready = 1'b0;
   logic want_figure = 1'b0;
+  logic adc_gaps = 1'b0;
 
   // Case file contents
   logic [31:0] case_words [CASE_WORDS];
@@ -162,6 +163,7 @@ module citrine_srp_tb;
     final_stream = case_word(6);
     want_figure = case_words[7][0];
     random_ready = case_words[7][1];
+    adc_gaps = case_words[7][2];
     index = 8;
     tag = case_word(index);
     if (tag != 32'h45504F43) fail("case file: epoch section");
@@ -210,7 +212,6 @@ module citrine_srp_tb;
   longint reference_tick = -1;
   logic trigger_seen = 1'b0;
   int trigger_key = 0;
-  longint fe_cycle = 0;
 
   function automatic int field10(input logic [31:0] word, input int lsb);
     logic [9:0] value;
@@ -261,33 +262,43 @@ module citrine_srp_tb;
   endfunction
 
   // Drive one sample per clk_fe cycle, channels in order, edges on set boundaries
+  // With gaps on, about one cycle in 24 carries no sample and random data instead.
+  longint sample_count = 0;
+
   always @(negedge clk_fe) begin
     int channel;
     longint relative;
     int i_value;
     int q_value;
-    channel = int'(fe_cycle % 4);
-    if (channel == 0) begin
-      if (fe_cycle != 0) fe_tick = fe_tick + 1;
-      if (trigger_seen) begin
-        trigger_seen = 1'b0;
-        reference_tick = fe_tick;
-        build_timeline(trigger_key);
-        start_actions(trigger_key);
+    if (adc_gaps && $urandom_range(23) == 0) begin
+      adc_valid <= 1'b0;
+      adc_chan <= 2'($urandom());
+      adc_i <= 10'($urandom());
+      adc_q <= 10'($urandom());
+    end else begin
+      channel = int'(sample_count % 4);
+      if (channel == 0) begin
+        if (sample_count != 0) fe_tick = fe_tick + 1;
+        if (trigger_seen) begin
+          trigger_seen = 1'b0;
+          reference_tick = fe_tick;
+          build_timeline(trigger_key);
+          start_actions(trigger_key);
+        end
       end
+      relative = fe_tick - reference_tick;
+      i_value = $urandom_range(2) - 1;
+      q_value = $urandom_range(2) - 1;
+      if (reference_tick >= 0 && relative >= 0 && relative < timeline_length) begin
+        i_value += timeline_i[relative][channel];
+        q_value += timeline_q[relative][channel];
+      end
+      adc_valid <= 1'b1;
+      adc_chan <= channel[1:0];
+      adc_i <= clip10(i_value);
+      adc_q <= clip10(q_value);
+      sample_count = sample_count + 1;
     end
-    relative = fe_tick - reference_tick;
-    i_value = $urandom_range(2) - 1;
-    q_value = $urandom_range(2) - 1;
-    if (reference_tick >= 0 && relative >= 0 && relative < timeline_length) begin
-      i_value += timeline_i[relative][channel];
-      q_value += timeline_q[relative][channel];
-    end
-    adc_valid <= 1'b1;
-    adc_chan <= channel[1:0];
-    adc_i <= clip10(i_value);
-    adc_q <= clip10(q_value);
-    fe_cycle = fe_cycle + 1;
   end
 
   // ------------------------------------------------------------ transmitter steps
@@ -608,19 +619,30 @@ module citrine_srp_tb;
   endtask
 
   task automatic scan_test();
+    logic [71:0] captured;
     $display("[%0t] scan test: shift, capture on each domain, shift, back to functional", $time);
     scan_test_active = 1'b1;
+    bus_in = {$urandom(), $urandom(), 8'($urandom())};
     #100;
     scan_mode = 1'b1;
     #50 scan_en = 1'b1;
     #50;
     shift_cycles(24);
     #50 scan_en = 1'b0;
+
+    // hold a new bus word, so the core's two capture pulses carry it through both stages
+    captured = ~bus_in;
+    bus_in = captured;
     #10 scan_trigger_fe = 1'b1;
     #200 scan_trigger_fe = 1'b0;
     #300 scan_trigger_core = 1'b1;
     #200 scan_trigger_core = 1'b0;
-    #300 scan_en = 1'b1;
+    #300;
+    if (bus_out !== captured)
+      fail($sformatf("bus_out %h after the core capture pulses, expected %h", bus_out, captured));
+    else
+      $display("[%0t] scan test: core capture pulses moved the bus word through both stages", $time);
+    scan_en = 1'b1;
     #50;
     shift_cycles(24);
     #50 scan_en = 1'b0;
