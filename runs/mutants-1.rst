@@ -121,6 +121,11 @@ Still open
      - clk_fe gets no capture pulses. The front end reaches the ports only through the FIFOs and the core, and the bench resets both domains after the scan test. A capture without shift (both clocks paused) would need the effect of two extra clk_fe edges on the tick count, which depends on the phase of the channel sequence. The controller netlist simulation (exit criterion 2) counts these pulses directly and is the natural check
 
 
+A third run on commit 2d04dd0, after the bearing adder changed, caught 23 of 30:
+mutant 30 (degarbler.sv:258, r_index never reset), proved equivalent in the
+second run, stayed undecided and counted as a survivor. r_index is loaded with 0
+before every use.
+
 Mutant 19 in the last draw moves the bearing by less than the bench's tolerance
 of one LSB for most pulses and has no test yet. With this draw the bar for all
 modules is reached only by catching 19 and 106 as well. Mutant 109 is covered
