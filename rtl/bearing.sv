@@ -65,20 +65,6 @@ module bearing (
   logic [13:0]        z_rounded;
   logic [13:0]        angle;
 
-  // Add in two halves, the upper one for both carries
-  // A 20-bit ripple add missed clk_fe at ss after placement; this carry-select form
-  // halves the carry chain.
-  function automatic logic signed [19:0] add_select(input logic signed [19:0] a,
-                                                    input logic signed [19:0] b);
-    logic [10:0] low;
-    logic [9:0]  high_zero;
-    logic [9:0]  high_one;
-    low = {1'b0, a[9:0]} + {1'b0, b[9:0]};
-    high_zero = a[19:10] + b[19:10];
-    high_one = a[19:10] + b[19:10] + 10'd1;
-    add_select = {low[10] ? high_one : high_zero, low[9:0]};
-  endfunction
-
   // Look up atan(2^-n) in 16384 counts a turn
   always_comb begin
     case (iteration)
@@ -180,8 +166,8 @@ module bearing (
       width <= head.width;
       amplitude <= head.amplitude;
     end else if (busy && add_phase) begin
-      x <= add_select(x, x_step);
-      y <= add_select(y, y_step);
+      x <= x + x_step;
+      y <= y + y_step;
       z <= z + z_step;
     end
   end
