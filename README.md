@@ -17,9 +17,9 @@ rows, the bus channel at x = 693 to 873 um and the standard cells, colored by un
 
 The design is **not signed off**. The RTL is complete at full size and passes its bench
 under `signoff`; the flow runs through placement. Routing, the clock trees, GDS and the
-full sign-off run have not been done yet. The RTL is not frozen. The figures below are
-from the RTL of commit 164ef49 onwards (the repository's RTL) unless the table names an
-earlier commit, and the README was last brought up to date at the commit that changed it.
+full sign-off run have not been done yet. The RTL is not frozen. The RTL, constraints and flow
+of this README's commit are those of commit 80a456a, so the place-3 figures stand for
+them; rows that name an earlier commit come from an earlier RTL.
 
 Figures name the run (its record is in runs/) and the commit it was built from.
 
