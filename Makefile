@@ -12,11 +12,11 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcar
 VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 
 # ci, ci_function and ci_flow are listed below
-.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts_trial reports early check check_faults picture ci_flow clean FORCE
+.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts global_route detailed_route eco final cts_trial reports early check check_faults picture ci_flow clean FORCE
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
-settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
+settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree|Clock tree|Routing)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
 
 # Rewrite a stage's input hash only when the inputs' content changes, so that make's time rules follow content
 define hash
@@ -68,6 +68,42 @@ $(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/stitch
 $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 	$(OPENROAD) -log $(BUILD)/place/place.log flow/place.tcl
 place: $(BUILD)/place/placed.odb
+
+# Clock trees and repair
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
+	$(call hash,Clock tree)
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+cts: $(BUILD)/cts/cts.odb
+
+# Global routing, repair, antennas and fill
+$(BUILD)/route/global.sha: $(BUILD)/cts/cts.odb flow/global_route.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
+	$(call hash,Routing)
+$(BUILD)/route/global.odb: $(BUILD)/route/global.sha
+	$(OPENROAD) -log $(BUILD)/route/global_route.log flow/global_route.tcl
+global_route: $(BUILD)/route/global.odb
+
+# Detailed routing
+$(BUILD)/route/routed.sha: $(BUILD)/route/global.odb flow/detailed_route.tcl flow/views.tcl FORCE
+	$(call hash,Routing)
+$(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
+	$(OPENROAD) -log $(BUILD)/route/detailed_route.log flow/detailed_route.tcl
+detailed_route: $(BUILD)/route/routed.odb
+
+# Timing ECO on the routed database
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
+	$(call hash,Routing)
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+eco: $(BUILD)/eco/eco.odb
+
+# Final database, netlist, DEF and GDS
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/final.tcl flow/gds.py flow/views.tcl FORCE
+	$(call hash,Routing)
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
+	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --out $@
+final: $(BUILD)/final/$(DESIGN).gds
 
 # Trial clock tree against the insertion budget
 $(BUILD)/cts_trial/inputs.sha: $(BUILD)/place/placed.odb flow/cts_trial.tcl flow/views.tcl $(FLOW_SDC) FORCE

@@ -31,6 +31,10 @@ set dont_use {
 # Synthesis
 # delay: ABC maps for delay with a Kogge-Stone carry map; noabc: -noabc fine mapping, adders left as gates
 set synth_mode delay
+# ABC's delay target in ps. ABC sees neither the flop's clock-to-output and setup, the scan mux, nor wires,
+# so the target stands below the fastest period (10.416 ns).
+set abc_delay_ps 10416
+set abc_separate_modules {bearing modes_receiver cordic pulse_detector}
 
 # Scan: functional flop master and its scan twin
 set scan_twins {
@@ -81,3 +85,18 @@ set budget_trunk 2.2
 set budget_leaves 0.5
 set insertion_limit 3.5
 set skew_limit 0.6
+
+# Clock tree
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_cluster_size 20
+set clock_cluster_diameter 60
+
+# Routing
+set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set antenna_iterations 5
+set antenna_margin 30
+set drt_iterations 64
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -98,9 +98,16 @@ foreach domain {clk_fe clk_core} {
     set members [lmap item [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {lindex $item 2}]
     if {![llength $members]} { error "stitch: $domain chain $chain is empty" }
 
-    # Move a synchronizer's first stage away from the chain's end
+    # End the chain on a reset flop that is no synchronizer's first stage
+    # The scan output then leaves reset known, and no chain ends on a first stage.
     set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
+    for {set index $last} {$index >= 0} {incr index -1} {
+      set member [lindex $members $index]
+      if {![first_stage $member $domain] && ([$member findITerm RESET_B] ne "NULL" || [$member findITerm SET_B] ne "NULL")} break
+    }
+    if {$index < 0} {
+      for {set index $last} {$index >= 0 && [first_stage [lindex $members $index] $domain]} {incr index -1} {}
+    }
     if {$index < 0} { error "stitch: $domain chain $chain holds only synchronizer first stages" }
     if {$index != $last} {
       set moved [lindex $members $index]

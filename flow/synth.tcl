@@ -27,9 +27,15 @@ foreach master $sram_masters {
 }
 
 # Elaborate
-read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$defines {*}$sources
+read_slang -D SYNTHESIS --ignore-assertions --best-effort-hierarchy --top $top {*}$defines {*}$sources
 hierarchy -check -top $top
 setattr -unset init
+
+# Map the front end's datapath units apart
+# ABC maps a flat design for its slowest path and then trades every faster path for area up to that delay, which
+# turned the bearing adder into a ripple chain. Mapped as their own modules, these units keep their fast adders.
+set separate_patterns [lmap module $abc_separate_modules {string cat $module {$*}}]
+setattr -mod -set keep_hierarchy 1 {*}$separate_patterns
 
 # Map generic logic
 # Flattening keeps the triplicated copies apart because each copy is fed by its own kept voter cell.
@@ -52,8 +58,18 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell sky130_fd_sc_hd__buf_1"
 puts $handle "set_load 5"
 close $handle
-abc -script flow/abc_delay.script -liberty $lib_slow -constr $constraint_file -D 10416 \
+set handle [open flow/abc_delay.script]
+set abc_script [string map [list "{D}" $abc_delay_ps] [read $handle]]
+close $handle
+set handle [open $synth_dir/abc.script w]
+puts -nonewline $handle $abc_script
+close $handle
+abc -script $synth_dir/abc.script -liberty $lib_slow -constr $constraint_file \
   {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
+
+# Flatten the separately mapped units
+setattr -mod -unset keep_hierarchy {*}$separate_patterns
+flatten
 
 # Clean up and tie constants
 splitnets

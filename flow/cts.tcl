@@ -1,0 +1,140 @@
+# Citrine-SRP clock trees
+
+source flow/config.tcl
+set view_corners {slow fast}
+source flow/views.tcl
+set cts_dir $build_dir/cts
+file mkdir $cts_dir $build_dir/reports
+read_db $build_dir/place/placed.odb
+read_sdc constraints/func.sdc
+set_thread_count $threads
+set block [ord::get_db_block]
+
+# Wire models and layers
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Take the memory clock pins off their nets
+# The tree builder would give the memories a macro tree of their own, clocked well before the registers. They are
+# hung on the register trees once those are built.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk0 clk1}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend memory_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
+
+# Build a tree below each controller's output buffer
+# The port nets reach only the controllers' own cells, so no tree is built there.
+set tree_roots {}
+foreach prefix {u_clock_controller_fe u_clock_controller_core} {
+  lappend tree_roots [[[$block findInst $prefix.u_clock_buffer] findITerm X] getNet]
+}
+set tree_nets [lmap net $tree_roots {$net getName}]
+set start [clock seconds]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels -clk_nets $tree_nets
+puts "cts: tree [expr {[clock seconds] - $start}] s"
+
+# Find the last buffers of a tree, those that drive registers
+proc leaf_buffers {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Hang each memory clock pin on its own buffer beside it, fed like the nearest leaf buffer of its tree
+# The memory then sees the same number of levels as the registers around it.
+set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
+foreach item $memory_pins {
+  lassign $item iterm net_name
+  set root_net [$block findNet $net_name]
+  set leaves [leaf_buffers $root_net]
+  if {![llength $leaves]} { error "cts: no leaf buffer found below $net_name" }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set name "[[$iterm getInst] getName].[[$iterm getMTerm] getName]_buffer"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s fed from %s, %.0f um from its leaf" $name [$nearest getName] [ord::dbu_to_microns $best]]
+}
+
+# Legalize the tree and connect its supplies
+detailed_placement
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Read the constraints again with the tree in place
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+source constraints/func.sdc
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup at the slow corner and hold at the fast one
+set start [clock seconds]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+puts "cts: repair [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Stop on a cell that the grid does not reach
+foreach net {vccd1 vssd1} {
+  if {![check_power_grid -net $net]} { error "cts: $net does not reach every cell" }
+}
+
+# Report slack per clock
+source flow/timing_report.tcl
+timing_report $build_dir/reports/cts_timing.txt
+
+write_db $cts_dir/cts.odb

@@ -1,0 +1,65 @@
+# Citrine-SRP global routing
+
+source flow/config.tcl
+set view_corners {slow fast}
+source flow/views.tcl
+set route_dir $build_dir/route
+file mkdir $route_dir $build_dir/reports
+read_db $build_dir/cts/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_thread_count $threads
+
+# Wire models and layers
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met4
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Route
+set start [clock seconds]
+global_route -guide_file $route_dir/route.guide -congestion_iterations 100 \
+  -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+puts "global_route: route [expr {[clock seconds] - $start}] s"
+
+# Repair on global-route parasitics, rerouting what changed
+estimate_parasitics -global_routing
+source flow/timing_report.tcl
+timing_report $build_dir/reports/global_route_timing_before.txt
+set start [clock seconds]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt
+puts "global_route: repair [expr {[clock seconds] - $start}] s"
+
+# Protect the gates of long nets
+# The memories' input pins carry an antenna gate area in their run-time views, so their nets are repaired too.
+set start [clock seconds]
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+puts "global_route: antennas [expr {[clock seconds] - $start}] s"
+
+# Fill the rows with decap and filler cells ahead of detailed routing
+filler_placement [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+foreach net {vccd1 vssd1} {
+  if {![check_power_grid -net $net]} { error "global_route: $net does not reach every cell" }
+}
+
+# Report slack per clock
+estimate_parasitics -global_routing
+timing_report $build_dir/reports/global_route_timing.txt
+
+write_guides $route_dir/route.guide
+write_db $route_dir/global.odb
