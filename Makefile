@@ -162,3 +162,7 @@ ci: ci_function ci_flow
 
 clean:
 	rm -rf $(BUILD)
+
+# Supply feed points for sign-off, from the power grid
+power_sources: $(BUILD)/pdn/$(DESIGN).odb
+	openroad -python -no_splash -exit tools/power_sources.py $< signoff/$(DESIGN).power.toml
