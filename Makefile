@@ -70,10 +70,11 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/placed.odb
 
 # Clock trees and repair
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/cts_shift.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree)
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	$(OPENROAD) -log $(BUILD)/cts/cts_shift.log flow/cts_shift.tcl
 cts: $(BUILD)/cts/cts.odb
 
 # Global routing, repair, antennas and fill

@@ -59,7 +59,8 @@ proc leaf_buffers {root_net} {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
       if {[string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        lappend pending [[$inst findITerm X] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        if {$output_net ne "NULL"} { lappend pending $output_net }
       } else {
         set drives_register 1
       }
@@ -137,4 +138,4 @@ foreach net {vccd1 vssd1} {
 source flow/timing_report.tcl
 timing_report $build_dir/reports/cts_timing.txt
 
-write_db $cts_dir/cts.odb
+write_db $cts_dir/cts_func.odb
