@@ -99,7 +99,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/eco.odb
 
 # Final database, netlist, DEF and GDS
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/final.tcl flow/gds.py flow/views.tcl FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/final.tcl flow/gds.py flow/views.tcl $(VIEWS) FORCE
 	$(call hash,Routing)
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl

@@ -43,3 +43,51 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_fe_out*", "scan_core_out*", "scan_fe_in*", "scan_core_in*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# Crossings between clk_fe and clk_core, and the asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_trigger_fe", "scan_trigger_core"]
+to = ["u_clock_controller_fe.u_trigger_sync.stage[*]_reg", "u_clock_controller_core.u_trigger_sync.stage[*]_reg"]
+reason = "the tester's capture triggers, asynchronous pins, each taken by a two-flop synchronizer in its own controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_crossing.alarm_acknowledge_reg", "u_fe_crossing.alarm_request_reg", "u_fe_crossing.cfg_acknowledge_reg", "u_fe_crossing.cfg_request_reg", "u_fe_crossing.marker_toggle_reg", "u_fe_crossing.u_modes_fifo.read_binary[2]_reg", "u_fe_crossing.u_modes_fifo.read_gray[*]_reg", "u_fe_crossing.u_modes_fifo.u_write_pointer_sync.d[*]_reg", "u_fe_crossing.u_pulse_fifo.read_binary[4]_reg", "u_fe_crossing.u_pulse_fifo.read_gray[*]_reg", "u_fe_crossing.u_pulse_fifo.u_write_pointer_sync.d[*]_reg"]
+reason = "request and acknowledge levels, the window marker toggle and the Gray pointers of both FIFOs; the pointers' top bits are merged by synthesis with the equal top bit of the binary count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_data[*]_reg"]
+to = ["u_fe_config.u_config.copy_a[*]_reg", "u_fe_config.u_config.copy_b[*]_reg", "u_fe_config.u_config.copy_c[*]_reg"]
+reason = "the configuration word is held still while its request is up, and the front end loads its three copies only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_crossing.u_pulse_fifo.storage[*][*]_reg", "u_fe_crossing.u_modes_fifo.storage[*][*]_reg"]
+to = ["pulse_data[*]_reg", "pulse_is_end_reg", "modes_data[*]_reg", "modes_is_end_reg"]
+reason = "FIFO words are read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.release_stage[1]_reg", "u_reset_sync_fe.release_stage[1]_reg"]
+reason = "each domain's synchronized reset is taken into the other domain by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fe_n", "rst_core_n"]
+to = ["u_clock_controller_fe.*", "u_clock_controller_core.*"]
+modes = ["func"]
+reason = "each clock controller is cleared straight from its domain's reset pin so that it passes the functional clock before any clock runs; in functional mode scan_mode is low, so every controller flop's next state equals its reset value and the release cannot change it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_fe_n", "rst_core_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset wrapper passes each reset pin straight to its domain, so the tester controls reset; the tester holds both resets still through shift and capture"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fe_n", "rst_core_n"]
+modes = ["func"]
+reason = "in functional mode each reset pin reaches only its domain's reset synchronizer"
