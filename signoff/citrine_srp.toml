@@ -78,7 +78,7 @@ scheme = "other"
 from = ["rst_fe_n", "rst_core_n"]
 to = ["u_clock_controller_fe.*", "u_clock_controller_core.*"]
 modes = ["func"]
-reason = "each clock controller is cleared straight from its domain's reset pin so that it passes the functional clock before any clock runs; in functional mode scan_mode is low, so every controller flop's next state equals its reset value and the release cannot change it"
+reason = "each clock controller is cleared straight from its domain's reset pin so that it passes the functional clock before any clock runs; in functional mode scan_mode and scan_en are low, so the control synchronizer and the burst flops take their reset value again at every edge and a late release cannot change them, and the trigger synchronizer is itself a two-flop synchronizer"
 
 [[crossing]]
 scheme = "other"
