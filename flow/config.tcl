@@ -34,7 +34,7 @@ set synth_mode delay
 # ABC's delay target in ps. ABC sees neither the flop's clock-to-output and setup, the scan mux, nor wires,
 # so the target stands below the fastest period (10.416 ns).
 set abc_delay_ps 10416
-set abc_separate_modules {bearing modes_receiver cordic pulse_detector}
+set abc_separate_modules {bearing modes_receiver cordic pulse_detector association tracker}
 
 # Scan: functional flop master and its scan twin
 set scan_twins {
@@ -73,6 +73,8 @@ set ring_margin 3.0
 
 # Placement
 set place_density 0.55
+# Module, side of the track row and depth of its fence in um
+set placement_fences {u_association north 260 u_tracker south 200}
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}

@@ -26,6 +26,34 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Fence association north of the track halves and the tracker south of them
+# Association reads the track file through port 1 on the macros' north faces and the tracker writes it through
+# port 0 on their south faces. Left free, the placer put association in band 2, and several hundred of its nets
+# then crossed the middle row, where the memories block every signal layer.
+set block [ord::get_db_block]
+set track_box [[$block findInst u_track_range.u_macro] getBBox]
+set core_box [$block getCoreArea]
+foreach {module side depth} $placement_fences {
+  set x0 [$track_box xMin]
+  set x1 [$core_box xMax]
+  if {$side eq "north"} {
+    set y0 [expr {[$track_box yMax] + [ord::microns_to_dbu $macro_halo]}]
+    set y1 [expr {$y0 + [ord::microns_to_dbu $depth]}]
+  } else {
+    set y1 [expr {[$track_box yMin] - [ord::microns_to_dbu $macro_halo]}]
+    set y0 [expr {$y1 - [ord::microns_to_dbu $depth]}]
+  }
+  set region [odb::dbRegion_create $block "${module}_fence"]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region "${module}_group"]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "$module.*" [$inst getName]]} { $group addInst $inst; incr members }
+  }
+  puts [format "place: %s fenced with %d cells in %.0f x %.0f um" $module $members \
+    [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns [expr {$y1 - $y0}]]]
+}
+
 # Global placement
 set start [clock seconds]
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1

@@ -68,6 +68,10 @@ abc -script $synth_dir/abc.script -liberty $lib_slow -constr $constraint_file \
   {*}[concat {*}[lmap cell $dont_use {list -dont_use $cell}]]
 
 # Flatten the separately mapped units
+# Their gates take public names first, so that they keep the unit's instance name as a prefix for placement fences.
+foreach pattern $separate_patterns {
+  yosys rename -enumerate -pattern gate_% $pattern/t:* $pattern/t:sky130_fd_sc_hd__df* %d
+}
 setattr -mod -unset keep_hierarchy {*}$separate_patterns
 flatten
 
