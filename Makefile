@@ -167,3 +167,4 @@ clean:
 # Supply feed points for sign-off, from the power grid
 power_sources: $(BUILD)/pdn/$(DESIGN).odb
 	openroad -python -no_splash -exit tools/power_sources.py $< signoff/$(DESIGN).power.toml
+include flow/signoff.mk

@@ -29,9 +29,23 @@ estimate_parasitics -placement
 report_worst_slack -max
 write_db $trial_dir/trial.odb
 
-# Latest rising arrival of a clock at a pin
-proc late_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
+# Latest arrival of the clock's rise edge at a pin, rising there, in ns
+# Only paths that start rising at the clock's port count, because the pin property arrival_max_rise takes any
+# clock edge that ends rising at the pin. The project's clock tree report reads arrivals the same way.
+proc late_arrival {pin source} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set start [$path start_path]
+      if {$start eq "NULL" || [$start edge] ne "^" || [get_full_name [$start pin]] ne $source} continue
+      set arrival [sta::time_sta_ui [$path arrival]]
+      if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+    }
+    $paths finish
+  }
+  return $latest
 }
 
 # Count the clock cells between a controller's output and a sink
@@ -50,6 +64,9 @@ proc tree_levels {pin_name root_net} {
   return $levels
 }
 
+# Update the arrivals, which the path iterators read without updating them
+sta::find_timing
+
 # Split each sink's insertion into controller, trunk and leaf
 # The controller part ends at the loads of its output buffer, the leaf is the last buffer and its wire, and the trunk
 # lies between. The controller's own synchronizer flops hang on the port clock ahead of it and are not tree sinks.
@@ -61,7 +78,7 @@ foreach {clock prefix} {clk_fe u_clock_controller_fe clk_core u_clock_controller
   set root_net [get_full_name [get_nets -of_objects $output_pin]]
   set controller 0.0
   foreach load [get_pins -of_objects [get_nets -of_objects $output_pin] -filter "direction == input"] {
-    set arrival [late_arrival [get_full_name $load]]
+    set arrival [late_arrival $load $clock]
     if {$arrival ne ""} { set controller [expr {max($controller, $arrival)}] }
   }
   set worst_total 0.0
@@ -70,16 +87,20 @@ foreach {clock prefix} {clk_fe u_clock_controller_fe clk_core u_clock_controller
   set earliest ""
   set sinks {}
   set memory_arrivals {}
+  set unreached {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock == 1"] {
     set name [get_full_name $pin]
     if {[string match "$prefix.*" $name]} continue
-    set total [late_arrival $name]
-    if {$total eq ""} continue
+    set total [late_arrival $pin $clock]
+    if {$total eq ""} {
+      lappend unreached $name
+      continue
+    }
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction == output"]
     set driver_arrival ""
     foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
-      set arrival [late_arrival [get_full_name $input]]
+      set arrival [late_arrival $input $clock]
       if {$arrival ne "" && ($driver_arrival eq "" || $arrival > $driver_arrival)} { set driver_arrival $arrival }
     }
     set leaf [expr {$driver_arrival eq "" ? 0.0 : $total - $driver_arrival}]
@@ -112,6 +133,13 @@ foreach {clock prefix} {clk_fe u_clock_controller_fe clk_core u_clock_controller
       [tree_levels $name $root_net] [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     puts $line
     puts $handle $line
+  }
+
+  if {[llength $unreached]} {
+    set line [format "cts_trial: %s %d sinks without a rise-edge arrival, first %s" $clock [llength $unreached] [lindex $unreached 0]]
+    puts $line
+    puts $handle $line
+    set verdict fail
   }
 
   foreach {part value limit} [list controller $controller $budget_controller trunk $worst_trunk $budget_trunk \

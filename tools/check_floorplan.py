@@ -24,6 +24,19 @@ PIN_SIDES = [
     (r"^(host_|xmtr_|scan_core_|scan_trigger_)|^(clk_core|rst_core_n|scan_clk|scan_en|scan_mode)$", "east"),
 ]
 FAULTS = ["orientation", "channel", "pin_side", "bus_order", "utilization", "chain_length", "layers", "controller"]
+# Non-inverting buffers and delay cells that repair and hold fixing put on a scan path
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+# The check that each fault must break
+FAULT_CHECKS = {
+    "orientation": r"^u_pulse_list_0: ",
+    "channel": r"^bus channel ",
+    "pin_side": r"^every pin on its edge",
+    "bus_order": r"^bus_in in bit order",
+    "utilization": r"^starting utilization",
+    "chain_length": r"^scan_(fe|core): longest chain",
+    "layers": r"^signal layers",
+    "controller": r"^u_clock_controller_fe: ",
+}
 CONTROLLERS = {
     "u_clock_controller_fe": ("clk_fe", 600.0),
     "u_clock_controller_core": ("clk_core", None),
@@ -53,11 +66,13 @@ def read_package(path):
 class Check:
     def __init__(self):
         self.failures = 0
+        self.failed = []
 
     def result(self, ok, message):
-        print(("PASS " if ok else "FAIL ") + message)
+        print(("PASS " if ok else "FAIL ") + message, flush=True)
         if not ok:
             self.failures += 1
+            self.failed.append(message)
 
 
 def load(path):
@@ -90,22 +105,33 @@ def utilization(block):
     return used / core_area
 
 
-def clock_root(inst, pattern):
-    """Follow a flop's clock back through buffers and gates to a controller mux."""
+def clock_root(inst, pattern, roots):
+    """Follow a flop's clock back through the tree's buffers and gates to a controller mux."""
     iterm = inst.findITerm("CLK")
     net = iterm.getNet() if iterm else None
-    for _ in range(12):
+    visited = []
+    root = None
+    for _ in range(64):
         if net is None:
-            return None
+            break
+        if net.getName() in roots:
+            root = roots[net.getName()]
+            break
+        visited.append(net.getName())
         drivers = [term for term in net.getITerms() if term.isOutputSignal()]
         if not drivers:
-            return None
+            break
         cell = drivers[0].getInst()
         if re.fullmatch(pattern, cell.getName()):
-            return cell.getName()
+            root = cell.getName()
+            break
         clock_input = cell.findITerm("CLK") or cell.findITerm("A")
         net = clock_input.getNet() if clock_input else None
-    return None
+
+    # Remember the root of every net on the way, since a placed clock net reaches thousands of flops
+    for name in visited:
+        roots[name] = root
+    return root
 
 
 def scan_loads(net, seen):
@@ -115,7 +141,7 @@ def scan_loads(net, seen):
         inst = term.getInst()
         if term.getMTerm().getName() == "SCD":
             found.append(inst)
-        elif not term.isOutputSignal() and inst.getName() not in seen and re.search(r"__(buf|dlygate|clkbuf)", inst.getMaster().getName()):
+        elif not term.isOutputSignal() and inst.getName() not in seen and BUFFER.match(inst.getMaster().getName()):
             seen.add(inst.getName())
             output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
             if output is not None and output.getNet() is not None:
@@ -126,6 +152,7 @@ def scan_loads(net, seen):
 def trace_chains(block, prefix, pattern):
     """Follow each scan input port through SCD pins to its output port."""
     chains = []
+    net_roots = {}
     for bterm in sorted(block.getBTerms(), key=lambda term: term.getName()):
         if not bterm.getName().startswith(prefix + "_in["):
             continue
@@ -138,39 +165,31 @@ def trace_chains(block, prefix, pattern):
             inst = loads[0]
             members.append(inst)
             net = inst.findITerm("Q").getNet()
-        roots = {clock_root(inst, pattern) for inst in members}
+        roots = {clock_root(inst, pattern, net_roots) for inst in members}
         chains.append((bterm.getName(), members, roots))
     return chains
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("placed", help="placed database")
-    parser.add_argument("--floorplan", help="floorplan database for the starting utilization")
-    parser.add_argument("--settings", default="flow/config.tcl")
-    parser.add_argument("--package", default="rtl/citrine_pkg.sv")
-    parser.add_argument("--fault", choices=FAULTS, help="break one target in memory; the check must then fail")
-    args = parser.parse_args()
-
+def run_checks(args, fault):
     settings = read_settings(args.settings)
     chain_counts = read_package(args.package)
     check = Check()
-    print(f"check: reading {args.placed}")
+    print(f"check: reading {args.placed}" + (f" with the {fault} fault" if fault else ""), flush=True)
     database, block = load(args.placed)
     found = macros(block)
 
     # Inject a known fault
-    if args.fault == "orientation":
+    if fault == "orientation":
         found["u_pulse_list_0"].setPlacementStatus("PLACED")
         found["u_pulse_list_0"].setOrient("R0")
         found["u_pulse_list_0"].setPlacementStatus("FIRM")
-    if args.fault == "channel":
+    if fault == "channel":
         inst = found["u_track_range"]
         x, y = inst.getLocation()
         inst.setPlacementStatus("PLACED")
         inst.setLocation(x - int(100 * block.getDbUnitsPerMicron()), y)
         inst.setPlacementStatus("FIRM")
-    if args.fault == "pin_side":
+    if fault == "pin_side":
         pin = block.findBTerm("adc_valid").getBPins()[0]
         box = pin.getBoxes()[0]
         layer = box.getTechLayer()
@@ -178,9 +197,9 @@ def main():
         odb.dbBox_destroy(box)
         die = block.getDieArea()
         odb.dbBox_create(pin, layer, die.xMax() - 1000, die.yMin() + 100000, die.xMax(), die.yMin() + 100000 + height)
-    if args.fault == "layers":
+    if fault == "layers":
         settings["signal_layers"] = ["met1", "met5"]
-    if args.fault == "chain_length":
+    if fault == "chain_length":
         settings["scan_max_chain"] = "10"
 
     # Starting utilization and outline
@@ -190,8 +209,10 @@ def main():
     target = float(settings["core_utilization"])
     tolerance = float(settings["utilization_tolerance"])
     if args.floorplan:
-        start = utilization(load(args.floorplan)[1])
-        if args.fault == "utilization":
+        floorplan_database, floorplan_block = load(args.floorplan)
+        start = utilization(floorplan_block)
+        odb.dbDatabase.destroy(floorplan_database)
+        if fault == "utilization":
             start += 2 * tolerance
         check.result(abs(start - target) <= tolerance,
                      f"starting utilization {100 * start:.1f}% against {100 * target:.0f}% +- {100 * tolerance:.0f}")
@@ -262,7 +283,7 @@ def main():
         match = re.match(r"bus_(in|out)\[(\d+)\]", name)
         if match:
             bus_x.setdefault(int(match.group(2)), {})[match.group(1)] = (box.xMin() + box.xMax()) // 2
-    if args.fault == "bus_order":
+    if fault == "bus_order":
         bus_x[0]["out"] += 1000
     check.result(not wrong, f"every pin on its edge {wrong[:8] if wrong else ''}")
     aligned = all(bits.get("in") == bits.get("out") for bits in bus_x.values())
@@ -271,7 +292,7 @@ def main():
                  f"bus_in in bit order along the north edge, bus_out straight below ({len(bus_x)} bits)")
 
     # Clock controllers fixed where the plan puts them, their clock pins at mid-height
-    if args.fault == "controller":
+    if fault == "controller":
         mux = block.findInst("u_clock_controller_fe.u_clock_mux")
         x, y = mux.getLocation()
         mux.setPlacementStatus("PLACED")
@@ -333,8 +354,36 @@ def main():
         check.result(longest <= limit, f"{prefix}: longest chain {longest} flops (at most {limit})")
         check.result(not mixed, f"{prefix}: every chain within one clock domain {mixed or ''}")
 
-    print(f"check: {check.failures} failures")
-    return 1 if check.failures else 0
+    print(f"check: {check.failures} failures", flush=True)
+    odb.dbDatabase.destroy(database)
+    return check
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("placed", help="placed or final database")
+    parser.add_argument("--floorplan", help="floorplan database for the starting utilization")
+    parser.add_argument("--settings", default="flow/config.tcl")
+    parser.add_argument("--package", default="rtl/citrine_pkg.sv")
+    parser.add_argument("--fault", choices=FAULTS, help="break one target in memory; the check must then fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="break each target in turn and require the check that covers it to fail")
+    args = parser.parse_args()
+    if not args.self_test:
+        return 1 if run_checks(args, args.fault).failures else 0
+
+    # Break each target on a fresh copy and look for the failure of its own check
+    missed = []
+    for fault in FAULTS:
+        caught = [message for message in run_checks(args, fault).failed if re.search(FAULT_CHECKS[fault], message)]
+        print(f"check: self-test {fault} " + (f"caught: FAIL {caught[0]}" if caught else "not caught"), flush=True)
+        if not caught:
+            missed.append(fault)
+    if missed:
+        print(f"check: self-test FAIL ({len(missed)} of {len(FAULTS)} faults not caught: {' '.join(missed)})")
+        return 1
+    print(f"check: self-test PASS (all {len(FAULTS)} faults caught)")
+    return 0
 
 
 if __name__ == "__main__":

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Clock controller netlist simulation
-#
-# --self-test runs the same check on a copy of the netlist in which the clk_fe
-# controller's functional clock gate is a plain AND gate, and that run must end in FAIL.
 
 import argparse
 import sys
@@ -181,7 +178,8 @@ def main():
     parser.add_argument("netlist", nargs="?", help="top netlist (default: the flow's latest)")
     parser.add_argument("--seeds", type=int, default=3, help="clock phase seeds")
     parser.add_argument("--work", help="work folder")
-    parser.add_argument("--self-test", action="store_true", help="check a copy with a broken clock gate")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check a copy with the clk_fe clock gate as an AND gate, which must be reported")
     options = parser.parse_args()
 
     try:
@@ -205,10 +203,16 @@ def main():
             probes.append(f"assign {domain}_clock = {tools.net_reference(netlist, mux.pins['X'][0])};")
             tools.log(TOOL, f"{domain} controller output net {mux.pins['X'][0]}")
 
-            # Watch the burst flop and the trigger edge detector where their nets kept their names
-            names = {"burst": f"{prefix}.burst", "synced": f"{prefix}.trigger_synced",
-                     "previous": f"{prefix}.trigger_previous"}
-            if all(name in nets for name in names.values()):
+            # Watch the burst flop and the trigger edge detector, by net name or else by the flop's output
+            # Repair can rename a flop's output net when it buffers it, while the flop keeps its name.
+            names = {}
+            for key, signal in (("burst", "burst"), ("synced", "trigger_synced"), ("previous", "trigger_previous")):
+                flop = netlist.find(f"{prefix}.{signal}_reg")
+                if f"{prefix}.{signal}" in nets:
+                    names[key] = f"{prefix}.{signal}"
+                elif flop is not None and flop.pins.get("Q"):
+                    names[key] = flop.pins["Q"][0]
+            if len(names) == 3:
                 references = {key: tools.net_reference(netlist, name) for key, name in names.items()}
                 probes.append(f"assign {domain}_burst = {references['burst']};")
                 probes.append(f"assign {domain}_trigger_rise = {references['synced']} & ~{references['previous']};")
@@ -216,7 +220,8 @@ def main():
             else:
                 probes.append(f"assign {domain}_burst = 1'b0;")
                 probes.append(f"assign {domain}_trigger_rise = 1'b0;")
-                tools.log(TOOL, f"{domain} burst nets not found by name, so triggers inside a burst are judged by pulse counts alone")
+                tools.log(TOOL, f"{domain} burst and trigger flops not found, so triggers inside a burst are judged "
+                                "by pulse counts alone")
         (folder / "probes.vh").write_text("\n".join(probes) + "\n")
         chains = [len(netlist.port_bits(name)) for name in ("scan_fe_in", "scan_core_in")]
 
@@ -238,6 +243,9 @@ def main():
         tools.abort(TOOL, str(error))
     except Exception as error:
         tools.abort(TOOL, f"internal error: {error!r}")
+    if options.self_test:
+        tools.finish_self_test(TOOL, failures, "the clk_fe gate as an AND gate",
+                               r"^seed \d+: (fe (high|low) phase|\S+ gives \d+ fe pulses|burst_fe_\S+ gives)")
     tools.finish(TOOL, failures)
 
 

@@ -20,7 +20,10 @@ SRAM_MODELS = PDK_ROOT / "sky130A/libs.ref/sky130_sram_macros/verilog"
 SRAM_MASTERS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 
 # Flow stages, latest first
-STAGE_ORDER = ["final", "route", "cts", "place", "scan", "synth"]
+STAGE_ORDER = ["final", "eco", "route", "cts", "place", "scan", "synth"]
+
+# Non-inverting buffers and delay cells that repair, hold fixing and the clock trees insert
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 
 
 class CheckError(Exception):
@@ -43,6 +46,21 @@ def finish(tool, failures):
 
 def abort(tool, reason):
     print(f"{tool}: FAIL ({reason})", flush=True)
+    sys.exit(1)
+
+
+def finish_self_test(tool, failures, planted, pattern):
+    # Pass only when the broken copy fails for the fault planted in it
+    # A broken copy that fails for another reason alone proves nothing about the check.
+    for failure in failures[:10]:
+        log(tool, f"broken copy: {failure}")
+    if len(failures) > 10:
+        log(tool, f"broken copy: {len(failures) - 10} more errors")
+    caught = [failure for failure in failures if re.search(pattern, failure)]
+    if caught:
+        print(f"{tool}: self-test PASS ({planted} caught: {caught[0]})", flush=True)
+        sys.exit(0)
+    print(f"{tool}: self-test FAIL ({planted} not caught, {len(failures)} other errors)", flush=True)
     sys.exit(1)
 
 
@@ -325,3 +343,18 @@ def replace_instance(text, name, master, pin_map):
         connections = re.sub(r"\." + old + r"\s*\(", f".{new}(", connections)
     replacement = match.group(1) + master + match.group(3) + match.group(4) + match.group(5) + connections + match.group(7)
     return text[:match.start()] + replacement + text[match.end():]
+
+
+def drop_pin(text, name, pin):
+    # Remove one pin connection from an instance
+    pattern = re.compile(r"(^\s*\S+\s+" + re.escape(verilog_name(name).rstrip()) + r"\s*\()(.*?)(\);)", re.M | re.S)
+    match = pattern.search(text)
+    if not match:
+        raise CheckError(f"instance {name} not found for the broken copy")
+    connections, count = re.subn(r"\." + pin + r"\s*\([^)]*\)", "", match.group(2), count=1)
+    if count != 1:
+        raise CheckError(f"pin {pin} of {name} not found for the broken copy")
+    connections = re.sub(r",(\s*,)+", ",", connections)
+    connections = re.sub(r"^\s*,", "", connections)
+    connections = re.sub(r",\s*$", "", connections)
+    return text[:match.start(2)] + connections + text[match.end(2):]

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Four-state reset simulation
-#
-# --self-test runs the same check on a copy of the netlist in which the flop that
-# drives host_alarm has no reset, and that run must end in FAIL.
 
 import argparse
 import re
@@ -17,7 +14,8 @@ FIELDS = ["cycle", "released", "host_rx_ready", "host_tx_valid", "host_alarm", "
           "scan_fe_out", "scan_core_out", "host_tx_data", "bus_out", "bus_expected", "bus_driven"]
 CONTROL = ["host_rx_ready", "host_tx_valid", "host_alarm", "xmtr_trigger", "xmtr_step", "scan_fe_out", "scan_core_out"]
 CLOSED_IN_RESET = ["host_rx_ready", "host_tx_valid", "xmtr_trigger"]
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
+# Flop masters with an asynchronous reset or set, and the plain twin of each, scanned or not
+RESET_FLOP = re.compile(r"sky130_fd_sc_hd__(s?)df[rs]tp_\d+$")
 
 
 def unknown(value):
@@ -86,26 +84,30 @@ def break_netlist(source, folder):
         if left == "host_alarm":
             net = right
     flop = None
-    for _ in range(10):
+    for _ in range(20):
         driver = drivers.get(net)
         if driver is None:
             break
         if "df" in driver.master:
             flop = driver
             break
-        if not BUFFER.match(driver.master):
+        if not tools.BUFFER.match(driver.master) or not driver.pins.get("A"):
             break
         net = driver.pins["A"][0]
-    if flop is None or "RESET_B" not in flop.pins:
-        raise tools.CheckError("no flop with a reset found behind host_alarm for the broken copy")
-    text = tools.replace_instance(source.read_text(), flop.name, "sky130_fd_sc_hd__dfxtp_1", {})
-    pattern = re.compile(r"(" + re.escape(tools.verilog_name(flop.name).rstrip()) + r"\s*\((?:(?!\);).)*?),?\s*\.RESET_B\([^)]*\)", re.S)
-    text, count = pattern.subn(r"\1", text, count=1)
-    if count != 1:
-        raise tools.CheckError(f"RESET_B of {flop.name} not found for the broken copy")
+    if flop is None:
+        raise tools.CheckError("no flop found behind host_alarm for the broken copy")
+    match = RESET_FLOP.match(flop.master)
+    reset_pin = "RESET_B" if "RESET_B" in flop.pins else "SET_B"
+    if not match or reset_pin not in flop.pins:
+        raise tools.CheckError(f"{flop.name} behind host_alarm is {flop.master}, not a flop with a reset")
+
+    # Swap in the twin without reset, keeping the scan pins of a scan flop
+    twin = f"sky130_fd_sc_hd__{match.group(1)}dfxtp_1"
+    text = tools.replace_instance(source.read_text(), flop.name, twin, {})
+    text = tools.drop_pin(text, flop.name, reset_pin)
     broken = folder / "broken_netlist.v"
     broken.write_text(text)
-    tools.log(TOOL, f"self-test: {broken} has {flop.name} as dfxtp_1 without reset")
+    tools.log(TOOL, f"self-test: {broken} has {flop.name} ({flop.master}) as {twin.split('__')[1]} without reset")
     return broken
 
 
@@ -113,7 +115,8 @@ def main():
     parser = argparse.ArgumentParser(description="Check that no control output is unknown after reset")
     parser.add_argument("netlist", nargs="?", help="top netlist (default: the flow's latest)")
     parser.add_argument("--work", help="work folder")
-    parser.add_argument("--self-test", action="store_true", help="check a copy with the alarm flop's reset removed")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check a copy with the alarm flop's reset removed, which must leave host_alarm unknown")
     options = parser.parse_args()
 
     try:
@@ -146,6 +149,8 @@ def main():
         tools.abort(TOOL, str(error))
     except Exception as error:
         tools.abort(TOOL, f"internal error: {error!r}")
+    if options.self_test:
+        tools.finish_self_test(TOOL, failures, "the alarm flop without reset", r"^host_alarm is [xXzZ]")
     tools.finish(TOOL, failures)
 
 

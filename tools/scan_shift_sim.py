@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Scan chain shift simulation
-#
-# --self-test runs the same check on a copy of the stitched netlist in which the
-# middle flop of clk_core chain 0 takes a constant on its scan input, and that run
-# must end in FAIL.
 
 import argparse
 import random
@@ -18,8 +14,7 @@ import netlist_tools as tools
 TOOL = "scan_shift_sim"
 MAX_CHAIN = 300
 PREFIX = {"clk_fe": "scan_fe", "clk_core": "scan_core"}
-STITCHED_STAGES = ["final", "route", "cts", "place"]
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$")
+STITCHED_STAGES = ["final", "eco", "route", "cts", "place"]
 
 
 def stitched_default():
@@ -70,7 +65,7 @@ def trace_chains(netlist, chains):
     for instance in netlist.instances:
         if "SCD" in instance.pins:
             scan_loads.setdefault(instance.pins["SCD"][0], []).append(instance)
-        elif BUFFER.match(instance.master):
+        elif tools.BUFFER.match(instance.master) and instance.pins.get("A") and instance.pins.get("X"):
             buffer_loads.setdefault(instance.pins["A"][0], []).append(instance)
     aliases = {}
     for left, right in netlist.assigns:
@@ -177,7 +172,10 @@ def compare(chains, bits, outputs, widths, flush):
 
 def break_netlist(source, orders, folder):
     # Cut clk_core chain 0 in the middle
-    members = orders.get(("clk_core", 0)) or next(iter(orders.values()))
+    key = ("clk_core", 0) if orders.get(("clk_core", 0)) else next((item for item, members in orders.items() if members), None)
+    if key is None:
+        raise tools.CheckError("no traced chain to cut for the broken copy")
+    members = orders[key]
     flop = members[len(members) // 2]
     text = source.read_text()
     pattern = re.compile(r"(" + re.escape(tools.verilog_name(flop.name).rstrip()) + r"\s*\((?:(?!\);).)*?\.SCD\()([^)]*)(\))", re.S)
@@ -187,8 +185,9 @@ def break_netlist(source, orders, folder):
     text = text[:match.start(2)] + "1'b0" + text[match.end(2):]
     broken = folder / "broken_netlist.v"
     broken.write_text(text)
-    tools.log(TOOL, f"self-test: {broken} has the scan input of {flop.name} tied low")
-    return broken
+    tools.log(TOOL, f"self-test: {broken} has the scan input of {flop.name} tied low, "
+                    f"{key[0]} chain {key[1]} position {len(members) // 2 + 1} of {len(members)}")
+    return broken, key
 
 
 def main():
@@ -197,7 +196,8 @@ def main():
     parser.add_argument("--chains", help="chain list (default: reports/scan_chains.txt beside the netlist's stage)")
     parser.add_argument("--seed", type=int, default=1, help="random pattern seed")
     parser.add_argument("--work", help="work folder")
-    parser.add_argument("--self-test", action="store_true", help="check a copy with one chain cut")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check a copy with one chain cut, which must be reported broken")
     options = parser.parse_args()
 
     try:
@@ -235,7 +235,7 @@ def main():
         trace_failures, orders = trace_chains(netlist, chains)
         failures += trace_failures
         if options.self_test:
-            netlist_path = break_netlist(netlist_path, orders, folder)
+            netlist_path, cut_chain = break_netlist(netlist_path, orders, folder)
 
         # Shift the stream through every chain at once
         bits, lines, flush = make_stream(chains, widths, options.seed)
@@ -259,6 +259,9 @@ def main():
         tools.abort(TOOL, str(error))
     except Exception as error:
         tools.abort(TOOL, f"internal error: {error!r}")
+    if options.self_test:
+        tools.finish_self_test(TOOL, failures, f"the cut in {cut_chain[0]} chain {cut_chain[1]}",
+                               rf"^{cut_chain[0]} chain {cut_chain[1]} \(length \d+\): .* bits wrong")
     tools.finish(TOOL, failures)
 
 

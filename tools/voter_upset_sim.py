@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
 # Triplicated register check and upset simulation
-#
-# --self-test runs the same check on a copy of the netlist in which one front-end
-# copy flop (u_fe_config.u_config.copy_b[9]) takes its next state from its own Q
-# instead of its voter, and that run must end in FAIL.
 
 import argparse
 import re
@@ -16,7 +12,7 @@ import netlist_tools as tools
 TOOL = "voter_upset_sim"
 COPIES = "abc"
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+BROKEN_COPY = ("u_fe_config.u_config", 9, "b")
 
 # Registers, their clocks and the alarm latency allowed in clk_core cycles
 # A front-end upset reaches host_alarm through the clk_fe pending flag and a four-phase handshake.
@@ -64,15 +60,15 @@ def check_structure(netlist, widths):
         # Follow buffers back to the real driver
         for _ in range(20):
             driver = drivers.get(net)
-            if driver is None or not BUFFER.match(driver.master):
+            if driver is None or not tools.BUFFER.match(driver.master) or not driver.pins.get("A"):
                 return net
             net = driver.pins["A"][0]
         return net
 
     def cone(net, depth):
-        # Instances in the combinational fan-in of a net
+        # Instances in the combinational fan-in of a net, buffers not counted as a level
         found = set()
-        frontier = [net]
+        frontier = [source(net)]
         for _ in range(depth):
             following = []
             for item in frontier:
@@ -80,7 +76,7 @@ def check_structure(netlist, widths):
                 if driver is None or driver.name in found or "df" in driver.master:
                     continue
                 found.add(driver.name)
-                following += [bit for pin, bits in driver.pins.items() if pin not in OUTPUT_PINS for bit in bits]
+                following += [source(bit) for pin, bits in driver.pins.items() if pin not in OUTPUT_PINS for bit in bits]
             frontier = following
         return found
 
@@ -168,7 +164,8 @@ def upset_block(index, register, bit, letter, flops):
 def break_netlist(source, folder):
     # Feed one copy flop from its own output
     netlist = tools.Netlist(source)
-    name = "u_fe_config.u_config.copy_b[9]_reg"
+    prefix, bit, letter = BROKEN_COPY
+    name = f"{prefix}.copy_{letter}[{bit}]_reg"
     flop = netlist.find(name)
     if flop is None:
         raise tools.CheckError(f"{name} not found for the broken copy")
@@ -190,7 +187,8 @@ def main():
     parser.add_argument("netlist", nargs="?", help="top netlist (default: the flow's latest)")
     parser.add_argument("--per-register", type=int, default=12, help="upsets per register")
     parser.add_argument("--work", help="work folder")
-    parser.add_argument("--self-test", action="store_true", help="check a copy with one voter bypassed")
+    parser.add_argument("--self-test", action="store_true",
+                        help="check and upset a copy with one voter bypassed, which must be reported")
     options = parser.parse_args()
 
     try:
@@ -210,16 +208,22 @@ def main():
         tools.log(TOOL, f"{total} copy flops in all, {3 * sum(widths)} expected")
 
         # Choose upsets across each register, rotating the copy letter
-        blocks = []
-        index = 0
+        chosen = []
         for number, (register, width) in enumerate(zip(REGISTERS, widths)):
             count = min(options.per_register, width)
             for step in range(count):
-                bit = round(step * (width - 1) / max(count - 1, 1))
-                letter = COPIES[(step + number) % 3]
-                if all((register["prefix"], bit, copy) in flops for copy in COPIES):
-                    blocks.append(upset_block(index, register, bit, letter, flops))
-                    index += 1
+                chosen.append((register, round(step * (width - 1) / max(count - 1, 1)), COPIES[(step + number) % 3]))
+
+        # Upset the broken copy first in a self-test
+        if options.self_test:
+            prefix, bit, letter = BROKEN_COPY
+            if not all((prefix, bit, copy) in flops for copy in COPIES):
+                raise tools.CheckError(f"{prefix} bit {bit} is not triplicated, so the broken copy cannot be upset")
+            chosen.insert(0, (next(item for item in REGISTERS if item["prefix"] == prefix), bit, letter))
+        blocks = []
+        for register, bit, letter in chosen:
+            if all((register["prefix"], bit, copy) in flops for copy in COPIES):
+                blocks.append(upset_block(len(blocks), register, bit, letter, flops))
         if not blocks:
             tools.abort(TOOL, "no complete triplicated bit to upset")
         (folder / "upsets.vh").write_text("".join(blocks))
@@ -244,7 +248,7 @@ def main():
         failures += [line[4:] for line in lines if line.startswith("tb: fail")]
         if code != 0 or not done:
             failures.append(f"simulation did not finish (vvp exit {code})")
-        corrected = sum(1 for line in lines if "corrected at the next" in line)
+        corrected = sum(1 for line in lines if re.match(r"tb: upset \d+ corrected at the next", line))
         raised = sum(1 for line in lines if "raised host_alarm" in line)
         cleared = sum(1 for line in lines if line.startswith("tb: alarm cleared"))
         tools.log(TOOL, f"{len(blocks)} upsets: {corrected} corrected in one cycle, {raised} flagged, "
@@ -253,6 +257,9 @@ def main():
         tools.abort(TOOL, str(error))
     except Exception as error:
         tools.abort(TOOL, f"internal error: {error!r}")
+    if options.self_test:
+        tools.finish_self_test(TOOL, failures, "the bypassed voter of u_fe_config.u_config.copy_b[9]",
+                               r"fail upset 0 not corrected at the next clk_fe edge")
     tools.finish(TOOL, failures)
 
 
