@@ -62,6 +62,60 @@ def modec_reply(start, altitude_100ft, amplitude, bearing, phase, width=10, code
     return Reply(pulses, label, code)
 
 
+class SteadyPulse(model.Pulse):
+    """A pulse with given element samples instead of an arrival direction."""
+
+    def __init__(self, start, width, samples):
+        super().__init__(start, width, 0, 0.0, 0.0)
+        self.steady = samples
+
+    def samples(self):
+        return self.steady
+
+
+def steady_sample(count):
+    """I/Q whose CORDIC phase reads count for every I and Q step of the bench's noise."""
+    for radius in range(700, 470, -2):
+        for sixteenth in range(1, 16):
+            angle = (count + sixteenth / 16) * 2 * math.pi / 1024
+            i_value = int(round(radius * math.cos(angle)))
+            q_value = int(round(radius * math.sin(angle)))
+            if max(abs(i_value), abs(q_value)) > 509:
+                continue
+            i_noisy = [i_value + di for di in (-1, 0, 1) for dq in (-1, 0, 1)]
+            q_noisy = [q_value + dq for di in (-1, 0, 1) for dq in (-1, 0, 1)]
+            _, phases = model.cordic(i_noisy, q_noisy)
+            if all(int(p) == count for p in phases):
+                return i_value, q_value
+    return None
+
+
+def phased_reply(start, altitude_100ft, width, north_south, east_west):
+    """Mode C reply whose element phases differ by north_south (N - S) and east_west (E - W)
+    counts, read the same through the noise. Returns the reply and its bearing in degrees."""
+    def pair(difference, first):
+        for base in range(first, first + 1024):
+            high = steady_sample(base % 1024)
+            low = steady_sample((base - difference) % 1024)
+            if high is not None and low is not None:
+                return high, low
+        raise ValueError(difference)
+
+    north, south = pair(north_south, 100)
+    east, west = pair(east_west, 400)
+    samples = [north, east, south, west]
+    code = model.altitude_to_gillham(altitude_100ft)
+    slots = model.slots_from_code(code)
+    times = [start, start + model.FRAME_SPACING]
+    times += [start + model.SLOT_OFFSETS[k] for k, name in enumerate(model.SLOT_NAMES)
+              if name != "X" and slots[name]]
+    pulses = [SteadyPulse(t, width, samples) for t in sorted(times)]
+    bearing = math.degrees(math.atan2(east_west * width, north_south * width)) % 360
+    exact = model.bearing_cordic(east_west * width, north_south * width)
+    assert exact == model.bearing_code(bearing), (north_south, east_west, width)
+    return Reply(pulses, "modec", code), bearing
+
+
 def modes_reply(start, bits, amplitude, bearing, phase, label="modes"):
     pulses = [model.Pulse(start + s, 12, amplitude, bearing, phase) for s in (0, 24, 84, 108)]
     for n, bit in enumerate(bits):
@@ -248,6 +302,7 @@ class Case:
         self.core_fresh = True
         self.variants = []
         self.scan_count = 0
+        self.true_bearings = {}
 
     # streams and host model
     def stream(self, entries):
@@ -353,6 +408,7 @@ def run_radar(case, epoch_spec):
     if case.core_fresh:
         case.variants = [model.Tracker() for _ in range(JITTER_VARIANTS)]
         case.scan_count = 0
+        case.true_bearings = {}
         case.core_fresh = False
     variants = case.variants
     for tracker in variants:
@@ -382,7 +438,7 @@ def run_radar(case, epoch_spec):
             voided_steps.add(key + action.get("voids_offset", 0))
 
     abort_at = epoch_spec.get("abort_at")
-    true_bearings = {}
+    true_bearings = case.true_bearings
     scans_done = 0
     for scan in range(scans):
         replies_filed = 0
@@ -554,6 +610,16 @@ def case_formation():
             target_reply(case, 774 - 2 * scan, 80, 203.0),
         ]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 4, "schedule": schedule})
+
+    # Element phases a few counts apart give short phase vectors, on which every
+    # truncated step of the bearing engine moves the result. Each vector is one where
+    # the exact bearing equals the rounded float one.
+    schedule = {}
+    for scan in range(2):
+        schedule[(scan, 0)] = [phased_reply(100 - scan, 70, 10, 0, 12),
+                               phased_reply(650 + scan, 110, 9, -1, -13),
+                               phased_reply(1150, 150, 8, 1, 7)]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
     final_reads(case, [0x0B])
     return case
 
@@ -576,6 +642,26 @@ def case_window_edge():
             (modes_reply(end + 4, df11_bits(0x123456), 150, 80.0, 0.7), 80.0),
         ]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 3, "schedule": schedule})
+
+    # A window whose pulses all lie in the extension frames nothing, and none of them is
+    # tried as F1, so the scan ends soon after the window's Mode S end entry. Each scan
+    # period leaves 300 cycles after that entry, which an empty framing pass meets but
+    # trying all 86 pulses as F1 does not. With one step per scan, the step interval
+    # never applies. Run is cleared during the last scan, which still ends and reports.
+    window_len = 100
+    pulses_end = window_len + model.WINDOW_EXT
+    period = int(math.ceil(3.34 * (pulses_end + 191))) + 300
+    pairs, _ = radar_config(window_len, 1)
+    pairs = [(address, {0x06: period, 0x08: (16 << 5) | 3}.get(address, value))
+             for address, value in pairs]
+    schedule = {}
+    for scan in range(3):
+        tail = [model.Pulse(start, 3, 150, 200.0, 0.3 * scan)
+                for start in range(window_len + 3, pulses_end - 4, 6)]
+        schedule[(scan, 0)] = [(Reply(tail, "tail"), 200.0)]
+    actions = [{"kind": ACTION_SEND, "scan": 2, "step": 0, "delay": 1000, "pairs": [(0x01, 0x6)]}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 3, "schedule": schedule,
+                     "actions": actions})
     final_reads(case, [0x02])
     return case
 
