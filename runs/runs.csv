@@ -7,3 +7,4 @@ cts-trial-2,2026-12-23,fbfd37d,trial clock tree,,,,,,,,,runs/cts-trial-2.rst
 place-3,2026-12-23,80a456a,global and detailed placement (clean checkout),-0.070,-0.562,-1.777,0.090,,,470529 before scan,57433 after synthesis,runs/place-3.rst
 mutants-1,2026-12-23,8316aae,mutation check,,,,,,,,,runs/mutants-1.rst
 place-4,2026-12-23,2d04dd0,global and detailed placement,0.567,-0.774,-1.780,0.089,,,,,runs/place-4.rst
+mutants-2,2026-12-23,07fa956,mutation check,,,,,,,,,runs/mutants-2.rst
