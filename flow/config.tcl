@@ -60,6 +60,10 @@ set core_margin 10.0
 set bus_channel_width 180.0
 set macro_gap 60.0
 set macro_halo 5.0
+# Track halves in the middle row (row, with their orientation) or stacked in the east column with a gap
+set track_layout column
+set track_orientation R0
+set track_gap 100.0
 set tap_distance 14
 
 # Power grid
@@ -74,7 +78,7 @@ set ring_margin 3.0
 # Placement
 set place_density 0.55
 # Module, side of the track row and depth of its fence in um
-set placement_fences {u_association north 260 u_tracker south 200}
+set placement_fences {}
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}

@@ -66,16 +66,37 @@ set placements [list \
   u_pulse_list_0* $column_0 [north_y u_pulse_list_0*] MY \
   u_modes_buf_0* $column_1 [north_y u_modes_buf_0*] R0 \
   u_modec_list* $column_2 [north_y u_modec_list*] R0 \
-  u_track_range* $column_1 $middle_y R0 \
-  u_track_alt* $column_2 $middle_y R0 \
   u_pulse_list_1* $column_0 $south_y R180 \
   u_modes_buf_1* $column_1 $south_y MX \
   u_assoc_table* $column_2 $south_y MX]
+
+# Place the track halves
+# In a row, the two halves block the middle of the die on every signal layer. Stacked in the east column they leave
+# the middle open, and the gap between them takes the tracker's writes and association's reads.
+if {$track_layout eq "column"} {
+  set track_height [macro_height [macro u_track_range*]]
+  set die_middle [expr {($core_y0 + $core_y1) / 2}]
+  lappend placements \
+    u_track_range* $column_2 [snap [expr {$die_middle - $track_gap / 2 - $track_height}] $core_y0 $row_height] R0 \
+    u_track_alt* $column_2 [snap [expr {$die_middle + $track_gap / 2}] $core_y0 $row_height] R0
+} else {
+  lappend placements u_track_range* $column_1 $middle_y $track_orientation u_track_alt* $column_2 $middle_y $track_orientation
+}
 foreach {pattern x y orientation} $placements {
   set inst [macro $pattern]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %-28s %8.2f %8.2f %s" [$inst getName] $x $y $orientation]
+}
+
+# Keep cells out of the strip east of a stacked track half
+# Cells there could reach the rest of the die only across the memory.
+if {$track_layout eq "column"} {
+  foreach pattern {u_track_range* u_track_alt*} {
+    set box [[macro $pattern] getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo]}] \
+      [ord::microns_to_dbu $core_x1] [expr {[$box yMax] + [ord::microns_to_dbu $macro_halo]}]]
+  }
 }
 
 # Keep standard cells clear of the macro edges
@@ -225,8 +246,16 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^(host_|xmtr_)} $name]} { lappend host_pins $name }
   if {[regexp {^(scan_core_|scan_trigger_)} $name] || $name in {rst_core_n scan_en scan_mode}} { lappend test_pins $name }
 }
-set_io_pin_constraint -pin_names $host_pins -region right:[expr {$die_y_middle + 20}]-[expr {$die_y1 - 50}]
-set_io_pin_constraint -pin_names $test_pins -region right:[expr {$die_y0 + 50}]-[expr {$die_y_middle - 20}]
+# With the track halves stacked in the east column, the pins keep to the edge above and below the column, so that
+# their wires need not cross it.
+set host_y0 [expr {$die_y_middle + 20}]
+set test_y1 [expr {$die_y_middle - 20}]
+if {$track_layout eq "column"} {
+  set host_y0 [expr {[ord::dbu_to_microns [[[macro u_track_alt*] getBBox] yMax]] + 10}]
+  set test_y1 [expr {[ord::dbu_to_microns [[[macro u_track_range*] getBBox] yMin]] - 10}]
+}
+set_io_pin_constraint -pin_names $host_pins -region right:$host_y0-[expr {$die_y1 - 50}]
+set_io_pin_constraint -pin_names $test_pins -region right:[expr {$die_y0 + 50}]-$test_y1
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
 
 # Report the starting utilization
