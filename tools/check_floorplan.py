@@ -11,8 +11,8 @@ ORIENTATIONS = {
     "u_pulse_list_0": ("MY", "north"),
     "u_modes_buf_0": ("R0", "north"),
     "u_modec_list": ("R0", "north"),
-    "u_track_range": ("R0", "middle"),
-    "u_track_alt": ("R0", "middle"),
+    "u_track_range": ("R0", "column below the middle"),
+    "u_track_alt": ("R0", "column above the middle"),
     "u_pulse_list_1": ("R180", "south"),
     "u_modes_buf_1": ("MX", "south"),
     "u_assoc_table": ("MX", "south"),
@@ -184,7 +184,7 @@ def run_checks(args, fault):
         found["u_pulse_list_0"].setOrient("R0")
         found["u_pulse_list_0"].setPlacementStatus("FIRM")
     if fault == "channel":
-        inst = found["u_track_range"]
+        inst = found["u_modes_buf_0"]
         x, y = inst.getLocation()
         inst.setPlacementStatus("PLACED")
         inst.setLocation(x - int(100 * block.getDbUnitsPerMicron()), y)
@@ -232,8 +232,12 @@ def run_checks(args, fault):
             continue
         box = inst.getBBox()
         y0, y1 = microns(block, box.yMin()), microns(block, box.yMax())
+        middle = (core_y0 + core_y1) / 2
+        gap = float(settings["track_gap"])
+        east_column = abs(box.xMin() - found["u_modec_list"].getBBox().xMin()) < 10
         placed_row = {"north": core_y1 - y1 < row_height, "south": y0 - core_y0 < row_height,
-                      "middle": abs((y0 + y1) / 2 - (core_y0 + core_y1) / 2) < 2 * row_height}[row]
+                      "column below the middle": east_column and abs(middle - gap / 2 - y1) < 2 * row_height,
+                      "column above the middle": east_column and abs(y0 - middle - gap / 2) < 2 * row_height}[row]
         check.result(inst.getOrient() == orientation and placed_row and inst.isFixed(),
                      f"{name}: {inst.getOrient()} in the {row} row (expected {orientation}, fixed)")
 
