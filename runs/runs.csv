@@ -8,3 +8,9 @@ place-3,2026-12-23,80a456a,global and detailed placement (clean checkout),-0.070
 mutants-1,2026-12-23,8316aae,mutation check,,,,,,,,,runs/mutants-1.rst
 place-4,2026-12-23,2d04dd0,global and detailed placement,0.567,-0.774,-1.780,0.089,,,,,runs/place-4.rst
 mutants-2,2026-12-23,07fa956,mutation check,,,,,,,,,runs/mutants-2.rst
+synth-2,2026-12-23,679751e,synthesis,,,,,,,471933,57571,runs/synth-2.rst
+place-5,2026-12-23,679751e,global and detailed placement,-0.418,1.033,-0.418,0.090,,,,57571 after synthesis,runs/place-5.rst
+cts-1,2026-12-23,15f8dbe,clock trees and repair,-0.425,0.880,-0.425,0.088,,,,,runs/cts-1.rst
+route-1,2026-12-23,15f8dbe,global routing (failed),,,,,"GR: 8,437 after 100 iterations",,,,runs/route-1.rst
+place-6,2026-12-23,66ad7f6,placement and clock trees (fenced),-0.425,0.194,-2.541,,"GR 3 iterations: 20,057",,478391,58596 after synthesis,runs/place-6.rst
+floorplan-2,2026-12-23,c3bb560,quick placement and short global route (four floorplans),,,,,"GR 3 iterations: 13,217 / 4,255 / 3,580 / 662",,,,runs/floorplan-2.rst
