@@ -119,8 +119,12 @@ source constraints/func.sdc
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup at the slow corner and hold at the fast one
+# Case analysis holds the test controls in every mode, so repair would leave their nets alone, scan_en with about
+# 9,900 loads on one port buffer. They are released for this repair only.
 set start [clock seconds]
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "cts: repair [expr {[clock seconds] - $start}] s"
