@@ -89,18 +89,25 @@ foreach {pattern x y orientation} $placements {
   puts [format "floorplan: %-28s %8.2f %8.2f %s" [$inst getName] $x $y $orientation]
 }
 
-# Keep cells out of the strip east of a stacked track half
-# Cells there could reach the rest of the die only across the memory.
-if {$track_layout eq "column"} {
-  foreach pattern {u_track_range* u_track_alt*} {
-    set box [[macro $pattern] getBBox]
-    set blockage [odb::dbBlockage_create $block [$box xMax] [expr {[$box yMin] - [ord::microns_to_dbu $macro_halo]}] \
-      [ord::microns_to_dbu $core_x1] [expr {[$box yMax] + [ord::microns_to_dbu $macro_halo]}]]
-  }
-}
-
 # Keep standard cells clear of the macro edges
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance
+
+# Remove the rows in the strip east of a stacked track half
+# Cells there could reach the rest of the die only across the memory.
+if {$track_layout eq "column"} {
+  set removed 0
+  foreach pattern {u_track_range* u_track_alt*} {
+    set box [[macro $pattern] getBBox]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] >= [$box xMax] && [$row_box yMin] < [$box yMax] && [$row_box yMax] > [$box yMin]} {
+        odb::dbRow_destroy $row
+        incr removed
+      }
+    }
+  }
+  puts "floorplan: $removed rows removed east of the track column"
+}
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
