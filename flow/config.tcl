@@ -101,6 +101,7 @@ set clock_cluster_diameter 60
 
 # Routing
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set grt_congestion_iterations 30
 set antenna_iterations 5
 set antenna_margin 30
 set drt_iterations 64

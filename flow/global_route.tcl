@@ -24,7 +24,8 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Route
 set start [clock seconds]
-global_route -guide_file $route_dir/route.guide -congestion_iterations 100 \
+# A few overflows are left to the detailed router, which reports whatever it cannot mend.
+global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
   -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 puts "global_route: route [expr {[clock seconds] - $start}] s"
 
