@@ -10,95 +10,102 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 
 ![Placed design](runs/placed.png)
 
-The picture shows the placed design of run place-3 (commit 80a456a): the three macro
-rows, the bus channel at x = 693 to 873 um and the standard cells, colored by unit.
+The picture shows the placed design of run place-7 (commit 17a04e1): the north and
+south macro rows, the two track halves stacked in the east column with a 100 um gap
+between them, the bus channel at x = 693 to 873 um, and the standard cells colored by
+unit.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its bench
-under `signoff`; the flow runs through placement. Routing, the clock trees, GDS and the
-full sign-off run have not been done yet. The RTL is not frozen. The RTL, constraints and flow
-of this README's commit are those of commit 80a456a, so the place-3 figures stand for
-them; rows that name an earlier commit come from an earlier RTL.
-
-Figures name the run (its record is in runs/) and the commit it was built from.
+The design is **not signed off**, and no `signoff run` of the whole design has been
+made yet. The flow runs through clock trees and global routing on the current
+floorplan. Detailed routing, the ECO stage, the final database, the GDS and
+`make signoff` are written but have not yet completed on the full design. The RTL is not
+frozen. Figures name the run (its record is in runs/) and the commit it was built from.
+The RTL, constraints and flow through global routing of this README's commit are those
+of commit 5655990, so the place-7 and cts-2 figures stand for them; rows that name an
+earlier commit come from an earlier netlist or floorplan.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 pass, 29 s | ci_function, 2d04dd0 |
-| Coverage of lines and branches | 90% | 98.4% and 96.7% | ci_function, 2d04dd0 |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | **23 of 30**, 16 of 20 | ci_function, 2d04dd0 |
-| assoc_cycles_per_reply (workload) | at most 8.0 | 4.609 (mean wait of a reply for its comparator slot; 8 at full flood) | ci_function, 2d04dd0 |
-| Cells after synthesis | ceiling 74,000 (37,000 planned) | 57,433 at 8 comparators | place-3, 80a456a |
-| Starting utilization, cells and macros | 45% | 45.0% | place-3, 80a456a |
-| Outline, north-south to east-west | 1.3 | 1.300 (core 1,959.1 x 2,545.9 um) | place-3, 80a456a |
-| Scan chains | at most 300 flops, one domain each | clk_fe 12 of at most 257, clk_core 24 of at most 282 | place-3, 80a456a |
-| Placed setup WNS at ss, clk_core | -0.625 ns or better | -0.070 ns | place-3, 80a456a |
-| Placed setup WNS at ss, clk_fe | -0.52 ns or better | **-0.562 ns** (5 endpoints, all in the bearing engine) | place-3, 80a456a |
-| Placed hold WNS at ff | 0 or better | +0.090 ns | place-3, 80a456a |
-| Bus legs at ss (north, middle, south) | met | +5.09, +6.73, +4.81 ns | place-2, fbfd37d |
-| SRAM input pin transition at ss | 0.04 ns (macro limit) | **0.484 ns** worst driven pin | place-2, fbfd37d |
-| Clock insertion, trial tree (clk_fe, clk_core) | 3.5 ns | **4.35, 7.01 ns** | cts-trial-2, fbfd37d |
-| Clock skew, trial tree (clk_fe, clk_core) | 0.6 ns | 0.22, **4.14 ns** | cts-trial-2, fbfd37d |
-| `signoff run --early` on the placed database | pass | exceptions, constrained (26 items), sdc (31 items) and taps pass in all three modes | place-3, 80a456a |
-| Routing, DRC, LVS, antennas, IR drop, power | | not run | |
-
+| Bench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 pass (bench 17 of 17 items) | ci_function, 7069f42 |
+| Coverage of lines and branches | 90% | 98.4% and 96.7% | ci_function, 7069f42 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | **25 of 30**, 16 of 20 | ci_function, 7069f42 |
+| assoc_cycles_per_reply (workload) | at most 8.0 | 4.609 | ci_function, 7069f42 |
+| Cells after synthesis | ceiling 74,000 (37,000 planned) | 58,596 (478,391 um2) at 8 comparators | place-7, 17a04e1 |
+| Starting utilization, cells and macros | 45% | 45.1% | place-7, 17a04e1 |
+| Outline, north-south to east-west | 1.3 | 1.299 (core 1,962.4 x 2,548.6 um) | place-7, 17a04e1 |
+| Scan chains | at most 300 flops, one domain each | clk_fe 12 of at most 259, clk_core 24 of at most 283 | place-7, 17a04e1 |
+| Placed setup WNS at ss, clk_core | -0.625 ns or better | +0.453 ns | place-7, 17a04e1 |
+| Placed setup WNS at ss, clk_fe | -0.52 ns or better | +1.083 ns | place-7, 17a04e1 |
+| Setup WNS at ss after the clock trees (clk_fe, clk_core) | 0 | +0.988, +0.337 ns | cts-2, 17a04e1 |
+| Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.069, +0.054, +0.050 ns | cts-2, 17a04e1 |
+| Clock insertion at ss with the memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | **3.651, 4.733, 5.448 ns** | cts-2, 17a04e1, tools/clock_tree_report.py |
+| Clock skew at ss with the memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.524, **0.951, 1.860 ns** | cts-2, 17a04e1, tools/clock_tree_report.py |
+| Global-route overflow | 0 | **44** after 30 iterations | route-2, 5655990 |
+| Setup WNS at ss on global-route parasitics, before repair (clk_fe, clk_core) | 0 | **-0.360, -3.435 ns** | route-2, 5655990 |
+| `signoff run --early` on the placed database | pass | placement, exceptions, sdc (31 items), constrained (26 items) pass | ci_flow, 17a04e1 |
+| `signoff --only crossings` on a clock-tree database | pass | 12 of 12 items | 15f8dbe |
+| Routing, DRC, LVS, antennas, IR drop, power, the full `signoff run` | | not run | |
 
 ### Closed
 
-- Specification, interface and review documents (doc/), with the second review's five
-  cases designed in: separate capture triggers per controller, a window extension so
-  Mode C replies at the window end stay in one list, a core reset aborting the front
-  end's window, a peer-reset synchronous clear in the domain that keeps running, and an
-  acknowledged alarm crossing.
-- The full RTL at 8 comparators, all units and all eight macros, and the reference model.
-- The testbench: twelve runs, written from the specification, pass under `signoff`
-  (bench 17 of 17); coverage passes with 98.4% of lines and 96.7% of branches.
-- Constraints for func, shift and capture; `signoff run --early` passes lock, sdc,
-  constrained, exceptions and taps in every mode (run place-2).
-- The flow through placement with the floorplan of the plan, scan replacement and
-  stitching by location (clk_fe 12 chains of at most 257 flops, clk_core 24 of at most
-  282), the power grid, and the floorplan check with its deliberate failures.
-- Own netlist checks (tools/): controller simulation, voter upset, four-state reset,
-  scan shift through all 36 chains and clock skew and insertion, each seen to fail on a
-  deliberate fault.
+- Specification, interface and review documents (doc/), the reference model, the full
+  RTL at 8 comparators with all eight macros, and the testbench of twelve runs, which
+  passes under `signoff` with 98.4% of lines and 96.7% of branches covered.
+- Constraints for func, shift and capture, which `signoff run --early` passes.
+- Placed timing within 5% of both periods at ss: mapping the front-end units, the tracker
+  and association as modules of their own in ABC removed the ripple adders that had
+  missed clk_fe (runs/synth-2.rst, place-5.rst).
+- A floorplan that routes globally: the track halves stand in the east column, and the
+  middle of the die is open (runs/route-1.rst, place-6.rst, floorplan-2.rst).
+- Clock trees below both controllers, with the memory clock pins hung on their own
+  buffers beside the leaves, and hold repaired on the shift paths under the shift
+  constraints (runs/cts-1.rst).
+- The scan enable and scan_mode nets are buffered at the clock-tree repair; case
+  analysis had left scan_enable with about 9,900 loads on one buffer.
+- Sign-off configuration: the memories' run-time LEF copies, their pins under
+  `[[timing.macro_pin]]`, the crossings (the functional and test modes apart), and the
+  supply feed points at the die edge (tools/power_sources.py).
+- The project's own scripts run by `make signoff_scripts` (flow/signoff.mk), each with a
+  self-test that must see its planted fault: scan shift, four-state reset, controller
+  and voter netlist simulations, clock skew and insertion, floorplan and scan targets.
 
 ### Open
 
-- **clk_fe placed timing**: -0.562 ns at ss (place-3) misses the target of -0.52 ns by
-  0.04 ns, on the bearing engine's 20-bit add. A carry-select adder made it worse
-  (-0.774 ns, place-4) and was taken back; the next step is a third cycle per
-  iteration (runs/place-4.rst).
-- **Mutants**: 23 of 30 caught over all modules at commit 2d04dd0 (24 at 8316aae), against 26 (signoff/pending). The
-  control draw passes (16 of 20). Survivors are discussed in runs/mutants-1.rst.
-- **Trial clock tree** (review finding 11): insertion 4.35 ns on clk_fe and 7.01 ns on
-  clk_core against 3.5 ns, and 4.14 ns of skew on clk_core (run cts-trial-2). The
-  controller cells alone take 0.85 ns at ss, above the plan's 0.6 ns share.
-  flow/cts_trial.tcl reads falling-edge arrivals for most sinks and prints totals that
-  are too low; the figures in runs/cts-trial-2.rst were read from rising arrivals.
-- **Global routing** on the placed database overflowed (H 4,145, V 3,441 gcells, run
-  place-2), first over u_track_range. Detailed routing has not been tried.
-- **Port budgets in shift**: the locked limits give no input or output budget in shift,
-  nor for the scan data ports in any mode, while the plan gives scan data ports 10 ns
-  against scan_clk. Those ports are bounded by set_max_delay and set_min_delay instead,
-  which keeps no hold check against the tester. A `[[timing.port]]` entry for them in
-  the limits would let the SDC use port delays.
-- **SRAM pins**: no pin meets the macros' 0.04 ns input transition limit (worst driven
-  pin 0.484 ns at ss, run place-2). The pins are not yet listed under
-  `[[timing.macro_pin]]`, and `[[macro]]` does not yet name the run-time LEF copies.
-- **Scan outputs** are unknown after reset in functional mode, because some chains end
-  on flops without reset (tools/reset_x_sim.py fails on the stitched netlist).
-- **scan_clk skew** in shift was 0.889 ns on the first trial tree (limit 0.6 ns).
-- **Not counted at a port**: front-end losses (a channel out of order, a pulse lost in
-  the bearing queue, an entry pushed into a full FIFO, a marker reaching an open window)
-  are internal strobes only.
-- **resets_min** sweeps the front-end reset start every fourth clk_fe cycle of a pulse
-  transfer and the core reset at four offsets, not every cycle.
-- The comparator count is 8, although all counts in the allowed range exceed the
-  estimate of 37,000 cells and 4 would come nearest; 4 comparators would break the
-  throughput goal of 8 cycles a reply (runs/synth-1.rst).
-- Not started: clock trees, routing, antenna repair, fill, GDS, the ECO stage, the full
-  `signoff run` in every mode, power and IR drop, the hand-off views and the RTL freeze.
+- **Routing**: detailed routing, the ECO, the final database and GDS
+  (flow/detailed_route.tcl, eco.tcl, final.tcl, gds.py) have not completed on the full
+  design. Global routing leaves 44 overflows, and clk_core setup fell to -3.435 ns on
+  global-route parasitics before repair (route-2).
+- **Full sign-off**: no `signoff run` of the whole design, hence no figures yet for
+  DRC, LVS, antennas, IR drop, power or timing with extracted parasitics, and no pending
+  rows for them.
+- **Floorplan departs from the plan**: the track halves no longer form a middle row
+  (runs/floorplan-2.rst). The outline is unchanged.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on the cts-2 database
+  at ss, placement estimates, fails five limits: insertion 3.651 ns on clk_fe, 4.733 ns
+  on clk_core and 5.448 ns on scan_clk in shift, against 3.5 ns, and skew 0.951 ns on
+  clk_core and 1.860 ns on scan_clk, against 0.6 ns. The controllers alone take 1.3 to
+  2.0 ns at ss. The trees are built by the tool's own clustering from the east-edge
+  controller; a placed trunk has not been tried.
+- **Mutants**: 25 of 30 caught over all modules against 26 (signoff/pending). The test
+  that catches the framer mutant measures the scan period against the bench's own
+  300-cycle allowance, not a specified figure (runs/mutants-2.rst).
+- **Scan outputs** can be unknown after reset: chain 23 of clk_core ends on a flop that
+  has a reset but loads memory read data, which is unknown until first read
+  (tools/reset_x_sim.py on a clock-tree netlist).
+- **Port budgets in shift**: the locked limits give no budget in shift, nor for the scan
+  data ports in any mode; those ports are bounded by set_max_delay and set_min_delay.
+- **Repeatability**: two placements of commit 17a04e1 at 8 threads gave clk_core
+  +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow); the cause has not
+  been found.
+- resets_min sweeps the front-end reset start every fourth clk_fe cycle of a transfer
+  and the core reset at four offsets, not every cycle. Front-end losses are internal
+  strobes only.
+- The comparator count is 8 although every count in the allowed range exceeds the
+  37,000-cell estimate; 4 would break the throughput goal (runs/synth-1.rst).
+- CI takes about 55 minutes against an aim of 20.
+- Not started: the RTL freeze, power and IR drop, and the hand-off views.
 
 ## Using the repository
 
@@ -111,6 +118,9 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 |---|---|
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
+| `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, antennas and fill, detailed routing, the timing ECO on the routed database, and the final database, netlist, DEF and GDS |
+| `make signoff` | the GDS, a full `signoff run` and the project's own scripts on the final results (`make signoff_scripts` runs the scripts alone) |
+| `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make cts_trial` | the trial clock tree against the insertion budget |
 | `make reports` | placed timing per clock at ss and ff, bus legs, SRAM pin transitions, global-route overflow |
 | `make check`, `make check_faults` | the floorplan and scan targets, and the same check on deliberately broken inputs |
