@@ -40,3 +40,15 @@ clock pins included) fails five limits:
    func: clk_core 6799 sinks (16 SRAM clock pins), controller 1.321 ns, insertion 4.733 ns, skew 0.951 ns
    shift: scan_clk 9898 sinks (16 SRAM clock pins), controller 2.036 ns, insertion 5.448 ns, skew 1.860 ns
    clock_tree_report: FAIL (5 errors)
+
+``signoff run --only gatesim,equiv,structure,crossings`` on the clock-tree database
+(a scratch configuration whose files.odb names it):
+
+.. code-block:: text
+
+   PASS  structure    6 of 6 items passed, 40 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  crossings    12 of 12 items passed, 82 s
+   PASS  gatesim      24 of 24 items passed, 371 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: listed with a reason, and not verified: other/rst_fe_n, other/rst_fe_n#2

@@ -14,3 +14,4 @@ cts-1,2026-12-23,15f8dbe,clock trees and repair,-0.425,0.880,-0.425,0.088,,,,,ru
 route-1,2026-12-23,15f8dbe,global routing (failed),,,,,"GR: 8,437 after 100 iterations",,,,runs/route-1.rst
 place-6,2026-12-23,66ad7f6,placement and clock trees (fenced),-0.425,0.194,-2.541,,"GR 3 iterations: 20,057",,478391,58596 after synthesis,runs/place-6.rst
 floorplan-2,2026-12-23,c3bb560,quick placement and short global route (four floorplans),,,,,"GR 3 iterations: 13,217 / 4,255 / 3,580 / 662",,,,runs/floorplan-2.rst
+place-7,2026-12-24,17a04e1,placement and clock trees (east column),0.337,0.988,0.000,0.054,,,478391,58596 after synthesis,runs/place-7.rst

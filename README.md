@@ -45,7 +45,7 @@ earlier commit come from an earlier netlist or floorplan.
 | Global-route overflow | 0 | **44** after 30 iterations | route-2, 5655990 |
 | Setup WNS at ss on global-route parasitics, before repair (clk_fe, clk_core) | 0 | **-0.360, -3.435 ns** | route-2, 5655990 |
 | `signoff run --early` on the placed database | pass | placement, exceptions, sdc (31 items), constrained (26 items) pass | ci_flow, 17a04e1 |
-| `signoff --only crossings` on a clock-tree database | pass | 12 of 12 items | 15f8dbe |
+| `signoff --only structure,equiv,crossings,gatesim` on the clock-tree database (scan, trees and repair in) | pass | structure 6 of 6, equiv 6 of 6, crossings 12 of 12, gatesim 24 of 24 (the twelve bench runs on the netlist) | cts-2, 17a04e1 |
 | Routing, DRC, LVS, antennas, IR drop, power, the full `signoff run` | | not run | |
 
 ### Closed
