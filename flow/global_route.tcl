@@ -29,18 +29,21 @@ global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_cong
   -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 puts "global_route: route [expr {[clock seconds] - $start}] s"
 
-# Repair on global-route parasitics, rerouting what changed
+# Repair on global-route parasitics, then route again
+# In incremental mode repair reroutes every net it changes in the maze router, and with the die this full
+# repair_design ran for over half an hour without finishing its first pass. The whole design is routed again instead.
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
 timing_report $build_dir/reports/global_route_timing_before.txt
 set start [clock seconds]
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt
 puts "global_route: repair [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
+  -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt -verbose
+puts "global_route: second route [expr {[clock seconds] - $start}] s"
 
 # Protect the gates of long nets
 # The memories' input pins carry an antenna gate area in their run-time views, so their nets are repaired too.
