@@ -23,8 +23,8 @@ floorplan. Detailed routing, the ECO stage, the final database, the GDS and
 `make signoff` are written but have not yet completed on the full design. The RTL is not
 frozen. Figures name the run (its record is in runs/) and the commit it was built from.
 The RTL, constraints and flow through global routing of this README's commit are those
-of commit 5655990, so the place-7 and cts-2 figures stand for them; rows that name an
-earlier commit come from an earlier netlist or floorplan.
+of commit ab05a4d, so the place-7, cts-2 and route-2 figures stand for them; rows that
+name an earlier commit come from an earlier netlist, floorplan or flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -42,8 +42,8 @@ earlier commit come from an earlier netlist or floorplan.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.069, +0.054, +0.050 ns | cts-2, 17a04e1 |
 | Clock insertion at ss with the memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | **3.651, 4.733, 5.448 ns** | cts-2, 17a04e1, tools/clock_tree_report.py |
 | Clock skew at ss with the memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.524, **0.951, 1.860 ns** | cts-2, 17a04e1, tools/clock_tree_report.py |
-| Global-route overflow | 0 | **44** after 30 iterations | route-2, 5655990 |
-| Setup WNS at ss on global-route parasitics, before repair (clk_fe, clk_core) | 0 | **-0.360, -3.435 ns** | route-2, 5655990 |
+| Global-route overflow | 0 | **49** after repair and a second route of 30 iterations | route-2, ab05a4d |
+| Setup WNS at ss on global-route parasitics (clk_fe, clk_core) | 0 | before repair -0.360, **-3.435 ns**; clk_core **-1.097 ns** after it (13 endpoints, association's comparators) | route-2, ab05a4d |
 | `signoff run --early` on the placed database | pass | placement, exceptions, sdc (31 items), constrained (26 items) pass | ci_flow, 17a04e1 |
 | `signoff --only structure,equiv,crossings,gatesim` on the clock-tree database (scan, trees and repair in) | pass | structure 6 of 6, equiv 6 of 6, crossings 12 of 12, gatesim 24 of 24 (the twelve bench runs on the netlist) | cts-2, 17a04e1 |
 | Routing, DRC, LVS, antennas, IR drop, power, the full `signoff run` | | not run | |
@@ -75,8 +75,10 @@ earlier commit come from an earlier netlist or floorplan.
 
 - **Routing**: detailed routing, the ECO, the final database and GDS
   (flow/detailed_route.tcl, eco.tcl, final.tcl, gds.py) have not completed on the full
-  design. Global routing leaves 44 overflows, and clk_core setup fell to -3.435 ns on
-  global-route parasitics before repair (route-2).
+  design. Global routing leaves 49 overflows, and clk_core misses setup by 1.097 ns on
+  global-route parasitics after repair, in association's comparators (route-2). Antenna
+  repair found 1,531 violations on the global routes. flow/gds.py has run on a placed
+  DEF of the full design and on a small routed one, and flow/eco.tcl not at all.
 - **Full sign-off**: no `signoff run` of the whole design, hence no figures yet for
   DRC, LVS, antennas, IR drop, power or timing with extracted parasitics, and no pending
   rows for them.
