@@ -29,3 +29,18 @@ Timing on global-route parasitics is far worse than the placement estimate of ct
 (+0.337 ns on clk_core). The worst endpoints after repair lie in association's
 comparators (``u_association.g_comparator[*].u_comparator.stage_alt_distance``), which
 sit in the open middle of the die, about 500 um from the track halves that feed them.
+
+Antenna repair found 1,531 violations on the second route, then 1,257 after its first
+round, and had not finished its second round 20 minutes later. The running process was
+again in ``grt::GlobalRouter::updateDirtyRoutes`` under ``repairAntennas``, rerouting
+the diode nets in the maze router. Both slow repairs ran with overflows left in the
+design, and each incremental reroute then goes through the congestion iterations again
+is the likely reason; it has not been confirmed. The run was stopped with the session,
+before detailed routing.
+
+Next
+----
+
+Reach zero overflow before any incremental step (more congestion iterations for the
+first route, or lower layer adjustments on met1 and met2 around the column), and move
+association's comparators or shorten their paths from the track halves.

@@ -77,7 +77,8 @@ name an earlier commit come from an earlier netlist, floorplan or flow.
   (flow/detailed_route.tcl, eco.tcl, final.tcl, gds.py) have not completed on the full
   design. Global routing leaves 49 overflows, and clk_core misses setup by 1.097 ns on
   global-route parasitics after repair, in association's comparators (route-2). Antenna
-  repair found 1,531 violations on the global routes. flow/gds.py has run on a placed
+  repair found 1,531 violations on the global routes and was still rerouting after 20
+  minutes, like the incremental repair before it (route-2). flow/gds.py has run on a placed
   DEF of the full design and on a small routed one, and flow/eco.tcl not at all.
 - **Full sign-off**: no `signoff run` of the whole design, hence no figures yet for
   DRC, LVS, antennas, IR drop, power or timing with extracted parasitics, and no pending
