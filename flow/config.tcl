@@ -102,8 +102,14 @@ set clock_cluster_diameter 60
 # Routing
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set grt_congestion_iterations 30
+# Share of nets, by worst slack, that global routing orders first and keeps off detours (percent)
+set grt_critical_nets 10
+# Passes of setup repair on global-route parasitics
+set grt_repair_passes 20
 set antenna_iterations 5
 set antenna_margin 30
+# Rounds of check, repair and incremental detailed route after the first detailed route
+set antenna_rounds 2
 set drt_iterations 64
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

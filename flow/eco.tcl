@@ -77,7 +77,7 @@ foreach inst $changed {
 puts "eco: $rerouted nets rerouted"
 global_route -end_incremental
 set start [clock seconds]
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -droute_end_iter $drt_iterations \
+detailed_route -droute_end_iter $drt_iterations \
   -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 

@@ -22,11 +22,12 @@ foreach {layer adjustment} $route_adjustments {
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Route
+# Route, with the worst-slack nets ordered first and kept off detours (slack from placement estimates)
+estimate_parasitics -placement
 set start [clock seconds]
 # A few overflows are left to the detailed router, which reports whatever it cannot mend.
 global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+  -critical_nets_percentage $grt_critical_nets -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
 puts "global_route: route [expr {[clock seconds] - $start}] s"
 
 # Repair on global-route parasitics, then route again
@@ -35,35 +36,26 @@ puts "global_route: route [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 source flow/timing_report.tcl
 timing_report $build_dir/reports/global_route_timing_before.txt
+report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths_before.txt
+report_checks -path_group clk_core -path_delay max -group_path_count 40 -format end >> $build_dir/reports/global_route_paths_before.txt
 set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -setup -setup_margin $setup_margin -max_passes $grt_repair_passes -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
 puts "global_route: repair [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
-  -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt -verbose
+  -critical_nets_percentage $grt_critical_nets -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt -verbose
 puts "global_route: second route [expr {[clock seconds] - $start}] s"
 
-# Protect the gates of long nets
-# The memories' input pins carry an antenna gate area in their run-time views, so their nets are repaired too.
-set start [clock seconds]
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
-detailed_placement
-check_placement -verbose
-puts "global_route: antennas [expr {[clock seconds] - $start}] s"
-
-# Fill the rows with decap and filler cells ahead of detailed routing
-filler_placement [concat $decap_cells $filler_cells]
-global_connect
-check_placement -verbose
-foreach net {vccd1 vssd1} {
-  if {![check_power_grid -net $net]} { error "global_route: $net does not reach every cell" }
-}
+# Antenna repair and fill follow detailed routing (flow/detailed_route.tcl): on the global routes each
+# round of repair rerouted its diode nets in the maze router and did not end (runs/route-2.rst).
 
 # Report slack per clock
 estimate_parasitics -global_routing
 timing_report $build_dir/reports/global_route_timing.txt
+report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths.txt
+report_checks -path_group clk_fe -path_delay max -fields {fanout cap slew} -digits 3 >> $build_dir/reports/global_route_paths.txt
 
 write_guides $route_dir/route.guide
 write_db $route_dir/global.odb
