@@ -16,4 +16,4 @@ place-6,2026-12-23,66ad7f6,placement and clock trees (fenced),-0.425,0.194,-2.54
 floorplan-2,2026-12-23,c3bb560,quick placement and short global route (four floorplans),,,,,"GR 3 iterations: 13,217 / 4,255 / 3,580 / 662",,,,runs/floorplan-2.rst
 place-7,2026-12-24,17a04e1,placement and clock trees (east column),0.337,0.988,0.000,0.054,,,478391,58596 after synthesis,runs/place-7.rst
 route-2,2026-12-24,ab05a4d,global routing with repair,-1.097,,-9.0,0.058,"GR: 44, then 49 after repair",,,,runs/route-2.rst
-mutants-3,2026-12-24,45f4853,mutation check (signoff 1.6d),,,,,,,,,runs/mutants-2.rst
+ci-function-3,2026-12-24,45f4853,mutation check in make ci_function (signoff 1.6d: 26 of 30 and 16 of 20),,,,,,,,,README.md
