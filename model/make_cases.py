@@ -15,6 +15,7 @@ ACTION_RESET_FE = 1
 ACTION_RESET_CORE = 2
 ACTION_RESET_BOTH = 3
 ACTION_SEND = 4
+ACTION_CAPTURE_FE = 5
 
 STREAM_WAIT = 1
 STREAM_RESET_CORE = 2
@@ -303,6 +304,8 @@ class Case:
         self.variants = []
         self.scan_count = 0
         self.true_bearings = {}
+        # entries written to the pulse FIFO since a reset cleared its pointers, None if unknown
+        self.pulse_writes = 0
 
     # streams and host model
     def stream(self, entries):
@@ -426,6 +429,7 @@ def run_radar(case, epoch_spec):
         if action["kind"] == ACTION_SEND:
             entries = [(0, word) for packet in model.write_packets(action["pairs"]) for word in packet]
             if "reset_fe_cycles" in action:
+                case.pulse_writes = None
                 flags, word = entries[-1]
                 entries[-1] = (flags | STREAM_RESET_FE | (action["reset_fe_cycles"] << 8), word)
             stream = case.stream(entries)
@@ -433,7 +437,9 @@ def run_radar(case, epoch_spec):
             case.actions.append([ACTION_SEND, (epoch_index << 16) | key, delay, 0, 0, stream])
             continue
         case.actions.append([action["kind"], (epoch_index << 16) | key, delay,
-                             action.get("length", 100), 0, 0])
+                             action.get("length", 100), action.get("bursts", 0), 0])
+        if action["kind"] != ACTION_CAPTURE_FE:
+            case.pulse_writes = None
         if action["kind"] == ACTION_RESET_FE and action.get("voids", True):
             voided_steps.add(key + action.get("voids_offset", 0))
 
@@ -469,8 +475,12 @@ def run_radar(case, epoch_spec):
                 voided += 1
                 continue
             if not pulses:
+                if case.pulse_writes is not None:
+                    case.pulse_writes += 1
                 continue
             entries, messages, _, _ = model.front_end_window(pulses, fe)
+            if case.pulse_writes is not None:
+                case.pulse_writes += len(entries) + 1
             margins = []
             modec = model.modec_replies(entries, fe.window_len, margins)
             # keep amplitude decisions clear of the +-3 limit by the noise's one count
@@ -536,6 +546,7 @@ def run_radar(case, epoch_spec):
         case.host_apply(stop_stream)
     if end_kind in (END_ABORT, END_SCAN_TEST):
         case.core_fresh = True
+        case.pulse_writes = 0
     case.epochs.append([start_stream, stop_stream, scans_done, steps, registers[0x03],
                         registers[0x06], registers[0x05], end_kind])
     return variants[0]
@@ -822,6 +833,40 @@ def case_whisper_shout():
     for scan in range(2):
         schedule[(scan, 0)] = [target_reply(case, 220, 75, 333.0)]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
+
+    # Both clocks stop inside an F1 of the minimum width, after channel 2 of its fourth
+    # tick, and only a capture pattern on the front end gives that tick its channel 3.
+    # Without the capture pulses the F1 is one tick short and nothing is framed.
+    pairs, _ = radar_config(300, 1)
+    schedule = {(0, 0): [target_reply(case, 150, 90, 45.0, width=8)]}
+    actions = [{"kind": ACTION_CAPTURE_FE, "scan": 0, "step": 0, "length": 153, "bursts": 1}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 1, "schedule": schedule,
+                     "actions": actions})
+
+    # Stop both clocks three ticks after a lone pulse, as the F2 of a reply ends, and run the
+    # front end alone through 50 capture patterns. Both pulses then reach the pulse FIFO while
+    # the core is stopped, the F2 at a write pointer that is a multiple of 16 with the lone
+    # pulse still unread, so neither may be dropped. Lone pulses beyond WINDOW_LEN and clear
+    # of every slot set the count of earlier entries, and one-tick pulses keep the lone pulse
+    # and the F2 close.
+    pairs, _ = radar_config(300, 1)
+    pairs = [(address, (16 << 5) | 1 if address == 0x08 else value) for address, value in pairs]
+    first = 100
+    reply = modec_reply(first, 60, 150, 135.0, case.random.random(), width=1)
+    second = first + model.FRAME_SPACING
+    lone = second - 3
+    slots = [first + offset for offset in model.SLOT_OFFSETS] + [second]
+    fillers = [t for t in range(318, lone - 20, 4) if all(abs(t - s) > 2 for s in slots)]
+    count = (15 - case.pulse_writes - (len(reply.pulses) - 1)) % 16
+    tail = [model.Pulse(t, 1, 150, 135.0, 0.4) for t in fillers[:count] + [lone]]
+    schedule = {(0, 0): [(reply, 135.0), (Reply(tail, "tail"), 135.0)]}
+    actions = [{"kind": ACTION_CAPTURE_FE, "scan": 0, "step": 0, "length": second + 1,
+                "bursts": 50}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 1, "schedule": schedule,
+                     "actions": actions})
+
+    # check that every pulse was kept, so the F2 and the end entry follow entry 15 (mod 16)
+    assert case.pulse_writes % 16 == 2, case.pulse_writes
     final_reads(case, [0x05])
     return case
 

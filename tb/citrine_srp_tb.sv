@@ -19,6 +19,7 @@ module citrine_srp_tb;
   localparam int ACTION_RESET_CORE = 2;
   localparam int ACTION_RESET_BOTH = 3;
   localparam int ACTION_SEND = 4;
+  localparam int ACTION_CAPTURE_FE = 5;
 
   localparam int END_STOP = 0;
   localparam int END_SCAN_TEST = 1;
@@ -263,14 +264,21 @@ module citrine_srp_tb;
 
   // Drive one sample per clk_fe cycle, channels in order, edges on set boundaries
   // With gaps on, about one cycle in 24 carries no sample and random data instead.
+  // While held, the pins keep the last sample for the front end's capture pulses.
   longint sample_count = 0;
+  logic adc_hold = 1'b0;
+  logic capture_armed = 1'b0;
+  longint capture_tick = 0;
+  int capture_bursts = 1;
+  event capture_start;
 
   always @(negedge clk_fe) begin
     int channel;
     longint relative;
     int i_value;
     int q_value;
-    if (adc_gaps && $urandom_range(23) == 0) begin
+    if (adc_hold) begin
+    end else if (adc_gaps && $urandom_range(23) == 0) begin
       adc_valid <= 1'b0;
       adc_chan <= 2'($urandom());
       adc_i <= 10'($urandom());
@@ -298,6 +306,11 @@ module citrine_srp_tb;
       adc_i <= clip10(i_value);
       adc_q <= clip10(q_value);
       sample_count = sample_count + 1;
+      if (capture_armed && channel == 3 && relative == capture_tick) begin
+        capture_armed = 1'b0;
+        adc_hold = 1'b1;
+        -> capture_start;
+      end
     end
   end
 
@@ -383,6 +396,11 @@ module citrine_srp_tb;
         epoch_abort = 1'b1;
       end
       ACTION_SEND: queue_stream(case_word(base + 5));
+      ACTION_CAPTURE_FE: begin
+        capture_tick = length;
+        capture_bursts = case_word(base + 4);
+        capture_armed = 1'b1;
+      end
       default: fail($sformatf("unknown action %0d", kind));
     endcase
   endtask
@@ -654,6 +672,33 @@ module citrine_srp_tb;
     last_trigger_cycle = -1;
     scan_start_cycle = -1;
   endtask
+
+  // Stop both clocks after channel 2 of a tick and pulse the front end alone
+  // Channel 3 of that tick is on the pins only for the capture pulses, so the set completes
+  // exactly when the front end gets them, and is otherwise lost to the next channel 0.
+  // scan_mode changes 1 ns after a falling clk_fe edge, so the gate never races that clock.
+  task automatic capture_front_end();
+    $display("[%0t] %0d capture patterns on the front end at tick %0d of the window", $time,
+             capture_bursts, capture_tick);
+    if (host_tx_valid || host_busy || report_count != 0) fail("capture pattern while the host link is busy");
+    #1 scan_mode = 1'b1;
+    repeat (capture_bursts) begin
+      #100 scan_trigger_fe = 1'b1;
+      #100 scan_trigger_fe = 1'b0;
+    end
+    #300;
+    @(posedge clk_fe);
+    adc_hold = 1'b0;
+    @(negedge clk_fe);
+    #1 scan_mode = 1'b0;
+  endtask
+
+  initial begin
+    forever begin
+      @(capture_start);
+      capture_front_end();
+    end
+  end
 
   // ------------------------------------------------------------ run sequence
 
