@@ -17,3 +17,4 @@ floorplan-2,2026-12-23,c3bb560,quick placement and short global route (four floo
 place-7,2026-12-24,17a04e1,placement and clock trees (east column),0.337,0.988,0.000,0.054,,,478391,58596 after synthesis,runs/place-7.rst
 route-2,2026-12-24,ab05a4d,global routing with repair,-1.097,,-9.0,0.058,"GR: 44, then 49 after repair",,,,runs/route-2.rst
 ci-function-3,2026-12-24,45f4853,mutation check in make ci_function (signoff 1.6d: 26 of 30 and 16 of 20),,,,,,,,,README.md
+mutants-3,2026-12-24,3ded857,mutation check (signoff 1.6d),,,,,,,,,runs/mutants-3.rst

@@ -30,7 +30,7 @@ name an earlier commit come from an earlier netlist, floorplan or flow.
 |---|---|---|---|
 | Bench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 pass (bench 17 of 17 items) | ci_function, 7069f42 |
 | Coverage of lines and branches | 90% | 98.4% and 96.7% | ci_function, 7069f42 |
-| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 (signoff 1.6d) | ci_function, 45f4853 |
+| Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | mutants-3, 3ded857 |
 | assoc_cycles_per_reply (workload) | at most 8.0 | 4.609 | ci_function, 7069f42 |
 | Cells after synthesis | ceiling 74,000 (37,000 planned) | 58,596 (478,391 um2) at 8 comparators | place-7, 17a04e1 |
 | Starting utilization, cells and macros | 45% | 45.1% | place-7, 17a04e1 |
@@ -91,11 +91,11 @@ name an earlier commit come from an earlier netlist, floorplan or flow.
   clk_core and 1.860 ns on scan_clk, against 0.6 ns. The controllers alone take 1.3 to
   2.0 ns at ss. The trees are built by the tool's own clustering from the east-edge
   controller; a placed trunk has not been tried.
-- **Mutants**: signoff 1.6d redraws the mutants that it sets aside by rule and then
-  counts 26 of 30 over all modules (bar 26) and 16 of 20 in control logic, so the
-  pending row is gone. Four survivors remain in each draw and have no test of their own
-  yet. The test that catches the framer mutant measures the scan period against the
-  bench's own 300-cycle allowance, not a specified figure (runs/mutants-2.rst).
+- **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
+  (mutants-3). The six survivors cannot be seen at a port in documented operation, and
+  runs/mutants-3.rst gives the reason for each. The test that catches the framer mutant
+  measures the scan period against the bench's own 300-cycle allowance, not a specified
+  figure (runs/mutants-2.rst).
 - **Scan outputs** can be unknown after reset: chain 23 of clk_core ends on a flop that
   has a reset but loads memory read data, which is unknown until first read
   (tools/reset_x_sim.py on a clock-tree netlist).
