@@ -22,6 +22,9 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
 # Extract the routed wires
+# Changed nets are estimated from placement until they are routed again. With global-route estimates every change
+# would reroute its net in the maze router at once, which is what stalled repair at global routing.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/routed.spef
