@@ -64,6 +64,8 @@ set macro_halo 5.0
 set track_layout column
 set track_orientation R0
 set track_gap 100.0
+# Soft blockage over the gap between the track halves, reaching this far west of the column (um)
+set track_gap_keepout_west 0.0
 set tap_distance 14
 
 # Power grid
@@ -83,6 +85,10 @@ set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set setup_margin 0.0
+# Placement estimates read clk_core about 1.5 ns better than global-route parasitics (runs/route-3.rst),
+# so setup repair ahead of routing works to a margin
+set estimate_setup_margin 1.0
+set estimate_repair_passes 10
 set hold_margin 0.05
 
 # Trial clock tree insertion budget at ss (ns)
@@ -98,6 +104,8 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_cluster_size 20
 set clock_cluster_diameter 60
+# Setup repair after the tree, on placement estimates (ns)
+set cts_setup_margin 1.0
 
 # Routing
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}

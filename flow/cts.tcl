@@ -125,7 +125,7 @@ set start [clock seconds]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -setup -setup_margin $cts_setup_margin -max_passes 10 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "cts: repair [expr {[clock seconds] - $start}] s"
 detailed_placement

@@ -107,6 +107,17 @@ if {$track_layout eq "column"} {
     }
   }
   puts "floorplan: $removed rows removed east of the track column"
+
+  # Keep the placer out of the gap between the track halves
+  # The gap holds both memories' pin faces. Logic placed there reached the rest of the die only through the gap's
+  # west mouth, and global routing detoured its nets by up to 2 mm (runs/route-3.rst). Repair buffers may still go in.
+  set range_box [[macro u_track_range*] getBBox]
+  set alt_box [[macro u_track_alt*] getBBox]
+  set gap_x0 [expr {[ord::dbu_to_microns [$range_box xMin]] - $track_gap_keepout_west}]
+  set gap_y0 [ord::dbu_to_microns [$range_box yMax]]
+  set gap_y1 [ord::dbu_to_microns [$alt_box yMin]]
+  create_blockage -region [list $gap_x0 $gap_y0 $core_x1 $gap_y1] -soft
+  puts [format "floorplan: soft blockage over the track gap %.1f %.1f %.1f %.1f" $gap_x0 $gap_y0 $core_x1 $gap_y1]
 }
 
 # Taps

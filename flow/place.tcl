@@ -83,7 +83,7 @@ estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one
 set start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 50
+repair_timing -setup -setup_margin $estimate_setup_margin -max_passes $estimate_repair_passes -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "place: repair_timing [expr {[clock seconds] - $start}] s"
 detailed_placement

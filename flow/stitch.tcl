@@ -15,6 +15,15 @@ set port_prefix(clk_core) scan_core
 
 set block [ord::get_db_block]
 
+# Find the net that scan_mode drives, past its port buffer if it has one
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+foreach iterm [$scan_mode_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+    set scan_mode_net [[[$iterm getInst] findITerm X] getNet]
+    break
+  }
+}
+
 # Gather placed scan flops by their domain
 # A flop's domain is the controller mux at the root of its clock net.
 proc scan_root {inst} {
@@ -135,6 +144,19 @@ foreach domain {clk_fe clk_core} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     set last_q [[[lindex $members end] findITerm Q] getNet]
+
+    # Hold the scan output low outside test mode
+    # In functional mode the last flop may load memory read data, which is unknown until the first read, so the
+    # port follows the chain only while scan_mode is high and otherwise stays low, as the RTL's tie gives it.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_${domain}_$chain"]
+    set gated [odb::dbNet_create $block "scan_out_gated_${domain}_$chain"]
+    [$gate findITerm A] connect $last_q
+    [$gate findITerm B] connect $scan_mode_net
+    [$gate findITerm X] connect $gated
+    lassign [[lindex $members end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set last_q $gated
     if {$driver ne "" && [[$driver getMaster] getName] eq "sky130_fd_sc_hd__buf_2"} {
       set input [$driver findITerm A]
       $input disconnect
@@ -144,7 +166,6 @@ foreach domain {clk_fe clk_core} {
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_${domain}_$chain"]
       [$buffer findITerm A] connect $last_q
       [$buffer findITerm X] connect $out_net
-      lassign [[lindex $members end] getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
     }

@@ -67,13 +67,16 @@ def trace_chains(netlist, chains):
             scan_loads.setdefault(instance.pins["SCD"][0], []).append(instance)
         elif tools.BUFFER.match(instance.master) and instance.pins.get("A") and instance.pins.get("X"):
             buffer_loads.setdefault(instance.pins["A"][0], []).append(instance)
+        elif instance.name.startswith("scan_out_gate_") and instance.pins.get("A") and instance.pins.get("X"):
+            # The gate that holds a scan output low outside test mode passes pin A while scan_mode is high
+            buffer_loads.setdefault(instance.pins["A"][0], []).append(instance)
     aliases = {}
     for left, right in netlist.assigns:
         aliases.setdefault(right, []).append(left)
     scan_flops = [instance for instance in netlist.instances if "SCD" in instance.pins]
 
     def next_nets(net):
-        # Nets reached from a net through buffers and assignments
+        # Nets reached from a net through buffers, output gates and assignments
         reached = [net]
         frontier = [net]
         while frontier:
