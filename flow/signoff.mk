@@ -9,6 +9,9 @@ OWN := $(BUILD)/reports/own
 
 .PHONY: signoff signoff_scripts
 
+# Extra arguments for the sign-off run, such as --record after a change that moves its figures
+SIGNOFF_ARGS ?=
+
 # Run one command, show and keep its output, and record its exit status
 # The status goes to a file because a pipe through tee would hide it. Nothing here stops on a failure, so one run
 # reports every failure.
@@ -51,6 +54,6 @@ signoff_scripts:
 # SIGNOFF OPEN exits 0, so open items on the pending list do not fail the target.
 signoff: $(FINAL)/$(DESIGN).gds
 	@rm -rf $(OWN) && mkdir -p $(OWN)
-	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN))
+	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS))
 	$(own_scripts)
 	$(own_summary)
