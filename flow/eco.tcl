@@ -51,7 +51,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 100
+# Pin swaps and removed buffers change nets without changing a cell, so the reroute below would miss them.
+repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 set changed {}
 dict for {name state} [cell_state] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
@@ -79,10 +80,14 @@ foreach inst $changed {
 }
 puts "eco: $rerouted nets rerouted"
 global_route -end_incremental
-set start [clock seconds]
-detailed_route -droute_end_iter $drt_iterations \
-  -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+if {[llength $changed]} {
+  set start [clock seconds]
+  detailed_route -droute_end_iter $drt_iterations \
+    -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+  puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+} else {
+  puts "eco: nothing changed, routing kept"
+}
 
 # Fill the rows again
 filler_placement [concat $decap_cells $filler_cells]
