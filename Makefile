@@ -92,9 +92,10 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_shift.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Routing)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco_shift.tcl
 	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
 eco: $(BUILD)/eco/eco.odb
 

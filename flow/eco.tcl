@@ -5,7 +5,7 @@ set view_corners {slow fast}
 source flow/views.tcl
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $build_dir/reports
-read_db $build_dir/route/routed.odb
+read_db $build_dir/eco/eco_shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -22,9 +22,7 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
 # Extract the routed wires
-# Changed nets are estimated from placement until they are routed again. With global-route estimates every change
-# would reroute its net in the maze router at once, which is what stalled repair at global routing.
-estimate_parasitics -placement
+# Changed nets are estimated on their incremental global routes, which is quick with no overflow left.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $eco_dir/routed.spef
@@ -44,12 +42,77 @@ proc cell_state {} {
 }
 set before [cell_state]
 
-# Repair hold at the fast corner and setup at the slow one, moving only new and resized cells
-remove_fillers
+# Take in the hold buffers of the shift ECO
+# Their nets are connected again in incremental mode, so that global routing routes them with the rest.
 global_route -start_incremental
+set shift_cells {}
+set handle [open $eco_dir/shift_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  lappend shift_cells $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+close $handle
+puts "eco: [llength $shift_cells] cells from the shift ECO"
+
+# Buffer each clock port ahead of its controllers
+# Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm, so the flops'
+# clock edges were slow (374 ps at tt) and sign-off found registers with no tree between them and the port. One
+# buffer now stands at each port, and a second one beside a controller that lies far from it.
+proc insert_clock_buffer {master name driver_net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+set core_box [$block getCoreArea]
+foreach port {clk_fe clk_core scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set port_x [ord::dbu_to_microns [[$bterm getBBox] xMin]]
+  set port_y [ord::dbu_to_microns [[$bterm getBBox] yMin]]
+  set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core_box xMin]]), [ord::dbu_to_microns [$core_box xMax]] - 10.0)}]
+  set groups [dict create]
+  foreach iterm [$port_net getITerms] {
+    dict lappend groups [lindex [split [[$iterm getInst] getName] .] 0] $iterm
+  }
+  set buffered_net [insert_clock_buffer $clock_port_buffer ${port}_port_buffer $port_net [$port_net getITerms] $port_x $port_y]
+  dict for {controller loads} $groups {
+    set x 0.0
+    set y 0.0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + [ord::dbu_to_microns $load_x] / [llength $loads]}]
+      set y [expr {$y + [ord::dbu_to_microns $load_y] / [llength $loads]}]
+    }
+    if {hypot($x - $port_x, $y - $port_y) > $clock_repeater_distance} {
+      insert_clock_buffer $clock_repeater_buffer ${port}_${controller}_buffer $buffered_net $loads $x $y
+    }
+  }
+  puts "eco: $port buffered at its port, [dict size $groups] controllers"
+}
+
+# Repair slew and capacitance on the extracted wires, hold at the fast corner and setup at the slow one
+# Only new and resized cells move.
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75
 # Pin swaps and removed buffers change nets without changing a cell, so the reroute below would miss them.
 repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
@@ -57,7 +120,8 @@ set changed {}
 dict for {name state} [cell_state] {
   if {![dict exists $before $name] || [dict get $before $name] ne $state} {
     set inst [$block findInst $name]
-    if {[lindex [dict get $before $name] 0] ne [lindex $state 0] && [$inst getPlacementStatus] eq "LOCKED"} {
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $state 0]
+        && [$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
     lappend changed $inst
@@ -67,6 +131,7 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
+set changed [concat $changed $shift_cells]
 puts "eco: [llength $changed] cells added or resized"
 
 # Reroute every net on a changed or moved cell
@@ -90,8 +155,11 @@ if {[llength $changed]} {
 }
 
 # Fill the rows again
+# The tie cells' padding serves legalisation only, so it is cleared before the check with fill in the rows.
 filler_placement [concat $decap_cells $filler_cells]
 global_connect
+write_db $eco_dir/eco_unchecked.odb
+set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
