@@ -144,6 +144,14 @@ foreach inst $changed {
   }
 }
 puts "eco: $rerouted nets rerouted"
+
+# Repair the antennas left by detailed routing, so that their diodes are routed with the rest
+set violations [check_antennas -report_file $build_dir/reports/eco_antenna_before.rpt]
+if {$violations} {
+  repair_antennas -iterations 1 -ratio_margin $antenna_margin
+  puts "eco: $violations nets with antenna violations repaired"
+  lappend changed antennas
+}
 global_route -end_incremental
 if {[llength $changed]} {
   set start [clock seconds]
