@@ -52,3 +52,38 @@ On the clock-tree netlist of this run tools/reset_x_sim.py passes: both scan out
 known in 400 of 400 cycles after reset, and the scan shift simulation traces 9,882 of
 9,882 scan flops through the new output gates. ``signoff --only structure,equiv,crossings``
 on the clock-tree database passes 6, 6 and 12 items.
+
+Detailed routing
+----------------
+
+The first detailed route took 2,012 s and ended with no violation. Its database was
+judged by ``signoff --only placement,macros,grid,routing,corners,parasitics,slack,clocks,
+electrical`` before any antenna repair:
+
+.. code-block:: text
+
+   PASS  placement, macros, parasitics, corners, routing
+   PASS  setup slack in every mode and corner, worst +0.070 ns
+   FAIL  slack       hold/shift/ff_n40C_1v95: -0.063 ns, write pointer synchronizer, 9 endpoints
+   FAIL  electrical  slew/func/ss_100C_1v60: 2104 pins over 0.5 ns, worst 1.462 ns
+                     capacitance: 17 memory outputs over 27.56 fF, worst 66.28 fF
+                     port_buffers: clk_core, clk_fe, scan_clk meet logic with no buffer
+   FAIL  clocks      tree: clk_core, clk_fe drive 10 registers with no tree between
+                     slew/func/tt_025C_1v80: 373.52 ps at the controllers' flops (at most 150)
+                     port_skew/func/ss_100C_1v60/clk_core: 0.601 ns (at most 0.5), 2 of 288
+   FAIL  grid        12 supply pins of two repair buffers on no net (before the final connect)
+
+The flow's own timing on its extraction of the same database read +0.336 ns (clk_core)
+and +0.688 ns (clk_fe) at ss. The ECO stage was written from these findings: hold repair
+under the shift constraints, a buffer at each clock port and beside the front-end
+controller (the clk_fe and scan_clk wires to it are 595 um and 1.4 mm long), and
+repair_design on the extracted wires. A trial of it on this database up to its reroute
+added 30 shift hold buffers and repaired 1,104 slew and 30 capacitance violations with
+870 resized cells and 163 buffers, then 3 hold buffers; setup needed nothing.
+
+Antenna repair with five iterations on detailed wires inserted 5,312, 802, 163, 89 and
+55 diodes for 931 nets in route-3, because each iteration sees the same wires. It now
+runs one iteration, which inserted 5,291 diodes for 1,485 violations on 929 nets here,
+and the ECO repairs what is left before its own route. The first
+attempt of this run stopped when its controlling make was ended, and the stage restarted
+from the saved first route.

@@ -18,3 +18,7 @@ place-7,2026-12-24,17a04e1,placement and clock trees (east column),0.337,0.988,0
 route-2,2026-12-24,ab05a4d,global routing with repair,-1.097,,-9.0,0.058,"GR: 44, then 49 after repair",,,,runs/route-2.rst
 ci-function-3,2026-12-24,45f4853,mutation check in make ci_function (signoff 1.6d: 26 of 30 and 16 of 20),,,,,,,,,README.md
 mutants-3,2026-12-24,3ded857,mutation check (signoff 1.6d),,,,,,,,,runs/mutants-3.rst
+route-3,2026-12-24,15c4501,detailed routing (first pass; lost to a padding check after fill),-1.600,0.006,-23.5,,"GR: 44, then 50 after repair",0 after 64 iterations,,,runs/route-3.rst
+place-8,2026-12-24,783863e,placement (track gap blocked; 1.0 ns repair margin),0.794,1.021,0.000,0.090,,,,,runs/route-4.rst
+cts-3,2026-12-24,783863e,clock trees and repair,0.995,0.996,0.000,0.176,,,,,runs/route-4.rst
+route-4,2026-12-24,783863e,global routing with repair,0.017,0.087,0.000,,"GR: 0, then 0 after repair",,,,runs/route-4.rst
