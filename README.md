@@ -17,7 +17,12 @@ cells colored by unit.
 
 ## Status
 
-@@STATUS@@
+The design is **not signed off**. The flow runs from RTL through detailed routing on the
+current floorplan, and the ECO stage and the full `signoff run` of the routed design are
+in progress at this commit, so the sign-off rows below are still open. The RTL is frozen
+at commit f79425a. Figures name the run (its record is in runs/) and the commit it was
+built from; rows that name an earlier commit come from an earlier netlist, floorplan or
+flow.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -34,7 +39,8 @@ cells colored by unit.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.178, +0.176, repaired from -0.315 | cts-3, 783863e |
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
-@@ROWS@@
+| Detailed routing | no violation | 0 violations after the first route (2,012 s) | route-4, b6bb529 |
+| Full `signoff run` of the final design | SIGNOFF PASS | not yet run at this commit | |
 
 ### Closed
 
@@ -72,7 +78,15 @@ cells colored by unit.
 
 ### Open
 
-@@OPEN@@
+- **Full sign-off**: the ECO, the final database, the GDS and `make signoff` have not yet
+  completed on the routed design. A trial sign-off of the first detailed route found
+  shift hold, slew, load and clock-port misses, which the ECO stage now repairs
+  (runs/route-4.rst).
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on the cts-2 database
+  at ss, placement estimates, failed five limits: insertion 3.651 ns on clk_fe, 4.733 ns
+  on clk_core and 5.448 ns on scan_clk in shift, against 3.5 ns, and skew 0.951 ns on
+  clk_core and 1.860 ns on scan_clk, against 0.6 ns (signoff/pending). The controllers
+  alone take 1.3 to 2.0 ns at ss. A placed trunk has not been tried.
 - **Floorplan departs from the plan**: the track halves no longer form a middle row
   (runs/floorplan-2.rst). The outline is unchanged.
 - **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
