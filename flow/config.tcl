@@ -117,8 +117,8 @@ set grt_repair_passes 20
 set antenna_iterations 5
 set antenna_margin 30
 # Rounds of check, repair and incremental detailed route after the first detailed route
-# The ECO repairs what is left before its own route.
-set antenna_rounds 1
+# None: the ECO repairs the antennas before its own route, which saves a detailed route of the whole design.
+set antenna_rounds 0
 # Clock port buffers of the ECO, and the distance from the port beyond which a controller gets a buffer of its own (um)
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_repeater_distance 200.0

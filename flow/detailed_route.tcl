@@ -37,8 +37,6 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$violations == 0} break
   set start [clock seconds]
   repair_antennas -iterations 1 -ratio_margin $antenna_margin
-  detailed_placement
-  check_placement -verbose
   detailed_route {*}$route_args -output_drc $build_dir/reports/detailed_route_drc_$round.rpt
   puts "detailed_route: antenna round $round [expr {[clock seconds] - $start}] s"
   write_db $route_dir/antenna_$round.odb
