@@ -143,6 +143,34 @@ foreach inst $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
   }
 }
+
+# Reroute the nets of each changed cell's neighbours in its row too
+# A new or moved cell can take the access points of a neighbour's pin, and detailed routing then stops with
+# DRT-1231 on a net that was not touched.
+set bucket_width [ord::microns_to_dbu 10.0]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend buckets "[$box yMin],[expr {[$box xMin] / $bucket_width}]" $inst
+}
+set neighbour_margin [ord::microns_to_dbu 1.5]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set column [expr {[$box xMin] / $bucket_width}]
+  foreach key [list "[$box yMin],[expr {$column - 1}]" "[$box yMin],$column" "[$box yMin],[expr {$column + 1}]"] {
+    if {![dict exists $buckets $key]} continue
+    foreach neighbour [dict get $buckets $key] {
+      set other [$neighbour getBBox]
+      if {[$other xMax] < [$box xMin] - $neighbour_margin || [$other xMin] > [$box xMax] + $neighbour_margin} continue
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
+      }
+    }
+  }
+}
 puts "eco: $rerouted nets rerouted"
 
 # Repair the antennas left by detailed routing, so that their diodes are routed with the rest
