@@ -17,7 +17,9 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
-# Extract the routed wires
+# Take out the fill, then extract the routed wires
+# Fill removed after the parasitics are estimated leaves them inconsistent, and repair stops with EST-0104.
+remove_fillers
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -31,7 +33,6 @@ timing_report $build_dir/reports/eco_shift_timing_before.txt
 # Repair hold under the shift constraints, moving only the new cells
 # Routing added delay to the paths into synchronizer stages that shift times as same-clock paths. The nets touched
 # here are routed again by flow/eco.tcl, which reads the list below.
-remove_fillers
 set names_before {}
 foreach inst [$block getInsts] {
   lappend names_before [$inst getName]
