@@ -17,9 +17,18 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
-# Take out the fill, then extract the routed wires
-# Fill removed after the parasitics are estimated leaves them inconsistent, and repair stops with EST-0104.
-remove_fillers
+# Take out the fill and decap cells, then extract the routed wires
+# remove_fillers leaves the decap cells, which fill the rows, so new cells found no room. Fill removed after the
+# parasitics are estimated leaves them inconsistent, and repair stops with EST-0104.
+set fill_masters [concat $decap_cells $filler_cells]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco_shift: $removed fill and decap cells taken out"
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
