@@ -100,7 +100,11 @@ foreach port {clk_fe clk_core scan_clk} {
       set x [expr {$x + [ord::dbu_to_microns $load_x] / [llength $loads]}]
       set y [expr {$y + [ord::dbu_to_microns $load_y] / [llength $loads]}]
     }
-    if {hypot($x - $port_x, $y - $port_y) > $clock_repeater_distance} {
+    set distance [expr {hypot($x - $port_x, $y - $port_y)}]
+    if {$distance > $clock_repeater_distance} {
+      # Stand clear of the controller's fixed cells: beside them the router found no access to the buffer's input.
+      set x [expr {$x + ($port_x - $x) * 40.0 / $distance}]
+      set y [expr {$y + ($port_y - $y) * 40.0 / $distance}]
       insert_clock_buffer $clock_repeater_buffer ${port}_${controller}_buffer $buffered_net $loads $x $y
     }
   }
