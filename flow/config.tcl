@@ -119,10 +119,8 @@ set antenna_margin 30
 # Rounds of check, repair and incremental detailed route after the first detailed route
 # None: the ECO repairs the antennas before its own route, which saves a detailed route of the whole design.
 set antenna_rounds 0
-# Clock port buffers of the ECO, and the distance from the port beyond which a controller gets a buffer of its own (um)
+# Clock port buffer of the ECO
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_repeater_distance 200.0
-set clock_repeater_buffer sky130_fd_sc_hd__clkbuf_8
 set drt_iterations 64
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

@@ -64,7 +64,8 @@ puts "eco: [llength $shift_cells] cells from the shift ECO"
 # Buffer each clock port ahead of its controllers
 # Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm, so the flops'
 # clock edges were slow (374 ps at tt) and sign-off found registers with no tree between them and the port. One
-# buffer now stands at each port, and a second one beside a controller that lies far from it.
+# buffer now stands at each port. A second buffer 40 um from the front-end controller had no access point for its
+# input in the router (DRT-0073), so none is used.
 proc insert_clock_buffer {master name driver_net loads x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -87,28 +88,8 @@ foreach port {clk_fe clk_core scan_clk} {
   set port_x [ord::dbu_to_microns [[$bterm getBBox] xMin]]
   set port_y [ord::dbu_to_microns [[$bterm getBBox] yMin]]
   set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core_box xMin]]), [ord::dbu_to_microns [$core_box xMax]] - 10.0)}]
-  set groups [dict create]
-  foreach iterm [$port_net getITerms] {
-    dict lappend groups [lindex [split [[$iterm getInst] getName] .] 0] $iterm
-  }
-  set buffered_net [insert_clock_buffer $clock_port_buffer ${port}_port_buffer $port_net [$port_net getITerms] $port_x $port_y]
-  dict for {controller loads} $groups {
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + [ord::dbu_to_microns $load_x] / [llength $loads]}]
-      set y [expr {$y + [ord::dbu_to_microns $load_y] / [llength $loads]}]
-    }
-    set distance [expr {hypot($x - $port_x, $y - $port_y)}]
-    if {$distance > $clock_repeater_distance} {
-      # Stand clear of the controller's fixed cells: beside them the router found no access to the buffer's input.
-      set x [expr {$x + ($port_x - $x) * 40.0 / $distance}]
-      set y [expr {$y + ($port_y - $y) * 40.0 / $distance}]
-      insert_clock_buffer $clock_repeater_buffer ${port}_${controller}_buffer $buffered_net $loads $x $y
-    }
-  }
-  puts "eco: $port buffered at its port, [dict size $groups] controllers"
+  insert_clock_buffer $clock_port_buffer ${port}_port_buffer $port_net [$port_net getITerms] $port_x $port_y
+  puts "eco: $port buffered at its port"
 }
 
 # Repair slew and capacitance on the extracted wires, hold at the fast corner and setup at the slow one
@@ -203,12 +184,5 @@ set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file $build_dir/reports/eco_antenna.rpt
 
-# Report slack on the rerouted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/eco.spef
-foreach corner $view_corners {
-  read_spef -corner $corner $eco_dir/eco.spef
-}
-timing_report $build_dir/reports/eco_timing.txt
-
+# Slack on the rerouted wires is left to sign-off, which extracts the final layout itself.
 write_db $eco_dir/eco.odb
