@@ -87,3 +87,22 @@ runs one iteration, which inserted 5,291 diodes for 1,485 violations on 929 nets
 and the ECO repairs what is left before its own route. The first
 attempt of this run stopped when its controlling make was ended, and the stage restarted
 from the saved first route.
+
+ECO
+---
+
+Four starts of the ECO stopped before its route, each on a cause now fixed in the
+scripts:
+
+- ``repair_timing`` stopped with EST-0104 (inconsistent parasitics) when the fill was
+  taken out after the parasitics were estimated; the fill now goes first.
+- ``detailed_placement`` found no room for the 30 shift hold buffers (DPL-0036):
+  ``remove_fillers`` leaves the decap cells, which filled the rows. Both are now taken out.
+- ``detailed_route`` found no access point for a clkbuf_8 placed beside the front-end
+  controller, and then for the same buffer 40 um towards the port (DRT-0073). The ECO now
+  buffers each clock port only, so the wires from the ports to the front-end controller
+  (595 um for clk_fe, 1.4 mm for scan_clk) stay unbuffered after the port buffer.
+
+On the third start the stage reached its route with 1,071 cells added or resized,
+4,623 nets to reroute (changed cells and their row neighbours) and 577 nets with antenna
+violations repaired.
