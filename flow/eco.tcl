@@ -5,6 +5,13 @@ set view_corners {slow fast}
 source flow/views.tcl
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $build_dir/reports
+
+# Pass the routed database through while the ECO is off
+if {!$eco_enabled} {
+  file copy -force $build_dir/route/routed.odb $eco_dir/eco.odb
+  puts "eco: off, routed database passed through"
+  exit
+}
 read_db $build_dir/eco/eco_shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

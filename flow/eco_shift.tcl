@@ -5,6 +5,12 @@ set view_corners {slow fast}
 source flow/views.tcl
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $build_dir/reports
+
+# Pass the routed database through while the ECO is off
+if {!$eco_enabled} {
+  puts "eco_shift: off"
+  exit
+}
 read_db $build_dir/route/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
