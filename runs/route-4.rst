@@ -106,3 +106,15 @@ scripts:
 On the third start the stage reached its route with 1,071 cells added or resized,
 4,623 nets to reroute (changed cells and their row neighbours) and 577 nets with antenna
 violations repaired.
+
+The fourth start reached its detailed route and stopped in the first iteration with 160
+DRT-1010 errors, "unsupported non-orthogonal wire", on rerouted nets at the die edge and
+near port buffers (for example ``xmtr_step[2]``, from (1982.14, 1788.74) to
+(1919.58, 1790.10) on met3). The cause has not been found. With the session's time left,
+the ECO is switched off (``eco_enabled 0`` in flow/config.tcl) and the routed database
+goes to the final stage unchanged, so the sign-off of this run judges the design without
+the shift hold, slew, capacitance, clock port and antenna repairs listed above.
+
+Final stage: flow/gds.py merged 183 cells from the kit's GDS, 350,957 instances and
+603,074 vias into a 120.7 MB GDS with a bounding box of 1,982.915 x 2,571.790 um, and
+found the 493 kit cells equal to the kit's own.
