@@ -17,12 +17,14 @@ cells colored by unit.
 
 ## Status
 
-The design is **not signed off**. The flow runs from RTL through detailed routing on the
-current floorplan, and the ECO stage and the full `signoff run` of the routed design are
-in progress at this commit, so the sign-off rows below are still open. The RTL is frozen
-at commit f79425a. Figures name the run (its record is in runs/) and the commit it was
-built from; rows that name an earlier commit come from an earlier netlist, floorplan or
-flow.
+The design is **not signed off**. One full `signoff run` of the routed design has been
+made (signoff-1, the build of route-4 at commit 9fa5cb1, whose RTL, constraints and flow
+equal this commit's apart from records), and every miss it found stands in
+signoff/pending with its figure. The flow runs from RTL to GDS; its ECO stage is written
+but switched off, because its detailed route stopped with DRT-1010 (runs/route-4.rst), so
+the final layout is the detailed route with fill and without the ECO's repairs. The RTL
+is frozen at commit f79425a (runs/freeze.rst). Figures name the run (its record is in
+runs/) and the commit it was built from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,7 +42,21 @@ flow.
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
 | Detailed routing | no violation | 0 violations after the first route (2,012 s) | route-4, b6bb529 |
-| Full `signoff run` of the final design | SIGNOFF PASS | not yet run at this commit | |
+| Setup at ss, tt and ff, every mode, extracted | 0 | met in all 9 mode and corner pairs | signoff-1, 9fa5cb1 |
+| Hold, every mode, extracted | 0 | func and capture met; **shift -0.081 ns (tt), -0.063 ns (ff)**, 9 endpoints | signoff-1, 9fa5cb1 |
+| Antennas | none | **929 nets** (ECO off) | signoff-1, 9fa5cb1 |
+| Transition and load limits | none over | **2,104 pins over 0.5 ns at ss**, 17 memory outputs over 27.56 fF | signoff-1, 9fa5cb1 |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | **10 controller flops with no tree, 374 ps edges, port skew 0.601 ns** | signoff-1, 9fa5cb1 |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.349, **4.461, 5.381 ns** | signoff-1, 9fa5cb1, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.471, **1.013, 1.918 ns** | signoff-1, 9fa5cb1, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-1, 9fa5cb1 |
+| IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 9fa5cb1 |
+| Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 9fa5cb1 |
+| DRC, LVS (kit decks) | clean | LVS 11 of 11 items pass (memories as black boxes); DRC had not finished when this commit was made | signoff-1, 9fa5cb1 |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) pass; rtl had not finished when this commit was made | signoff-1, 9fa5cb1 |
+| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 9fa5cb1 |
+| Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 9fa5cb1 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 23 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 9fa5cb1 |
 
 ### Closed
 
@@ -78,15 +94,25 @@ flow.
 
 ### Open
 
-- **Full sign-off**: the ECO, the final database, the GDS and `make signoff` have not yet
-  completed on the routed design. A trial sign-off of the first detailed route found
-  shift hold, slew, load and clock-port misses, which the ECO stage now repairs
-  (runs/route-4.rst).
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on the cts-2 database
-  at ss, placement estimates, failed five limits: insertion 3.651 ns on clk_fe, 4.733 ns
-  on clk_core and 5.448 ns on scan_clk in shift, against 3.5 ns, and skew 0.951 ns on
-  clk_core and 1.860 ns on scan_clk, against 0.6 ns (signoff/pending). The controllers
-  alone take 1.3 to 2.0 ns at ss. A placed trunk has not been tried.
+- **ECO stage off**: flow/eco_shift.tcl and flow/eco.tcl repair shift hold, buffer the
+  clock ports, repair slew, load, hold, setup and antennas on the extracted wires, and
+  reroute all they touch. A trial reached the route with 1,068 cells changed and 578
+  antenna nets repaired, but detailed routing then stopped with DRT-1010
+  (non-orthogonal wires on rerouted nets at the die edge), whose cause is not found. The
+  stage is switched off (`eco_enabled 0`), so the sign-off misses below stand
+  (runs/route-4.rst, signoff-1.rst).
+- **Sign-off misses** (signoff/pending, signoff-1): 929 antenna nets; 2,104 pins over
+  the 0.5 ns transition limit at ss and 17 memory outputs over their 27.56 fF load; shift
+  hold -0.081 ns into the pulse FIFO's write pointer synchronizer; 10 controller flops
+  per clock with no tree between them and the port, 374 ps clock edges at them, and port
+  skew of 0.601 ns at the bus pipe; clock ports with no buffer.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on the final database
+  fails insertion on clk_core (4.461 ns) and scan_clk in shift (5.381 ns) against 3.5 ns,
+  and skew on clk_core (1.013 ns, from a memory clock pin) and scan_clk (1.918 ns) against
+  0.6 ns; clk_fe passes (3.349 ns, 0.471 ns). The controllers alone take 1.25 to 2.17 ns
+  at ss. A placed trunk has not been tried.
+- **`make signoff` from a clean checkout** has not been run: signoff-1 ran its two halves
+  side by side on the built results, and its DRC and rtl checks had not finished when this commit was made, so the run has no verdict and runs/signoff.csv is not written.
 - **Floorplan departs from the plan**: the track halves no longer form a middle row
   (runs/floorplan-2.rst). The outline is unchanged.
 - **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
