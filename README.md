@@ -56,7 +56,7 @@ runs/) and the commit it was built from.
 | Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) pass; rtl had not finished when this commit was made | signoff-1, 9fa5cb1 |
 | Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 9fa5cb1 |
 | Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 9fa5cb1 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 23 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 9fa5cb1 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 21 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 9fa5cb1 |
 
 ### Closed
 
