@@ -75,11 +75,9 @@ runs/) and the commit it was built from.
   buffers beside the leaves, hold repaired on the shift paths under the shift
   constraints, and repair to a 1.0 ns setup margin ahead of routing (runs/cts-1.rst,
   route-4.rst).
-- Detailed routing on met1 to met4 with no violation, antenna repair on the detailed
-  wires, fill, and an ECO stage on the routed database that repairs shift hold, slew,
-  capacitance, hold and setup on extracted wires, buffers the clock ports and the
-  remaining antennas, and reroutes all it touched in one pass (flow/eco_shift.tcl,
-  flow/eco.tcl).
+- Detailed routing on met1 to met4 with no violation, fill, the final database, netlist
+  and GDS (flow/gds.py: the 493 kit cells in the file equal the kit's), and a sign-off
+  routing check with no marker, open or short (route-4, signoff-1). LVS passes.
 - Scan outputs are gated with scan_mode, so they are low in functional mode and known
   after reset; tools/reset_x_sim.py and the scan shift simulation pass on the clock-tree
   netlist of route-4.
