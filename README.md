@@ -10,10 +10,14 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 
 ![Placed design](runs/placed.png)
 
+![Routed design](runs/routed.png)
+
 The picture shows the placed design of run place-8 (commit 783863e): the north and
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
-cells colored by unit.
+cells colored by unit. The second picture shows the final layout of signoff-1
+(commit 9fa5cb1) with met1 in blue, met2 in red, met3 in green and met4 in yellow, written
+by flow/routed_picture.py from the GDS.
 
 ## Status
 
