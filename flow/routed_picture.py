@@ -9,8 +9,8 @@ build_dir = os.environ.get("BUILD_DIR", "build/citrine_srp")
 source = os.path.join(build_dir, "final", "citrine_srp.gds")
 target = os.path.join(build_dir, "reports", "routed.png")
 
-# Show li1 and met1 to met4 only, each in one color
-colors = {(67, 20): 0x808080, (68, 20): 0x3050c0, (69, 20): 0xc03030, (70, 20): 0x30a030, (71, 20): 0xc0a000}
+# Show met1 to met5 only, each in one color
+colors = {(68, 20): 0x3050c0, (69, 20): 0xc03030, (70, 20): 0x30a030, (71, 20): 0xc0a000, (72, 20): 0x808080}
 view = lay.LayoutView()
 view.load_layout(source, True)
 view.max_hier()

@@ -16,7 +16,7 @@ The picture shows the placed design of run place-8 (commit 783863e): the north a
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
 cells colored by unit. The second picture shows the final layout of signoff-1
-(commit 9fa5cb1) with met1 in blue, met2 in red, met3 in green and met4 in yellow, written
+(commit 9fa5cb1) with met1 in blue, met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written
 by flow/routed_picture.py from the GDS.
 
 ## Status
