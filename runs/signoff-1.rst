@@ -2,7 +2,7 @@ First full sign-off of the routed design
 ========================================
 
 ``signoff run signoff/citrine_srp.toml -j 11 --record`` on the build of route-4 (final
-stage at commit 9fa5cb1: detailed route with fill, the ECO switched off), started at the
+stage at commit 048e173: detailed route with fill, the ECO switched off), started at the
 same time as ``make signoff_scripts``, which runs the project's own scripts on the same
 final netlist and database. These are the two halves of ``make signoff``; they were run
 side by side on the built results rather than as one ``make signoff`` from a clean

@@ -16,13 +16,13 @@ The picture shows the placed design of run place-8 (commit 783863e): the north a
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
 cells colored by unit. The second picture shows the final layout of signoff-1
-(commit 9fa5cb1) with met1 in blue, met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written
+(commit 048e173) with met1 in blue, met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written
 by flow/routed_picture.py from the GDS.
 
 ## Status
 
 The design is **not signed off**. One full `signoff run` of the routed design has been
-made (signoff-1, the build of route-4 at commit 9fa5cb1, whose RTL, constraints and flow
+made (signoff-1, the build of route-4 at commit 048e173, whose RTL, constraints and flow
 equal this commit's apart from records), and every miss it found stands in
 signoff/pending with its figure. The flow runs from RTL to GDS; its ECO stage is written
 but switched off, because its detailed route stopped with DRT-1010 (runs/route-4.rst), so
@@ -46,21 +46,21 @@ runs/) and the commit it was built from.
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
 | Detailed routing | no violation | 0 violations after the first route (2,012 s) | route-4, b6bb529 |
-| Setup at ss, tt and ff, every mode, extracted | 0 | met in all 9 mode and corner pairs | signoff-1, 9fa5cb1 |
-| Hold, every mode, extracted | 0 | func and capture met; **shift -0.081 ns (tt), -0.063 ns (ff)**, 9 endpoints | signoff-1, 9fa5cb1 |
-| Antennas | none | **929 nets** (ECO off) | signoff-1, 9fa5cb1 |
-| Transition and load limits | none over | **2,104 pins over 0.5 ns at ss**, 17 memory outputs over 27.56 fF | signoff-1, 9fa5cb1 |
-| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | **10 controller flops with no tree, 374 ps edges, port skew 0.601 ns** | signoff-1, 9fa5cb1 |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.349, **4.461, 5.381 ns** | signoff-1, 9fa5cb1, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.471, **1.013, 1.918 ns** | signoff-1, 9fa5cb1, tools/clock_tree_report.py |
-| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-1, 9fa5cb1 |
-| IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 9fa5cb1 |
-| Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 9fa5cb1 |
-| DRC, LVS (kit decks) | clean | LVS 11 of 11 items pass (memories as black boxes); DRC had not finished when this commit was made | signoff-1, 9fa5cb1 |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) pass; rtl had not finished when this commit was made | signoff-1, 9fa5cb1 |
-| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 9fa5cb1 |
-| Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 9fa5cb1 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 21 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 9fa5cb1 |
+| Setup at ss, tt and ff, every mode, extracted | 0 | met in all 9 mode and corner pairs | signoff-1, 048e173 |
+| Hold, every mode, extracted | 0 | func and capture met; **shift -0.081 ns (tt), -0.063 ns (ff)**, 9 endpoints | signoff-1, 048e173 |
+| Antennas | none | **929 nets** (ECO off) | signoff-1, 048e173 |
+| Transition and load limits | none over | **2,104 pins over 0.5 ns at ss**, 17 memory outputs over 27.56 fF | signoff-1, 048e173 |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | **10 controller flops with no tree, 374 ps edges, port skew 0.601 ns** | signoff-1, 048e173 |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.349, **4.461, 5.381 ns** | signoff-1, 048e173, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.471, **1.013, 1.918 ns** | signoff-1, 048e173, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-1, 048e173 |
+| IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 048e173 |
+| Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 048e173 |
+| DRC, LVS (kit decks) | clean | LVS 11 of 11 items pass (memories as black boxes); DRC had not finished when this commit was made | signoff-1, 048e173 |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) pass; rtl had not finished when this commit was made | signoff-1, 048e173 |
+| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 048e173 |
+| Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 048e173 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 21 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 048e173 |
 
 ### Closed
 
