@@ -118,3 +118,9 @@ the shift hold, slew, capacitance, clock port and antenna repairs listed above.
 Final stage: flow/gds.py merged 183 cells from the kit's GDS, 350,957 instances and
 603,074 vias into a 120.7 MB GDS with a bounding box of 1,982.915 x 2,571.790 um, and
 found the 493 kit cells equal to the kit's own.
+
+The stages of this run were restarted several times from their saved databases while
+flow/config.tcl's routing block changed. Where a change touched only settings of later
+stages (antenna rounds, the ECO's switch and buffers), the earlier stages' input records
+were brought up to date by hand instead of routing again, so a clean ``make`` rebuilds
+these results from the committed files but has not yet been run end to end on them.
