@@ -21,12 +21,13 @@ checkout, which has not been done.
    * - fail, in signoff/pending
      - antenna, electrical, slack, clocks
    * - pass
-     - lvs (11 of 11 items; the memories are black boxes)
+     - lvs (11 of 11 items; the memories are black boxes), rtl (6 of 6, compared with
+       scan_en and scan_mode low)
    * - not applicable
      - rebuilt and frozen (nothing listed)
    * - not finished
-     - drc (the kit's KLayout deck had spent over 20 minutes on the li rules of the flat
-       layout), rtl
+     - drc: the kit's KLayout deck ran single-threaded on the flat layout and had reached
+       line 556 of 912 (the li rules took over 20 minutes) when this record was written
 
 The IR check read 0.17% worst drop (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW,
 with the supplies fed at the 138 and 141 met5 pins of power.sources.

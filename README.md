@@ -57,10 +57,10 @@ runs/) and the commit it was built from.
 | IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 048e173 |
 | Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 048e173 |
 | DRC, LVS (kit decks) | clean | LVS 11 of 11 items pass (memories as black boxes); DRC had not finished when this commit was made | signoff-1, 048e173 |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) pass; rtl had not finished when this commit was made | signoff-1, 048e173 |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-1, 048e173 |
 | Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 048e173 |
 | Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 048e173 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 21 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC and rtl unfinished | signoff-1, 048e173 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 22 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC unfinished | signoff-1, 048e173 |
 
 ### Closed
 
@@ -114,7 +114,7 @@ runs/) and the commit it was built from.
   0.6 ns; clk_fe passes (3.349 ns, 0.471 ns). The controllers alone take 1.25 to 2.17 ns
   at ss. A placed trunk has not been tried.
 - **`make signoff` from a clean checkout** has not been run: signoff-1 ran its two halves
-  side by side on the built results, and its DRC and rtl checks had not finished when this commit was made, so the run has no verdict and runs/signoff.csv is not written.
+  side by side on the built results, and its DRC check had not finished when this commit was made, so the run has no verdict and runs/signoff.csv is not written.
 - **Floorplan departs from the plan**: the track halves no longer form a middle row
   (runs/floorplan-2.rst). The outline is unchanged.
 - **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
