@@ -22,4 +22,4 @@ route-3,2026-12-24,15c4501,detailed routing (first pass; lost to a padding check
 place-8,2026-12-24,783863e,placement (track gap blocked; 1.0 ns repair margin),0.794,1.021,0.000,0.090,,,,,runs/route-4.rst
 cts-3,2026-12-24,783863e,clock trees and repair,0.995,0.996,0.000,0.176,,,,,runs/route-4.rst
 route-4,2026-12-24,783863e,global routing with repair,0.017,0.087,0.000,,"GR: 0, then 0 after repair",,,,runs/route-4.rst
-signoff-1,2026-12-24,048e173,full signoff run (drc and rtl unfinished),,,,-0.081 (shift tt),,0 router markers,702036,72267,runs/signoff-1.rst
+signoff-1,2026-12-24,048e173,full signoff run (FAIL: antenna electrical slack clocks),,,,-0.081 (shift tt),,0 router markers,702036,72267,runs/signoff-1.rst

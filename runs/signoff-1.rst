@@ -22,12 +22,23 @@ checkout, which has not been done.
      - antenna, electrical, slack, clocks
    * - pass
      - lvs (11 of 11 items; the memories are black boxes), rtl (6 of 6, compared with
-       scan_en and scan_mode low)
+       scan_en and scan_mode low), drc (3 of 3, 3,569 s; density not checked), goals
    * - not applicable
-     - rebuilt and frozen (nothing listed)
-   * - not finished
-     - drc: the kit's KLayout deck ran single-threaded on the flat layout and had reached
-       line 556 of 912 (the li rules took over 20 minutes) when this record was written
+     - rebuilt and frozen (nothing listed), levels, faults, record (figures written to
+       runs/signoff.csv)
+
+.. code-block:: text
+
+   figures: synth_cells=58588 die_area_um2=5.0996e+06 core_area_um2=5.0013e+06
+            cell_area_um2=7.0204e+05 wire_length_um=3.525e+06 power_mw=154.8 period_ns=12.5
+            setup_slack_ns=0.069917 hold_slack_ns=-0.081243 timed_endpoints=83271
+   SIGNOFF FAIL citrine_srp (not signed off): 25 passed; failed: antenna, slack, clocks,
+   electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The verdict is FAIL rather than OPEN because the failing items were written to
+signoff/pending while the run was going; the rows now name exactly the items that
+report.json gives as failed. The run took about 60 minutes at 11 cores, most of it in
+the DRC deck (single-threaded on the flat layout).
 
 The IR check read 0.17% worst drop (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW,
 with the supplies fed at the 138 and 141 met5 pins of power.sources.

@@ -22,7 +22,7 @@ by flow/routed_picture.py from the GDS.
 ## Status
 
 The design is **not signed off**. One full `signoff run` of the routed design has been
-made (signoff-1, the build of route-4 at commit 048e173, whose RTL, constraints and flow
+made in all three modes at ss, tt and ff (signoff-1, the build of route-4 at commit 048e173, whose RTL, constraints and flow
 equal this commit's apart from records), and every miss it found stands in
 signoff/pending with its figure. The flow runs from RTL to GDS; its ECO stage is written
 but switched off, because its detailed route stopped with DRT-1010 (runs/route-4.rst), so
@@ -56,11 +56,11 @@ runs/) and the commit it was built from.
 | Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-1, 048e173 |
 | IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 048e173 |
 | Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 048e173 |
-| DRC, LVS (kit decks) | clean | LVS 11 of 11 items pass (memories as black boxes); DRC had not finished when this commit was made | signoff-1, 048e173 |
+| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-1, 048e173 |
 | Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-1, 048e173 |
 | Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 048e173 |
 | Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 048e173 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **not reached**: 22 checks pass, antenna, electrical, slack and clocks fail (signoff/pending), DRC unfinished | signoff-1, 048e173 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass; antenna, electrical, slack and clocks fail, and their items were written to signoff/pending after the run began (with them the same run reads OPEN) | signoff-1, 048e173 |
 
 ### Closed
 
@@ -114,7 +114,7 @@ runs/) and the commit it was built from.
   0.6 ns; clk_fe passes (3.349 ns, 0.471 ns). The controllers alone take 1.25 to 2.17 ns
   at ss. A placed trunk has not been tried.
 - **`make signoff` from a clean checkout** has not been run: signoff-1 ran its two halves
-  side by side on the built results, and its DRC check had not finished when this commit was made, so the run has no verdict and runs/signoff.csv is not written.
+  side by side on the built results. Its figures are recorded in runs/signoff.csv.
 - **Floorplan departs from the plan**: the track halves no longer form a middle row
   (runs/floorplan-2.rst). The outline is unchanged.
 - **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
