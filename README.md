@@ -60,7 +60,7 @@ runs/) and the commit it was built from.
 | Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-1, 048e173 |
 | Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 048e173 |
 | Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 048e173 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass; antenna, electrical, slack and clocks fail, and their items were written to signoff/pending after the run began (with them the same run reads OPEN) | signoff-1, 048e173 |
+| Full `signoff run` of the final design | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass; antenna, electrical, slack and clocks fail, and their items were written to signoff/pending after the run began; it has not been run again with them | signoff-1, 048e173 |
 
 ### Closed
 
