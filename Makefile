@@ -16,7 +16,7 @@ VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
-settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree|Clock tree|Routing)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
+settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree|Clock tree|Global route|Detailed route|ECO)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
 
 # Rewrite a stage's input hash only when the inputs' content changes, so that make's time rules follow content
 define hash
@@ -79,21 +79,21 @@ cts: $(BUILD)/cts/cts.odb
 
 # Global routing, repair, antennas and fill
 $(BUILD)/route/global.sha: $(BUILD)/cts/cts.odb flow/global_route.tcl flow/timing_report.tcl flow/views.tcl $(FLOW_SDC) FORCE
-	$(call hash,Routing)
+	$(call hash,Global route)
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
 	$(OPENROAD) -log $(BUILD)/route/global_route.log flow/global_route.tcl
 global_route: $(BUILD)/route/global.odb
 
 # Detailed routing
 $(BUILD)/route/routed.sha: $(BUILD)/route/global.odb flow/detailed_route.tcl flow/views.tcl FORCE
-	$(call hash,Routing)
+	$(call hash,Global route|Detailed route)
 $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 	$(OPENROAD) -log $(BUILD)/route/detailed_route.log flow/detailed_route.tcl
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_shift.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
-	$(call hash,Routing)
+	$(call hash,Clock tree|Global route|Detailed route|ECO)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco_shift.tcl
 	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
@@ -101,7 +101,7 @@ eco: $(BUILD)/eco/eco.odb
 
 # Final database, netlist, DEF and GDS
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/final.tcl flow/gds.py flow/views.tcl $(VIEWS) FORCE
-	$(call hash,Routing)
+	$(call hash,Final)
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(BUILD)/final/final.log flow/final.tcl
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --out $@

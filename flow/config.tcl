@@ -106,24 +106,41 @@ set clock_cluster_size 20
 set clock_cluster_diameter 60
 # Setup repair after the tree, on placement estimates (ns)
 set cts_setup_margin 1.0
+# Buffer at each clock port, ahead of the controllers
+# Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm: 374 ps clock
+# edges at tt, and sign-off found registers with no tree between them and the port (signoff-1).
+set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
+# Hold margin of the shift repair (ns)
+# Repaired to 0.05 ns on placement estimates, the write pointer synchronizer's shift paths missed hold by 0.063 ns
+# at ff and 0.081 ns at tt once routed (signoff-1): the two trees' skew grows with the real wires, and tt is
+# not repaired at all.
+set shift_hold_margin 0.3
 
-# Routing
+# Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set grt_congestion_iterations 30
 # Share of nets, by worst slack, that global routing orders first and keeps off detours (percent)
 set grt_critical_nets 10
 # Passes of setup repair on global-route parasitics
 set grt_repair_passes 20
-set antenna_iterations 5
+# Slew and load repair on global-route parasitics, in percent below the limits
+# Repair on placement estimates alone left 2,104 pins over the 0.5 ns limit at ss after routing, up to 1.46 ns,
+# and 17 memory outputs over their 27.56 fF (signoff-1).
+set grt_slew_margin 20
+set grt_cap_margin 20
+# Antenna repair on the global routes, ahead of detailed routing: iterations and ratio margin (percent)
+set grt_antenna_iterations 5
 set antenna_margin 30
+
+# Detailed route
 # Rounds of check, repair and incremental detailed route after the first detailed route
-# None: the ECO repairs the antennas before its own route, which saves a detailed route of the whole design.
-set antenna_rounds 0
-# Clock port buffer of the ECO
-set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-# The ECO's own detailed route stops with DRT-1010 (non-orthogonal wires on rerouted nets, runs/route-4.rst), so the
-# stage is off and the routed database passes through it unchanged
-set eco_enabled 0
+set antenna_rounds 1
 set drt_iterations 64
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+
+# ECO
+# The ECO's own detailed route stops with DRT-1010 (non-orthogonal wires on rerouted nets, runs/route-4.rst), so the
+# stage is off and the routed database passes through it unchanged. The repairs it was written for now run ahead of
+# detailed routing: clock port buffers and shift hold in the clock tree stage, slew, load and antennas at global route.
+set eco_enabled 0

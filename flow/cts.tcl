@@ -34,6 +34,31 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
 
+# Buffer each clock port ahead of its controllers
+# Each port reaches its controller's flops and clock gates over a wire of up to 1.4 mm. The buffer stands at the
+# port, inside the core, and drives that wire; the tree below each controller is built as before.
+set core_box [$block getCoreArea]
+set port_buffer_master [[ord::get_db] findMaster $clock_port_buffer]
+foreach port {clk_fe clk_core scan_clk} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [ord::microns_to_dbu 10.0])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [ord::microns_to_dbu 5.0])}]
+  set buffer [odb::dbInst_create $block $port_buffer_master ${port}_port_buffer]
+  set net [odb::dbNet_create $block ${port}_port_buffer_net]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s buffered at (%.1f, %.1f) um" $port [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
 # Build a tree below each controller's output buffer
 # The port nets reach only the controllers' own cells, so no tree is built there.
 set tree_roots {}

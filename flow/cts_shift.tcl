@@ -24,8 +24,9 @@ source flow/timing_report.tcl
 timing_report $build_dir/reports/cts_shift_timing_before.txt
 
 # Repair hold on the shift paths
+# The margin stands above the functional one: see shift_hold_margin in flow/config.tcl.
 set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+repair_timing -hold -hold_margin $shift_hold_margin -max_utilization 70
 puts "cts_shift: repair [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose

@@ -90,6 +90,8 @@ proc insert_clock_buffer {master name driver_net loads x y} {
 }
 set core_box [$block getCoreArea]
 foreach port {clk_fe clk_core scan_clk} {
+  # The clock tree stage buffers the ports now
+  if {[$block findInst ${port}_port_buffer] ne "NULL"} continue
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
   set port_x [ord::dbu_to_microns [[$bterm getBBox] xMin]]

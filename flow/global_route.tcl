@@ -39,6 +39,14 @@ timing_report $build_dir/reports/global_route_timing_before.txt
 report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths_before.txt
 report_checks -path_group clk_core -path_delay max -group_path_count 40 -format end >> $build_dir/reports/global_route_paths_before.txt
 set start [clock seconds]
+# Slew and load first: repair on placement estimates alone left 2,104 pins over the limit at ss once routed
+# (signoff-1). Case analysis holds the test controls in every mode; they are released for this repair, as in the
+# clock tree stage.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+puts "global_route: repair_design [expr {[clock seconds] - $start}] s"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/global_route_electrical.txt
 repair_timing -setup -setup_margin $setup_margin -max_passes $grt_repair_passes -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
@@ -48,12 +56,25 @@ global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_cong
   -critical_nets_percentage $grt_critical_nets -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt -verbose
 puts "global_route: second route [expr {[clock seconds] - $start}] s"
 
-# Antenna repair and fill follow detailed routing (flow/detailed_route.tcl): on the global routes each
-# round of repair rerouted its diode nets in the maze router and did not end (runs/route-2.rst).
+# Repair antennas on the global routes
+# Diodes go in ahead of detailed routing, so that one detailed route takes them; what the real wires still break
+# is repaired after it (flow/detailed_route.tcl). On route-2 this repair did not end, with overflows left in the
+# design (runs/route-2.rst); the routes here have none.
+set start [clock seconds]
+set violations [check_antennas -report_file $build_dir/reports/global_route_antenna_before.rpt]
+puts "global_route: $violations nets in antenna violation on the global routes"
+if {$violations > 0 && $grt_antenna_iterations > 0} {
+  repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+  set violations [check_antennas -report_file $build_dir/reports/global_route_antenna.rpt]
+  puts "global_route: $violations nets in antenna violation after repair, [expr {[clock seconds] - $start}] s"
+}
+global_connect
 
 # Report slack per clock
 estimate_parasitics -global_routing
 timing_report $build_dir/reports/global_route_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/global_route_electrical.txt
 report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths.txt
 report_checks -path_group clk_fe -path_delay max -fields {fanout cap slew} -digits 3 >> $build_dir/reports/global_route_paths.txt
 
