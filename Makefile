@@ -70,11 +70,12 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/placed.odb
 
 # Clock trees and repair
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/cts_shift.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_shift_trees.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree)
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
 	$(OPENROAD) -log $(BUILD)/cts/cts_shift.log flow/cts_shift.tcl
+	$(OPENROAD) -log $(BUILD)/cts/cts_shift_trees.log flow/cts_shift_trees.tcl
 cts: $(BUILD)/cts/cts.odb
 
 # Global routing, repair, antennas and fill

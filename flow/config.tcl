@@ -110,11 +110,11 @@ set cts_setup_margin 1.0
 # Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm: 374 ps clock
 # edges at tt, and sign-off found registers with no tree between them and the port (signoff-1).
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-# Hold margin of the shift repair (ns)
+# Extra hold margin in shift on the paths between the two trees (ns)
 # Repaired to 0.05 ns on placement estimates, the write pointer synchronizer's shift paths missed hold by 0.063 ns
-# at ff and 0.081 ns at tt once routed (signoff-1): the two trees' skew grows with the real wires, and tt is
-# not repaired at all.
-set shift_hold_margin 0.3
+# at ff and 0.081 ns at tt once routed (signoff-1): the trees' skew of about 1 ns grows with the real wires, and
+# tt is not repaired at all.
+set shift_tree_hold_margin 0.3
 
 # Global route
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}

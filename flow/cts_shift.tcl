@@ -24,9 +24,9 @@ source flow/timing_report.tcl
 timing_report $build_dir/reports/cts_shift_timing_before.txt
 
 # Repair hold on the shift paths
-# The margin stands above the functional one: see shift_hold_margin in flow/config.tcl.
+# The paths between the two trees get a wider margin after this (flow/cts_shift_trees.tcl).
 set start [clock seconds]
-repair_timing -hold -hold_margin $shift_hold_margin -max_utilization 70
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 puts "cts_shift: repair [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement -verbose
@@ -34,4 +34,4 @@ global_connect
 estimate_parasitics -placement
 timing_report $build_dir/reports/cts_shift_timing.txt
 
-write_db $cts_dir/cts.odb
+write_db $cts_dir/cts_shift.odb
