@@ -128,6 +128,8 @@ set grt_repair_passes 20
 # and 17 memory outputs over their 27.56 fF (signoff-1).
 set grt_slew_margin 20
 set grt_cap_margin 20
+# Rounds of that repair, each followed by a new route; one round left 276 pins over on the new routes (route-5)
+set grt_design_rounds 3
 # Antenna repair on the global routes, ahead of detailed routing: iterations and ratio margin (percent)
 set grt_antenna_iterations 5
 set antenna_margin 30

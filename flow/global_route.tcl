@@ -26,35 +26,65 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 set start [clock seconds]
 # A few overflows are left to the detailed router, which reports whatever it cannot mend.
-global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
-  -critical_nets_percentage $grt_critical_nets -congestion_report_file $build_dir/reports/global_route_congestion.rpt -verbose
+proc route_all {report} {
+  global_route -guide_file $::route_dir/route.guide -congestion_iterations $::grt_congestion_iterations -allow_congestion \
+    -critical_nets_percentage $::grt_critical_nets -congestion_report_file $report -verbose
+}
+route_all $build_dir/reports/global_route_congestion.rpt
 puts "global_route: route [expr {[clock seconds] - $start}] s"
 
-# Repair on global-route parasitics, then route again
-# In incremental mode repair reroutes every net it changes in the maze router, and with the die this full
-# repair_design ran for over half an hour without finishing its first pass. The whole design is routed again instead.
-estimate_parasitics -global_routing
+proc count_electrical {file label} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
+  puts "global_route: $label, $count pins over a slew, load or fanout limit"
+  return $count
+}
+
+# Repair slew and load on the first routes' parasitics
+# Repair on placement estimates alone left 2,104 pins over the 0.5 ns limit at ss once routed, up to 1.46 ns, and
+# 17 memory outputs over their load limit (signoff-1): long two-pin nets whose routed wire and coupling came to
+# 87 fF, which repair on the estimates had left alone. repair_design on global-route parasitics reroutes each net
+# it changes and had not finished its first 5,600 nets after 15 minutes, so the parasitics of the first routes
+# are written out and read back: unchanged nets keep them, and the nets that repair makes get placement estimates.
+# Case analysis holds the test controls in every mode; they are released for this repair, as in the clock tree stage.
+# Each round routes again, so the next round sees the new nets' own routes.
 source flow/timing_report.tcl
-timing_report $build_dir/reports/global_route_timing_before.txt
+for {set round 1} {$round <= $grt_design_rounds} {incr round} {
+  estimate_parasitics -global_routing -spef_file $route_dir/global_route_$round.spef
+  if {$round == 1} { timing_report $build_dir/reports/global_route_timing_before.txt }
+  set count [count_electrical $build_dir/reports/global_route_electrical_$round.txt "routes of round $round"]
+  if {$count == 0} break
+  set spef_files [glob $route_dir/global_route_${round}_*.spef]
+  estimate_parasitics -placement
+  foreach corner $view_corners {
+    read_spef -corner $corner [lsearch -inline $spef_files *_$corner.spef]
+  }
+  count_electrical $build_dir/reports/global_route_electrical_${round}_read.txt "round $round, routes read back"
+  set start [clock seconds]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  puts "global_route: round $round repair_design [expr {[clock seconds] - $start}] s"
+  count_electrical $build_dir/reports/global_route_electrical_${round}_repaired.txt "round $round after repair_design"
+  detailed_placement
+  set start [clock seconds]
+  route_all $build_dir/reports/global_route_congestion_$round.rpt
+  puts "global_route: round $round route [expr {[clock seconds] - $start}] s"
+}
+
+# Repair setup and hold on the last routes' parasitics, then route a last time
+estimate_parasitics -global_routing
+timing_report $build_dir/reports/global_route_timing_design.txt
 report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths_before.txt
 report_checks -path_group clk_core -path_delay max -group_path_count 40 -format end >> $build_dir/reports/global_route_paths_before.txt
 set start [clock seconds]
-# Slew and load first: repair on placement estimates alone left 2,104 pins over the limit at ss once routed
-# (signoff-1). Case analysis holds the test controls in every mode; they are released for this repair, as in the
-# clock tree stage.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
-puts "global_route: repair_design [expr {[clock seconds] - $start}] s"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/global_route_electrical.txt
 repair_timing -setup -setup_margin $setup_margin -max_passes $grt_repair_passes -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
-puts "global_route: repair [expr {[clock seconds] - $start}] s"
+puts "global_route: repair_timing [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-global_route -guide_file $route_dir/route.guide -congestion_iterations $grt_congestion_iterations -allow_congestion \
-  -critical_nets_percentage $grt_critical_nets -congestion_report_file $build_dir/reports/global_route_congestion_repair.rpt -verbose
-puts "global_route: second route [expr {[clock seconds] - $start}] s"
+route_all $build_dir/reports/global_route_congestion_repair.rpt
+puts "global_route: last route [expr {[clock seconds] - $start}] s"
 
 # Repair antennas on the global routes
 # Diodes go in ahead of detailed routing, so that one detailed route takes them; what the real wires still break
@@ -74,7 +104,7 @@ global_connect
 # Report slack per clock
 estimate_parasitics -global_routing
 timing_report $build_dir/reports/global_route_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/reports/global_route_electrical.txt
+count_electrical $build_dir/reports/global_route_electrical.txt "final routes"
 report_checks -path_group clk_core -path_delay max -fields {fanout cap slew} -digits 3 > $build_dir/reports/global_route_paths.txt
 report_checks -path_group clk_fe -path_delay max -fields {fanout cap slew} -digits 3 >> $build_dir/reports/global_route_paths.txt
 
