@@ -23,3 +23,5 @@ place-8,2026-12-24,783863e,placement (track gap blocked; 1.0 ns repair margin),0
 cts-3,2026-12-24,783863e,clock trees and repair,0.995,0.996,0.000,0.176,,,,,runs/route-4.rst
 route-4,2026-12-24,783863e,global routing with repair,0.017,0.087,0.000,,"GR: 0, then 0 after repair",,,,runs/route-4.rst
 signoff-1,2026-12-24,048e173,full signoff run (FAIL: antenna electrical slack clocks),,,,-0.081 (shift tt),,0 router markers,702036,72267,runs/signoff-1.rst
+signoff-2,2026-12-24,7fd85af,make signoff from a clean checkout (FAIL: clocks; open: antenna slack electrical),,,,-0.091 (shift ff),,0 router markers,,,runs/signoff-2.rst
+signoff-3,2026-12-24,ce9c84c,make signoff from a clean checkout (FAIL: slack clocks electrical record; open: antenna),-0.029,,-0.029,+0.030 (shift ff),,0 router markers,736185,79822,runs/signoff-3.rst

@@ -21,14 +21,17 @@ by flow/routed_picture.py from the GDS.
 
 ## Status
 
-The design is **not signed off**. One full `signoff run` of the routed design has been
-made in all three modes at ss, tt and ff (signoff-1, the build of route-4 at commit 048e173, whose RTL, constraints and flow
-equal this commit's apart from records), and every miss it found stands in
-signoff/pending with its figure. The flow runs from RTL to GDS; its ECO stage is written
-but switched off, because its detailed route stopped with DRT-1010 (runs/route-4.rst), so
-the final layout is the detailed route with fill and without the ECO's repairs. The RTL
-is frozen at commit f79425a (runs/freeze.rst). Figures name the run (its record is in
-runs/) and the commit it was built from.
+The design is **not signed off**. `make signoff` has been run end to end from a clean
+checkout twice: signoff-2 (commit 7fd85af, the flow of signoff-1) and signoff-3 (commit
+ce9c84c, whose RTL, constraints and flow equal this commit's apart from records and
+signoff/pending). Each built the GDS from the RTL and gave a full `signoff` verdict in all
+three modes at ss, tt and ff, then ran the project's own scripts. signoff-3's verdict is
+SIGNOFF FAIL: its new misses were not yet on the pending list, and rows of signoff-1 had
+nothing under them. signoff/pending now lists exactly signoff-3's misses with its figures; the
+verdict with that list has not been measured. The repairs once meant for the ECO (clock port
+buffers, shift hold, slew and load, antennas) now run ahead of detailed routing; the ECO stage
+stays switched off (runs/route-4.rst). The RTL is frozen at commit f79425a (runs/freeze.rst).
+Figures name the run (its record is in runs/) and the commit it was built from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -45,22 +48,22 @@ runs/) and the commit it was built from.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.178, +0.176, repaired from -0.315 | cts-3, 783863e |
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
-| Detailed routing | no violation | 0 violations after the first route (2,012 s) | route-4, b6bb529 |
-| Setup at ss, tt and ff, every mode, extracted | 0 | met in all 9 mode and corner pairs | signoff-1, 048e173 |
-| Hold, every mode, extracted | 0 | func and capture met; **shift -0.081 ns (tt), -0.063 ns (ff)**, 9 endpoints | signoff-1, 048e173 |
-| Antennas | none | **929 nets** (ECO off) | signoff-1, 048e173 |
-| Transition and load limits | none over | **2,104 pins over 0.5 ns at ss**, 17 memory outputs over 27.56 fF | signoff-1, 048e173 |
-| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | **10 controller flops with no tree, 374 ps edges, port skew 0.601 ns** | signoff-1, 048e173 |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.349, **4.461, 5.381 ns** | signoff-1, 048e173, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.471, **1.013, 1.918 ns** | signoff-1, 048e173, tools/clock_tree_report.py |
-| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-1, 048e173 |
-| IR drop (static, at the workload's power) | 3% | 0.17% (2.98 mV on vccd1, 2.97 mV on vssd1) at 155 mW | signoff-1, 048e173 |
-| Power on the workload | | 155 mW in the drop analysis, memories at 5 mW each included; the power check passes | signoff-1, 048e173 |
-| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-1, 048e173 |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-1, 048e173 |
-| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist | signoff-1, 048e173 |
-| Cells and cell area in the final layout | | 72,267 cells, 702,036 um2 (taps, fill and decap aside; 42,472 taps, 236,210 fill and decap cells) | signoff-1, 048e173 |
-| Full `signoff run` of the final design | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass; antenna, electrical, slack and clocks fail, and their items were written to signoff/pending after the run began; it has not been run again with them | signoff-1, 048e173 |
+| Detailed routing | no violation | 0 violations (1,906 s, then 728 s for the antenna round) | signoff-3, ce9c84c |
+| Setup at ss, tt and ff, every mode, extracted | 0 | **-0.029 ns at ss in func and capture**, 1 endpoint (host link CRC); met elsewhere | signoff-3, ce9c84c |
+| Hold, every mode, extracted | 0 | met in every mode and corner, worst +0.030 ns (shift, ff) | signoff-3, ce9c84c |
+| Antennas | none | **7 nets**, all on memory address pins (927 in signoff-2) | signoff-3, ce9c84c |
+| Transition and load limits | none over | **798 pins over 0.5 ns at ss** (worst 1.134 ns), 5 at tt; **4 memory outputs over 27.56 fF** | signoff-3, ce9c84c |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | tree met; **267 ps edges at tt (28 pins), clk_core port skew 0.634 ns** (2 of 288) | signoff-3, ce9c84c |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.453, **4.621, 4.985 ns** | signoff-3, ce9c84c, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.592, **0.908, 1.833 ns** | signoff-3, ce9c84c, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-3, ce9c84c |
+| IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.2 mW | signoff-3, ce9c84c |
+| Power on the workload | | 155.2 mW, memories at 5 mW each included; the power check passes | signoff-3, ce9c84c |
+| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-3, ce9c84c |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-3, ce9c84c |
+| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist; **check_floorplan fails the two clock controllers' placement** | signoff-3, ce9c84c |
+| Cells and cell area in the final layout | | 79,822 placed cells, 736,185 um2 (signoff's count) | signoff-3, ce9c84c |
+| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass; slack, clocks, electrical and record fail, antenna open; signoff/pending now lists every miss | signoff-3, ce9c84c |
 
 ### Closed
 
@@ -80,8 +83,16 @@ runs/) and the commit it was built from.
   constraints, and repair to a 1.0 ns setup margin ahead of routing (runs/cts-1.rst,
   route-4.rst).
 - Detailed routing on met1 to met4 with no violation, fill, the final database, netlist
-  and GDS (flow/gds.py: the 493 kit cells in the file equal the kit's), and a sign-off
-  routing check with no marker, open or short (route-4, signoff-1). LVS passes.
+  and GDS (flow/gds.py: the kit cells in the file equal the kit's), and a sign-off
+  routing check with no marker, open or short (route-4, signoff-1, signoff-3). DRC and LVS pass.
+- `make signoff` from a clean checkout builds the GDS from the RTL and runs `signoff` in
+  all three modes at ss, tt and ff and the own scripts (signoff-2, signoff-3: about 100
+  minutes to GDS and an hour of sign-off at 8 threads).
+- Repairs ahead of detailed routing (signoff-3): a clkbuf_16 at each clock port, shift hold
+  between the two trees at a 0.3 ns wider margin (flow/cts_shift_trees.tcl), slew and load
+  on global-route parasitics read back from SPEF in three rounds, and antenna repair on the
+  global routes with one round after detailed routing. Against signoff-2: antennas 927 to 7
+  nets, slew misses at ss 1,942 to 798 pins, memory loads 18 to 4, shift hold met.
 - Scan outputs are gated with scan_mode, so they are low in functional mode and known
   after reset; tools/reset_x_sim.py and the scan shift simulation pass on the clock-tree
   netlist of route-4.
@@ -96,25 +107,31 @@ runs/) and the commit it was built from.
 
 ### Open
 
-- **ECO stage off**: flow/eco_shift.tcl and flow/eco.tcl repair shift hold, buffer the
-  clock ports, repair slew, load, hold, setup and antennas on the extracted wires, and
-  reroute all they touch. A trial reached the route with 1,068 cells changed and 578
-  antenna nets repaired, but detailed routing then stopped with DRT-1010
-  (non-orthogonal wires on rerouted nets at the die edge), whose cause is not found. The
-  stage is switched off (`eco_enabled 0`), so the sign-off misses below stand
-  (runs/route-4.rst, signoff-1.rst).
-- **Sign-off misses** (signoff/pending, signoff-1): 929 antenna nets; 2,104 pins over
-  the 0.5 ns transition limit at ss and 17 memory outputs over their 27.56 fF load; shift
-  hold -0.081 ns into the pulse FIFO's write pointer synchronizer; 10 controller flops
-  per clock with no tree between them and the port, 374 ps clock edges at them, and port
-  skew of 0.601 ns at the bus pipe; clock ports with no buffer.
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on the final database
-  fails insertion on clk_core (4.461 ns) and scan_clk in shift (5.381 ns) against 3.5 ns,
-  and skew on clk_core (1.013 ns, from a memory clock pin) and scan_clk (1.918 ns) against
-  0.6 ns; clk_fe passes (3.349 ns, 0.471 ns). The controllers alone take 1.25 to 2.17 ns
-  at ss. A placed trunk has not been tried.
-- **`make signoff` from a clean checkout** has not been run: signoff-1 ran its two halves
-  side by side on the built results. Its figures are recorded in runs/signoff.csv.
+- **ECO stage off**: flow/eco_shift.tcl and flow/eco.tcl stopped in detailed routing with
+  DRT-1010 (non-orthogonal wires on rerouted nets at the die edge), cause not found
+  (runs/route-4.rst). Their repairs now run ahead of detailed routing instead, and the
+  stage stays off (`eco_enabled 0`); the last misses below have no ECO to mend them.
+- **Sign-off misses** (signoff/pending, signoff-3): setup -0.029 ns at ss on one host link
+  endpoint; 798 pins over the 0.5 ns transition limit at ss (nets long enough for antenna
+  diodes, whose load the global-route repair does not count) and 4 memory outputs over
+  27.56 fF (repair_design leaves nets that a memory drives); 7 antenna nets on memory
+  address pins; clock-pin slew 267 ps at tt on 28 pins; clk_core port skew 0.634 ns at the
+  bus pipe; the record check, whose cell area and excepted endpoints moved with the repairs
+  (no run with --record since).
+- **Verdict with the new pending list not measured**: signoff-3 ran with the rows of
+  signoff-1, so its verdict is FAIL; the rows now equal its misses, and a run with them is
+  expected to give SIGNOFF OPEN, but has not been made.
+- **Clock controllers' placement** (check_floorplan on signoff-3): the scan gates of both
+  controllers and the front end's trigger synchronizer stand off their fixed positions
+  since the clock ports are buffered; not yet read.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-3's database
+  fails insertion on clk_core (4.621 ns) and scan_clk in shift (4.985 ns) against 3.5 ns,
+  and skew on clk_core (0.908 ns) and scan_clk (1.833 ns) against 0.6 ns; clk_fe passes
+  (3.453 ns, 0.592 ns). The controllers alone take 1.4 to 1.8 ns at ss. A placed trunk has
+  not been tried.
+- **Runs differ from restarted stages**: signoff-2 rebuilt signoff-1's flow from a clean
+  checkout and its figures moved slightly (927 against 929 antenna nets, 1,942 against 2,104
+  slew pins), since signoff-1's stages had been restarted by hand (runs/signoff-2.rst).
 - **Floorplan departs from the plan**: the track halves no longer form a middle row
   (runs/floorplan-2.rst). The outline is unchanged.
 - **Mutants**: 27 of 30 over all modules and 17 of 20 in control logic are caught
