@@ -65,3 +65,16 @@ Next: buffer memory outputs whose loads lie far from the pin (a first version st
 EST-0104 when edited between a SPEF read and repair_design, and was not used), a larger slew
 margin at global route so that the diodes' load stays under the limit, the setup endpoint in
 the host link, and the controllers' placement.
+
+With the new pending list, ``signoff run --only antenna,electrical,slack,clocks`` on the same
+build (commit 922f09d checked out over it; no stage input changed) gave OPEN for all four:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 191 s
+   OPEN  electrical   13 of 28 items passed, 372 s
+   OPEN  slack        64 of 66 items passed, 374 s
+   OPEN  clocks       13 of 18 items passed, 735 s
+   SIGNOFF PARTIAL citrine_srp (not signed off): 0 passed; open: antenna, slack, clocks, electrical
+
+The record check's two rows were not part of that run; a full run is needed to see them.

@@ -27,8 +27,8 @@ ce9c84c, whose RTL, constraints and flow equal this commit's apart from records 
 signoff/pending). Each built the GDS from the RTL and gave a full `signoff` verdict in all
 three modes at ss, tt and ff, then ran the project's own scripts. signoff-3's verdict is
 SIGNOFF FAIL: its new misses were not yet on the pending list, and rows of signoff-1 had
-nothing under them. signoff/pending now lists exactly signoff-3's misses with its figures; the
-verdict with that list has not been measured. The repairs once meant for the ECO (clock port
+nothing under them. signoff/pending now lists exactly signoff-3's misses with its figures, and the
+four checks that failed on design misses give OPEN with it (a partial run; runs/signoff-3.rst). The repairs once meant for the ECO (clock port
 buffers, shift hold, slew and load, antennas) now run ahead of detailed routing; the ECO stage
 stays switched off (runs/route-4.rst). The RTL is frozen at commit f79425a (runs/freeze.rst).
 Figures name the run (its record is in runs/) and the commit it was built from.
@@ -118,9 +118,10 @@ Figures name the run (its record is in runs/) and the commit it was built from.
   address pins; clock-pin slew 267 ps at tt on 28 pins; clk_core port skew 0.634 ns at the
   bus pipe; the record check, whose cell area and excepted endpoints moved with the repairs
   (no run with --record since).
-- **Verdict with the new pending list not measured**: signoff-3 ran with the rows of
-  signoff-1, so its verdict is FAIL; the rows now equal its misses, and a run with them is
-  expected to give SIGNOFF OPEN, but has not been made.
+- **Verdict with the new pending list measured in part**: signoff-3 ran with the rows of
+  signoff-1, so its verdict is FAIL. With the rows now equal to its misses, `signoff run
+  --only antenna,electrical,slack,clocks` on its build gave OPEN for all four
+  (runs/signoff-3.rst); the record rows and a full run with them have not been seen.
 - **Clock controllers' placement** (check_floorplan on signoff-3): the scan gates of both
   controllers and the front end's trigger synchronizer stand off their fixed positions
   since the clock ports are buffered; not yet read.
