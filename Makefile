@@ -93,10 +93,11 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_shift.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree|Global route|Detailed route|ECO)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	$(OPENROAD) -log $(BUILD)/eco/eco_shift.log flow/eco_shift.tcl
+	ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow.log flow/eco_extract.tcl
+	ECO_CORNER=fast $(OPENROAD) -log $(BUILD)/eco/eco_extract_fast.log flow/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
 eco: $(BUILD)/eco/eco.odb
 

@@ -125,7 +125,9 @@ set grt_critical_nets 10
 set grt_repair_passes 20
 # Slew and load repair on global-route parasitics, in percent below the limits
 # Repair on placement estimates alone left 2,104 pins over the 0.5 ns limit at ss after routing, up to 1.46 ns,
-# and 17 memory outputs over their 27.56 fF (signoff-1).
+# and 17 memory outputs over their 27.56 fF (signoff-1). What the routed wires and antenna diodes still break is
+# left to the ECO. Margins of 50 and 30 kept repair_design in its first round for minutes on end, and one run of
+# them ended in a segmentation fault (runs/signoff-4.rst).
 set grt_slew_margin 20
 set grt_cap_margin 20
 # Rounds of that repair, each followed by a new route; one round left 276 pins over on the new routes (route-5)
@@ -142,7 +144,19 @@ set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 
 # ECO
-# The ECO's own detailed route stops with DRT-1010 (non-orthogonal wires on rerouted nets, runs/route-4.rst), so the
-# stage is off and the routed database passes through it unchanged. The repairs it was written for now run ahead of
-# detailed routing: clock port buffers and shift hold in the clock tree stage, slew, load and antennas at global route.
-set eco_enabled 0
+# Repair on the routed database, on parasitics extracted from its wires with the kit's rules for each corner
+set eco_enabled 1
+set eco_extraction_rules [dict create \
+  slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+# Cut resistance in ohms, from the platform's via figures in setRC.tcl
+set eco_cut_resistance {mcon 9.249 via 4.5 via2 3.369 via3 0.377 via4 0.0058}
+set eco_slew_margin 10
+set eco_cap_margin 10
+# Rounds of slew and load repair; one round left 39 of 801 pins over on signoff-3's routes
+set eco_design_rounds 3
+# Buffer beside the driver of each net that those rounds leave over a limit, and beside a memory output
+set eco_net_buffer sky130_fd_sc_hd__buf_8
+set eco_macro_output_buffer sky130_fd_sc_hd__buf_4
+set eco_setup_margin 0.05
+set eco_repair_passes 10

@@ -72,6 +72,70 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -balance_levels -clk_nets $tree_nets
 puts "cts: tree [expr {[clock seconds] - $start}] s"
 
+# Put the registers that the tree builder hung on a net of buffers behind a leaf buffer of their own
+# The builder leaves a cluster of one or two registers on the net that feeds the leaf buffers: one such net drove
+# eleven leaf buffers, a dummy load and two registers, whose clock edge was 267 ps at tt against 150 ps (28 pins in
+# all), and another register on such a net arrived 0.63 ns before the mean of the port registers at ss (signoff-3).
+# Each of those registers now sits behind a buffer of the same master as its siblings' leaf buffers, at the
+# registers' centroid, so that it sees the same number of levels as they do. The builder's dummy loads
+# (clkload*), buffers or inverters that drive nothing, stay where they are and count as no tree buffer: counted
+# as one, they made a first version buffer whole leaf clusters again, 0.37 ns later than their siblings.
+proc is_tree_buffer {iterm} {
+  set inst [$iterm getInst]
+  if {![string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set output [[$inst findITerm X] getNet]
+  expr {$output ne "NULL" && [llength [$output getITerms]] > 1}
+}
+proc leaf_stray_sinks {root_net} {
+  set block [ord::get_db_block]
+  set count 0
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers {}
+    set strays {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[is_tree_buffer $iterm]} {
+        lappend buffers [$iterm getInst]
+        set output_net [[[$iterm getInst] findITerm X] getNet]
+        if {$output_net ne "NULL"} { lappend pending $output_net }
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        lappend strays $iterm
+      }
+    }
+    if {![llength $buffers] || ![llength $strays]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $strays {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [[lindex $buffers 0] getMaster]
+    set name "clkbuf_stray_[$net getName]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    $new_net setSigType CLOCK
+    foreach iterm $strays {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation [expr {$sum_x / [llength $strays]}] [expr {$sum_y / [llength $strays]}]
+    $buffer setPlacementStatus PLACED
+    incr count [llength $strays]
+  }
+  return $count
+}
+foreach net $tree_roots {
+  puts "cts: [leaf_stray_sinks $net] registers below [$net getName] moved behind a leaf buffer of their own"
+}
+
 # Find the last buffers of a tree, those that drive registers
 proc leaf_buffers {root_net} {
   set leaves {}

@@ -1,4 +1,6 @@
 # Citrine-SRP timing ECO on the routed database
+# Repairs slew, load, setup and hold on parasitics extracted from the routed wires (flow/eco_extract.tcl), then
+# legalises only the new and resized cells, reroutes the nets that they touch and fills the rows again.
 
 source flow/config.tcl
 set view_corners {slow fast}
@@ -12,7 +14,7 @@ if {!$eco_enabled} {
   puts "eco: off, routed database passed through"
   exit
 }
-read_db $build_dir/eco/eco_shift.odb
+read_db $build_dir/route/routed.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -28,16 +30,31 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
-# Extract the routed wires
-# Changed nets are estimated on their incremental global routes, which is quick with no overflow left.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/routed.spef
+# Take out the fill and decap cells before any parasitics are read
+# remove_fillers leaves the decap cells, which fill the rows, so new cells found no room (DPL-0036), and fill taken
+# out after the parasitics were estimated left them inconsistent (EST-0104, runs/route-4.rst).
+set fill_masters [concat $decap_cells $filler_cells]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "eco: $removed fill and decap cells taken out"
+
+# Read the routed wires' parasitics, one extraction for each corner
 foreach corner $view_corners {
-  read_spef -corner $corner $eco_dir/routed.spef
+  read_spef -corner $corner $eco_dir/$corner.spef
 }
 source flow/timing_report.tcl
 timing_report $build_dir/reports/eco_timing_before.txt
+proc count_electrical {file label} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
+  puts "eco: $label, $count pins over a slew, load or fanout limit"
+  return $count
+}
 
 # Note every cell's master and place before the repair
 proc cell_state {} {
@@ -49,149 +66,163 @@ proc cell_state {} {
 }
 set before [cell_state]
 
-# Take in the hold buffers of the shift ECO
-# Their nets are connected again in incremental mode, so that global routing routes them with the rest.
-global_route -start_incremental
-set shift_cells {}
-set handle [open $eco_dir/shift_cells.txt]
-foreach name [split [string trim [read $handle]] "\n"] {
-  if {$name eq ""} continue
-  set inst [$block findInst $name]
-  lappend shift_cells $inst
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-close $handle
-puts "eco: [llength $shift_cells] cells from the shift ECO"
-
-# Buffer each clock port ahead of its controllers
-# Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm, so the flops'
-# clock edges were slow (374 ps at tt) and sign-off found registers with no tree between them and the port. One
-# buffer now stands at each port. A second buffer 40 um from the front-end controller had no access point for its
-# input in the router (DRT-0073), so none is used.
-proc insert_clock_buffer {master name driver_net loads x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm X] connect $net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-set core_box [$block getCoreArea]
-foreach port {clk_fe clk_core scan_clk} {
-  # The clock tree stage buffers the ports now
-  if {[$block findInst ${port}_port_buffer] ne "NULL"} continue
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set port_x [ord::dbu_to_microns [[$bterm getBBox] xMin]]
-  set port_y [ord::dbu_to_microns [[$bterm getBBox] yMin]]
-  set port_x [expr {min(max($port_x, [ord::dbu_to_microns [$core_box xMin]]), [ord::dbu_to_microns [$core_box xMax]] - 10.0)}]
-  insert_clock_buffer $clock_port_buffer ${port}_port_buffer $port_net [$port_net getITerms] $port_x $port_y
-  puts "eco: $port buffered at its port"
-}
-
-# Repair slew and capacitance on the extracted wires, hold at the fast corner and setup at the slow one
-# Only new and resized cells move.
+# Lock every placed cell, so that only new and resized cells move
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $hold_margin -max_utilization 75
+
+# Leave the nets on the block's ports alone
+# On route-4 the ECO's detailed route stopped with DRT-1010 (non-orthogonal wires) on rerouted nets at the die
+# edge, next to port buffers; every port already has its buffer, so those nets need no repair.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} { lappend port_nets [$net getName] }
+}
+set_dont_touch [get_nets $port_nets]
+puts "eco: [llength $port_nets] port nets left untouched"
+
+# Repair slew and load, then setup at the slow corner and hold at the fast one
+# Case analysis holds the test controls in every mode; they are released for the slew repair, as at global route.
 # Pin swaps and removed buffers change nets without changing a cell, so the reroute below would miss them.
-repair_timing -setup -setup_margin $setup_margin -max_passes 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
-set changed {}
-dict for {name state} [cell_state] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+global_route -start_incremental
+set start [clock seconds]
+unset_case_analysis [get_ports {scan_en scan_mode}]
+# Each round sees the nets of the last one's buffers on their estimates; the rounds stop once a round gains nothing.
+set electrical_report $build_dir/reports/eco_electrical_before.txt
+set count [count_electrical $electrical_report "routed wires"]
+for {set round 1} {$round <= $eco_design_rounds && $count > 0} {incr round} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  set last $count
+  set electrical_report $build_dir/reports/eco_electrical_$round.txt
+  set count [count_electrical $electrical_report "after repair_design round $round"]
+  if {$count >= $last} break
+}
+
+# Buffer each net that repair_design leaves over a limit, at its driver
+# repair_design sizes its buffers on its own wire estimates, so a routed net much longer than its estimate stays
+# over (35 of 801 pins on signoff-3's routes after the first round, none fewer after the second), and it does not
+# buffer a net that a memory drives: four memory outputs stayed over their 27.56 fF after three rounds at global
+# route and here. A buffer beside the driver now takes every load of such a net, so that the driver sees a short
+# wire and the buffer drives the long one.
+# The nets are all found first, so that a buffer's new net is not taken for one more. A driver's net keeps its
+# extracted parasitics until the next extraction, so the count after this step still holds the drivers' pins.
+set over_nets {}
+foreach line [split [exec cat $electrical_report] \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set net_name [get_full_name $net]
+  if {[lsearch -exact $over_nets $net_name] < 0} { lappend over_nets $net_name }
+}
+set buffered {}
+foreach net_name $over_nets {
+  set net [get_nets $net_name]
+  set odb_net [$block findNet $net_name]
+  if {$odb_net eq "NULL" || [llength [$odb_net getBTerms]] || [$odb_net getSigType] eq "CLOCK"} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set master [expr {[get_property $cell ref_name] in $sram_masters ? $eco_macro_output_buffer : $eco_net_buffer}]
+  lappend buffered $net_name
+  set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $driver lib_pin_name]]
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set stem "eco_[llength $buffered]"
+  insert_buffer -buffer_cell $master -net $net_name \
+    -load_pins [get_pins -of_objects $net -filter "direction==input"] -location [list $x $y] \
+    -buffer_name ${stem}_buffer -net_name ${stem}_net
+}
+puts "eco: [llength $buffered] nets buffered at their drivers: [lrange $buffered 0 7]"
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+count_electrical $build_dir/reports/eco_electrical_repaired.txt "after repair_design"
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -repair_tns 100 \
+  -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -skip_pin_swap -skip_buffer_removal
+puts "eco: repair [expr {[clock seconds] - $start}] s"
+timing_report $build_dir/reports/eco_timing_repaired.txt
+
+# Legalise the new and resized cells only
+set state [cell_state]
+dict for {name cell} $state {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $cell 0]} {
     set inst [$block findInst $name]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [lindex $state 0]
-        && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
-set changed [concat $changed $shift_cells]
-puts "eco: [llength $changed] cells added or resized"
 
-# Reroute every net on a changed or moved cell
-set rerouted 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
-  }
-}
-
-# Reroute the nets of each changed cell's neighbours in its row too
-# A new or moved cell can take the access points of a neighbour's pin, and detailed routing then stops with
-# DRT-1231 on a net that was not touched.
-set bucket_width [ord::microns_to_dbu 10.0]
-set buckets [dict create]
+# Keep the clock controllers' cells fixed where the floorplan put them
+set refixed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} continue
-  set box [$inst getBBox]
-  dict lappend buckets "[$box yMin],[expr {[$box xMin] / $bucket_width}]" $inst
-}
-set neighbour_margin [ord::microns_to_dbu 1.5]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket_width}]
-  foreach key [list "[$box yMin],[expr {$column - 1}]" "[$box yMin],$column" "[$box yMin],[expr {$column + 1}]"] {
-    if {![dict exists $buckets $key]} continue
-    foreach neighbour [dict get $buckets $key] {
-      set other [$neighbour getBBox]
-      if {[$other xMax] < [$box xMin] - $neighbour_margin || [$other xMin] > [$box xMax] + $neighbour_margin} continue
-      foreach iterm [$neighbour getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr rerouted }
-      }
-    }
+  if {[string match u_clock_controller_* [$inst getName]] && ![$inst isFixed]} {
+    $inst setPlacementStatus FIRM
+    incr refixed
   }
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: $refixed clock controller cells fixed again"
 
-# Repair the antennas left by detailed routing, so that their diodes are routed with the rest
-set violations [check_antennas -report_file $build_dir/reports/eco_antenna_before.rpt]
-if {$violations} {
-  repair_antennas -iterations 1 -ratio_margin $antenna_margin
-  puts "eco: $violations nets with antenna violations repaired"
-  lappend changed antennas
+set changed {}
+dict for {name cell} [cell_state] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $cell} {
+    lappend changed [$block findInst $name]
+  }
 }
+set removed_cells 0
+dict for {name cell} $before {
+  if {[$block findInst $name] eq "NULL"} { incr removed_cells }
+}
+puts "eco: [llength $changed] cells added, resized or moved, $removed_cells removed"
+
+# Route every signal and clock net again on its global route
+# The changed nets alone, with their row neighbours, were rerouted on signoff-3's routes, and the router stopped in
+# its first iteration with DRT-1231 (a pin without an access point) on a register whose cell, neighbours and net
+# had not changed; the session ended with it, so the error can't be caught and routed round. With every wire
+# destroyed the router computes its pin access on the cells alone, as in the first detailed route, and takes the
+# global routes: the unchanged nets' from the global route stage, the changed nets' from the incremental route.
 global_route -end_incremental
-if {[llength $changed]} {
-  set start [clock seconds]
-  detailed_route -droute_end_iter $drt_iterations \
-    -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-  puts "eco: detailed route [expr {[clock seconds] - $start}] s"
-} else {
-  puts "eco: nothing changed, routing kept"
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
+puts "eco: $rerouted nets to route again"
+write_db $eco_dir/eco_placed.odb
+set route_args [list -droute_end_iter $drt_iterations -verbose 1]
+set start [clock seconds]
+detailed_route {*}$route_args -output_drc $build_dir/reports/eco_drc.rpt
+puts "eco: detailed route [expr {[clock seconds] - $start}] s"
+write_db $eco_dir/eco_routed.odb
+
+# Repair the antennas that the new wires break, as after the first detailed route
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set violations [check_antennas -report_file $build_dir/reports/eco_antenna_$round.rpt]
+  puts "eco: antenna round $round, $violations nets in violation"
+  if {$violations == 0} break
+  set start [clock seconds]
+  repair_antennas -iterations 1 -ratio_margin $antenna_margin
+  detailed_route {*}$route_args -output_drc $build_dir/reports/eco_drc_$round.rpt
+  puts "eco: antenna round $round [expr {[clock seconds] - $start}] s"
+}
+set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+puts "eco: $violations nets in antenna violation after repair"
 
 # Fill the rows again
 # The tie cells' padding serves legalisation only, so it is cleared before the check with fill in the rows.
 filler_placement [concat $decap_cells $filler_cells]
 global_connect
-write_db $eco_dir/eco_unchecked.odb
 set_placement_padding -masters $tie_cell -left 0 -right 0
 check_placement -verbose
-check_antennas -report_file $build_dir/reports/eco_antenna.rpt
+foreach net {vccd1 vssd1} {
+  if {![check_power_grid -net $net]} { error "eco: $net does not reach every cell" }
+}
 
 # Slack on the rerouted wires is left to sign-off, which extracts the final layout itself.
 write_db $eco_dir/eco.odb

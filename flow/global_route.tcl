@@ -22,6 +22,28 @@ foreach {layer adjustment} $route_adjustments {
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+proc count_electrical {file label} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
+  puts "global_route: $label, $count pins over a slew, load or fanout limit"
+  return $count
+}
+
+# Keep the clock controllers' cells fixed where the floorplan put them
+# repair_design resizes a fixed cell in place and leaves it placed, so detailed placement may move it later: both
+# controllers' scan gates and one synchroniser flop were left unfixed so (signoff-3). Each is fixed again after
+# every legalisation below.
+proc fix_controller_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_clock_controller_* [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  if {$count} { puts "global_route: $count clock controller cells fixed again" }
+}
+
 # Route, with the worst-slack nets ordered first and kept off detours (slack from placement estimates)
 estimate_parasitics -placement
 set start [clock seconds]
@@ -32,13 +54,6 @@ proc route_all {report} {
 }
 route_all $build_dir/reports/global_route_congestion.rpt
 puts "global_route: route [expr {[clock seconds] - $start}] s"
-
-proc count_electrical {file label} {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
-  puts "global_route: $label, $count pins over a slew, load or fanout limit"
-  return $count
-}
 
 # Repair slew and load on the first routes' parasitics
 # Repair on placement estimates alone left 2,104 pins over the 0.5 ns limit at ss once routed, up to 1.46 ns, and
@@ -67,6 +82,7 @@ for {set round 1} {$round <= $grt_design_rounds} {incr round} {
   puts "global_route: round $round repair_design [expr {[clock seconds] - $start}] s"
   count_electrical $build_dir/reports/global_route_electrical_${round}_repaired.txt "round $round after repair_design"
   detailed_placement
+  fix_controller_cells
   set start [clock seconds]
   route_all $build_dir/reports/global_route_congestion_$round.rpt
   puts "global_route: round $round route [expr {[clock seconds] - $start}] s"
@@ -81,6 +97,7 @@ set start [clock seconds]
 repair_timing -setup -setup_margin $setup_margin -max_passes $grt_repair_passes -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 detailed_placement
+fix_controller_cells
 puts "global_route: repair_timing [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
 route_all $build_dir/reports/global_route_congestion_repair.rpt
@@ -95,6 +112,7 @@ set violations [check_antennas -report_file $build_dir/reports/global_route_ante
 puts "global_route: $violations nets in antenna violation on the global routes"
 if {$violations > 0 && $grt_antenna_iterations > 0} {
   repair_antennas -iterations $grt_antenna_iterations -ratio_margin $antenna_margin
+  fix_controller_cells
   check_placement -verbose
   set violations [check_antennas -report_file $build_dir/reports/global_route_antenna.rpt]
   puts "global_route: $violations nets in antenna violation after repair, [expr {[clock seconds] - $start}] s"
