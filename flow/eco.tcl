@@ -107,32 +107,32 @@ for {set round 1} {$round <= $eco_design_rounds && $count > 0} {incr round} {
 # wire and the buffer drives the long one.
 # The nets are all found first, so that a buffer's new net is not taken for one more. A driver's net keeps its
 # extracted parasitics until the next extraction, so the count after this step still holds the drivers' pins.
-set over_nets {}
+set over_nets [dict create]
 foreach line [split [exec cat $electrical_report] \n] {
   if {![string match *VIOLATED* $line]} continue
   set pin [get_pins -quiet [lindex $line 0]]
   if {$pin eq ""} continue
   set net [get_nets -quiet -of_objects $pin]
   if {$net eq ""} continue
-  set net_name [get_full_name $net]
-  if {[lsearch -exact $over_nets $net_name] < 0} { lappend over_nets $net_name }
+  dict set over_nets [get_full_name $net] $net
 }
 set buffered {}
-foreach net_name $over_nets {
-  set net [get_nets $net_name]
-  set odb_net [$block findNet $net_name]
+# Names go from the timer to the database by object, since the database keeps bus brackets escaped: looked up by
+# name, the memory outputs' nets were not found and went unbuffered in a first version.
+dict for {net_name net} $over_nets {
+  set odb_net [sta::sta_to_db_net $net]
   if {$odb_net eq "NULL" || [llength [$odb_net getBTerms]] || [$odb_net getSigType] eq "CLOCK"} continue
   set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
   if {[llength $driver] != 1} continue
   set cell [get_cells -of_objects $driver]
   set master [expr {[get_property $cell ref_name] in $sram_masters ? $eco_macro_output_buffer : $eco_net_buffer}]
   lappend buffered $net_name
-  set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $driver lib_pin_name]]
+  set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $driver lib_pin_name]]
   set box [$iterm getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set stem "eco_[llength $buffered]"
-  insert_buffer -buffer_cell $master -net $net_name \
+  insert_buffer -buffer_cell $master -net $net \
     -load_pins [get_pins -of_objects $net -filter "direction==input"] -location [list $x $y] \
     -buffer_name ${stem}_buffer -net_name ${stem}_net
 }

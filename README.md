@@ -170,7 +170,7 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 |---|---|
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
-| `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (shift hold, then clock port buffers, slew, capacitance, hold, setup and antennas), and the final database, netlist, DEF and GDS |
+| `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, every net routed again on its global routes, antennas and fill), and the final database, netlist, DEF and GDS |
 | `make signoff` | the GDS, a full `signoff run` and the project's own scripts on the final results (`make signoff_scripts` runs the scripts alone; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make cts_trial` | the trial clock tree against the insertion budget |
