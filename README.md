@@ -15,23 +15,25 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 The picture shows the placed design of run place-8 (commit 783863e): the north and
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
-cells colored by unit. The second picture shows the final layout of signoff-1
-(commit 048e173) with met1 in blue, met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written
-by flow/routed_picture.py from the GDS.
+cells colored by unit. The second picture shows the final layout of signoff-4 (commit 65a7438) with met1 in blue,
+met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written by
+flow/routed_picture.py from the GDS.
 
 ## Status
 
 The design is **not signed off**. `make signoff` has been run end to end from a clean
-checkout twice: signoff-2 (commit 7fd85af, the flow of signoff-1) and signoff-3 (commit
-ce9c84c, whose RTL, constraints and flow equal this commit's apart from records and
-signoff/pending). Each built the GDS from the RTL and gave a full `signoff` verdict in all
-three modes at ss, tt and ff, then ran the project's own scripts. signoff-3's verdict is
-SIGNOFF FAIL: its new misses were not yet on the pending list, and rows of signoff-1 had
-nothing under them. signoff/pending now lists exactly signoff-3's misses with its figures, and the
-four checks that failed on design misses give OPEN with it (a partial run; runs/signoff-3.rst). The repairs once meant for the ECO (clock port
-buffers, shift hold, slew and load, antennas) now run ahead of detailed routing; the ECO stage
-stays switched off (runs/route-4.rst). The RTL is frozen at commit f79425a (runs/freeze.rst).
-Figures name the run (its record is in runs/) and the commit it was built from.
+checkout twice: signoff-2 (commit 7fd85af) and signoff-3 (commit ce9c84c). Each built the GDS
+from the RTL and gave a full `signoff` verdict in all three modes at ss, tt and ff, then ran
+the project's own scripts. The latest run, signoff-4 (commit 65a7438), restarted the stages
+from the clock trees on over signoff-3's placement (whose inputs are unchanged) and ran
+`make signoff SIGNOFF_ARGS=--record`; it is not a clean-checkout run. It is the first with
+the ECO stage on, and its verdict is SIGNOFF FAIL only because signoff-3's pending rows for
+slack, clocks and record had nothing under them any more: setup, hold and every clock item
+now pass, and the misses left are antennas (2 nets) and transition and load limits.
+signoff/pending now lists exactly signoff-4's misses; with it, a partial run of the five
+checks concerned is recorded in runs/signoff-4.rst. The RTL is frozen at commit f79425a
+(runs/freeze.rst). Figures name the run (its record is in runs/) and the commit it was built
+from; the table's figures are at commit 65a7438 unless a row says otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -48,22 +50,22 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.178, +0.176, repaired from -0.315 | cts-3, 783863e |
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
-| Detailed routing | no violation | 0 violations (1,906 s, then 728 s for the antenna round) | signoff-3, ce9c84c |
-| Setup at ss, tt and ff, every mode, extracted | 0 | **-0.029 ns at ss in func and capture**, 1 endpoint (host link CRC); met elsewhere | signoff-3, ce9c84c |
-| Hold, every mode, extracted | 0 | met in every mode and corner, worst +0.030 ns (shift, ff) | signoff-3, ce9c84c |
-| Antennas | none | **7 nets**, all on memory address pins (927 in signoff-2) | signoff-3, ce9c84c |
-| Transition and load limits | none over | **798 pins over 0.5 ns at ss** (worst 1.134 ns), 5 at tt; **4 memory outputs over 27.56 fF** | signoff-3, ce9c84c |
-| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | tree met; **267 ps edges at tt (28 pins), clk_core port skew 0.634 ns** (2 of 288) | signoff-3, ce9c84c |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.453, **4.621, 4.985 ns** | signoff-3, ce9c84c, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.592, **0.908, 1.833 ns** | signoff-3, ce9c84c, tools/clock_tree_report.py |
-| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-3, ce9c84c |
-| IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.2 mW | signoff-3, ce9c84c |
-| Power on the workload | | 155.2 mW, memories at 5 mW each included; the power check passes | signoff-3, ce9c84c |
-| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-3, ce9c84c |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-3, ce9c84c |
-| Scan shift, four-state reset, controller and voter netlist simulations | pass | all pass on the final netlist; **check_floorplan fails the two clock controllers' placement** | signoff-3, ce9c84c |
-| Cells and cell area in the final layout | | 79,822 placed cells, 736,185 um2 (signoff's count) | signoff-3, ce9c84c |
-| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass; slack, clocks, electrical and record fail, antenna open; signoff/pending now lists every miss | signoff-3, ce9c84c |
+| Detailed routing | no violation | 0 violations (2,378 s, antenna round 775 s); the ECO's route of every net 2,239 s, 0 violations | signoff-4, 65a7438 |
+| Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.062 ns (func and capture, ss) | signoff-4, 65a7438 |
+| Hold, every mode, extracted | 0 | met everywhere, worst +0.030 ns (shift, ff) | signoff-4, 65a7438 |
+| Antennas | none | **2 nets** (7 in signoff-3, 927 in signoff-2) | signoff-4, 65a7438 |
+| Transition and load limits | none over | **114 pins over 0.5 ns at ss** (worst 0.957 ns; 798 in signoff-3), 3 at tt; **1 memory output over 27.56 fF** (30.84 fF) | signoff-4, 65a7438 |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes | signoff-4, 65a7438 |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.435, **4.654, 4.999 ns** | signoff-4, 65a7438, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.315, **0.803, 1.608 ns** | signoff-4, 65a7438, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-4, 65a7438 |
+| IR drop (static, at the workload's power) | 3% | 0.166% (2.99 mV) at 155.7 mW | signoff-4, 65a7438 |
+| Power on the workload | | 155.7 mW, memories at 5 mW each included; the power check passes | signoff-4, 65a7438 |
+| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-4, 65a7438 |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-4, 65a7438 |
+| Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests; check_floorplan passes again (the controllers' cells fixed) | signoff-4, 65a7438 |
+| Cells and cell area in the final layout | | 79,897 placed cells, 738,277 um2 (signoff's count) | signoff-4, 65a7438 |
+| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-3, ce9c84c); signoff-4 (stages from the clock trees on, 65a7438): **SIGNOFF FAIL** on stale pending rows, 24 checks pass, antenna and electrical misses now in signoff/pending | signoff-3, signoff-4 |
 
 ### Closed
 
@@ -93,6 +95,18 @@ Figures name the run (its record is in runs/) and the commit it was built from.
   on global-route parasitics read back from SPEF in three rounds, and antenna repair on the
   global routes with one round after detailed routing. Against signoff-2: antennas 927 to 7
   nets, slew misses at ss 1,942 to 798 pins, memory loads 18 to 4, shift hold met.
+- The ECO stage (flow/eco_extract.tcl, flow/eco.tcl) runs on the routed database: parasitics
+  extracted per corner with the kit's rules, up to three rounds of slew and load repair, a
+  buffer beside the driver of each net still over a limit (memory outputs included), setup
+  and hold repair with unchanged cells locked, every net routed again on its global routes,
+  one antenna round and fill (signoff-4: setup -0.029 to +0.062 ns at ss, antennas 7 to 2
+  nets, slew at ss 798 to 114 pins, memory loads 4 to 1).
+- Clock trees: registers that the tree builder left on the nets feeding the leaf buffers sit
+  behind a leaf buffer of their own (4 below fe_clk, 30 below core_clk), and every item of
+  signoff's clocks check passes (signoff-4).
+- Clock controllers' placement: repair_design had resized controller cells in place and left
+  them unfixed (check_floorplan failed on signoff-3); global route and the ECO fix them again
+  after each legalisation, and check_floorplan passes on signoff-4.
 - Scan outputs are gated with scan_mode, so they are low in functional mode and known
   after reset; tools/reset_x_sim.py and the scan shift simulation pass on the clock-tree
   netlist of route-4.
@@ -107,29 +121,23 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 
 ### Open
 
-- **ECO stage off**: flow/eco_shift.tcl and flow/eco.tcl stopped in detailed routing with
-  DRT-1010 (non-orthogonal wires on rerouted nets at the die edge), cause not found
-  (runs/route-4.rst). Their repairs now run ahead of detailed routing instead, and the
-  stage stays off (`eco_enabled 0`); the last misses below have no ECO to mend them.
-- **Sign-off misses** (signoff/pending, signoff-3): setup -0.029 ns at ss on one host link
-  endpoint; 798 pins over the 0.5 ns transition limit at ss (nets long enough for antenna
-  diodes, whose load the global-route repair does not count) and 4 memory outputs over
-  27.56 fF (repair_design leaves nets that a memory drives); 7 antenna nets on memory
-  address pins; clock-pin slew 267 ps at tt on 28 pins; clk_core port skew 0.634 ns at the
-  bus pipe; the record check, whose cell area and excepted endpoints moved with the repairs
-  (no run with --record since).
-- **Verdict with the new pending list measured in part**: signoff-3 ran with the rows of
-  signoff-1, so its verdict is FAIL. With the rows now equal to its misses, `signoff run
-  --only antenna,electrical,slack,clocks` on its build gave OPEN for all four
-  (runs/signoff-3.rst); the record rows and a full run with them have not been seen.
-- **Clock controllers' placement** (check_floorplan on signoff-3): the scan gates of both
-  controllers and the front end's trigger synchronizer stand off their fixed positions
-  since the clock ports are buffered; not yet read.
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-3's database
-  fails insertion on clk_core (4.621 ns) and scan_clk in shift (4.985 ns) against 3.5 ns,
-  and skew on clk_core (0.908 ns) and scan_clk (1.833 ns) against 0.6 ns; clk_fe passes
-  (3.453 ns, 0.592 ns). The controllers alone take 1.4 to 1.8 ns at ss. A placed trunk has
-  not been tried.
+- **Not a clean-checkout run**: signoff-4 restarted the stages from the clock trees on over
+  signoff-3's placement; a `make signoff` from a clean checkout of the current commit has not
+  been run (about 3 hours 40 minutes with the ECO's route of every net).
+- **Sign-off misses** (signoff/pending, signoff-4): 114 pins over the 0.5 ns transition limit
+  at ss (worst 0.957 ns; 56 antenna diodes, 48 other cell pins, 10 memory inputs) and 3 at tt;
+  one memory output over 27.56 fF (``u_track_range.u_macro/dout1[1]``, 30.84 fF at ss); 2
+  antenna nets. The ECO's own extraction showed fewer, since a driver's net keeps its old
+  parasitics until the next extraction and the ECO does not extract again after its route.
+- **Verdict with the new pending list measured in part**: signoff-4 ran with signoff-3's
+  rows, several of which had nothing under them, so its verdict is FAIL. With its own misses
+  as rows, `signoff run --only antenna,electrical,slack,clocks,record` on its build is
+  recorded in runs/signoff-4.rst; a full run with them has not been seen.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-4's database
+  fails insertion on clk_core (4.654 ns) and scan_clk in shift (4.999 ns) against 3.5 ns,
+  and skew on clk_core (0.803 ns) and scan_clk (1.608 ns) against 0.6 ns; clk_fe passes
+  (3.435 ns, 0.315 ns). The controllers alone take 1.4 to 1.8 ns at ss, and the trees have
+  seven levels of clkbuf_16 below them. A placed trunk has not been tried.
 - **Runs differ from restarted stages**: signoff-2 rebuilt signoff-1's flow from a clean
   checkout and its figures moved slightly (927 against 929 antenna nets, 1,942 against 2,104
   slew pins), since signoff-1's stages had been restarted by hand (runs/signoff-2.rst).
@@ -145,9 +153,10 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 - **Repeatability**: two placements of commit 17a04e1 at 8 threads gave clk_core
   +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow); the cause has not
   been found.
-- **Timing margins in the flow**: the flow's extraction uses one nominal RC corner for
-  both timing corners, while sign-off times the fast corner with minimum RC; hold repair
-  keeps a 0.05 ns margin for that.
+- **Timing margins in the flow**: ahead of the ECO the flow times on estimates and on
+  global-route parasitics from one RC model; the ECO extracts the routed wires for each
+  corner with the kit's rules (its setup at ss before repair was within 2 ps of sign-off's on
+  signoff-3's routes). Hold repair keeps a 0.05 ns margin.
 - resets_min sweeps the front-end reset start every fourth clk_fe cycle of a transfer
   and the core reset at four offsets, not every cycle. Front-end losses are internal
   strobes only.
