@@ -27,9 +27,10 @@ from the RTL and gave a full `signoff` verdict in all three modes at ss, tt and 
 the project's own scripts. The latest run, signoff-4 (commit 65a7438), restarted the stages
 from the clock trees on over signoff-3's placement (whose inputs are unchanged) and ran
 `make signoff SIGNOFF_ARGS=--record`; it is not a clean-checkout run. It is the first with
-the ECO stage on, and its verdict is SIGNOFF FAIL only because signoff-3's pending rows for
-slack, clocks and record had nothing under them any more: setup, hold and every clock item
-now pass, and the misses left are antennas (2 nets) and transition and load limits.
+the ECO stage on, and its verdict is SIGNOFF FAIL because it ran with signoff-3's pending
+list: rows for slack, clocks, record and the fast-corner loads had nothing under them any
+more, and its own electrical figures were not yet listed. Setup, hold and every clock item
+now pass; the misses left are antennas (2 nets) and transition and load limits.
 signoff/pending now lists exactly signoff-4's misses; with it, a partial run of the five
 checks concerned is recorded in runs/signoff-4.rst. The RTL is frozen at commit f79425a
 (runs/freeze.rst). Figures name the run (its record is in runs/) and the commit it was built
