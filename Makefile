@@ -35,7 +35,7 @@ $(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Synthesis
-$(BUILD)/synth/inputs.sha: design.json $(SOURCES) flow/synth.tcl flow/abc_delay.script $(VIEWS) FORCE
+$(BUILD)/synth/inputs.sha: design.json $(SOURCES) flow/synth.tcl flow/abc_delay.script flow/alias_buffers.py $(VIEWS) FORCE
 	$(call hash,Synthesis)
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	$(YOSYS) -c flow/synth.tcl -l $(BUILD)/synth/synth.log

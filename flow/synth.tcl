@@ -80,6 +80,8 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
+# The alias buffers are named here and put in a fixed order once written (flow/alias_buffers.py)
+yosys rename -enumerate -pattern alias_buffer_% {c:$auto$insbuf*}
 yosys rename -wire -suffix _reg t:sky130_fd_sc_hd__df*
 opt_clean -purge
 
@@ -88,3 +90,4 @@ tee -o $report_dir/synth_check.txt check
 tee -o $report_dir/synth_stat.txt stat -liberty $lib_slow
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $synth_dir/$design.v
+puts [exec python3 flow/alias_buffers.py $synth_dir/$design.v]
