@@ -158,5 +158,9 @@ set eco_design_rounds 3
 # Buffer beside the driver of each net that those rounds leave over a limit, and beside a memory output
 set eco_net_buffer sky130_fd_sc_hd__buf_8
 set eco_macro_output_buffer sky130_fd_sc_hd__buf_4
+# Load on a memory output, in pF at ss, above which it is buffered beside the memory as well: 80% of its 27.56 fF
+set eco_macro_output_load 0.022
+# Rounds of antenna check, repair and detailed route after the ECO's own route
+set eco_antenna_rounds 3
 set eco_setup_margin 0.05
 set eco_repair_passes 10

@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 puts "eco: $removed fill and decap cells taken out"
 
 # Read the routed wires' parasitics, one extraction for each corner
+# Placement estimates go first, so that a net that the repair below creates or changes is estimated again from its
+# pins' places. Without them, such a net had no parasitics at all (EST-0027: wire load models, which this library
+# leaves empty): repair_design took its new nets for bare pins and put clkbuf_1 repeaters on routes of hundreds of
+# microns, 0.957 ns at ss in signoff-4. The extracted parasitics read next replace the estimates on every routed net.
+estimate_parasitics -placement
 foreach corner $view_corners {
   read_spef -corner $corner $eco_dir/$corner.spef
 }
@@ -116,6 +121,27 @@ foreach line [split [exec cat $electrical_report] \n] {
   if {$net eq ""} continue
   dict set over_nets [get_full_name $net] $net
 }
+# A memory output within a margin of its load limit is buffered too
+# Every wire is routed again below, and a route can come out longer than the one extracted: a memory output at or
+# under its 27.56 fF here was at 30.84 fF at sign-off in signoff-4, its net rerouted beside a crowded macro edge.
+set macro_outputs 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram*"] -filter "direction==output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [dict exists $over_nets [get_full_name $net]]} continue
+  if {![llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} continue
+  sta::redirect_string_begin
+  report_net -corner slow -digits 5 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.]+)(?:-([0-9.]+))?\s*\n} $text -> low high]} {
+    error "eco: no total capacitance in the report of [get_full_name $net]"
+  }
+  set load [expr {$high eq "" ? $low : $high}]
+  if {$load > $eco_macro_output_load} {
+    dict set over_nets [get_full_name $net] $net
+    incr macro_outputs
+  }
+}
+puts "eco: $macro_outputs memory outputs over [expr {$eco_macro_output_load * 1000}] fF taken too"
 set buffered {}
 # Names go from the timer to the database by object, since the database keeps bus brackets escaped: looked up by
 # name, the memory outputs' nets were not found and went unbuffered in a first version.
@@ -202,7 +228,8 @@ puts "eco: detailed route [expr {[clock seconds] - $start}] s"
 write_db $eco_dir/eco_routed.odb
 
 # Repair the antennas that the new wires break, as after the first detailed route
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
+# One round left 2 of 16 nets in violation in signoff-4, so rounds go on until none is left or the rounds run out.
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
   set violations [check_antennas -report_file $build_dir/reports/eco_antenna_$round.rpt]
   puts "eco: antenna round $round, $violations nets in violation"
   if {$violations == 0} break
