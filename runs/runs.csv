@@ -26,3 +26,5 @@ signoff-1,2026-12-24,048e173,full signoff run (FAIL: antenna electrical slack cl
 signoff-2,2026-12-24,7fd85af,make signoff from a clean checkout (FAIL: clocks; open: antenna slack electrical),,,,-0.091 (shift ff),,0 router markers,,,runs/signoff-2.rst
 signoff-3,2026-12-24,ce9c84c,make signoff from a clean checkout (FAIL: slack clocks electrical record; open: antenna),-0.029,,-0.029,+0.030 (shift ff),,0 router markers,736185,79822,runs/signoff-3.rst
 signoff-4,2026-12-24,65a7438,stages from the clock trees on over signoff-3 placement and make signoff --record (FAIL on stale pending rows: slack clocks record; electrical; open: antenna),0.062,,0.000,+0.030 (shift ff),,0 router markers,738277,79897,runs/signoff-4.rst
+cts-trial-3,2026-12-25,67ab038,trial clock trees with larger leaf clusters (not kept),,,,,,,,,runs/cts-trial-3.rst
+signoff-6,2026-12-25,20ee5c2,ECO and later stages over signoff-4's routes and make signoff --record (FAIL on stale pending rows: antenna electrical; partial run with its own rows: electrical open),0.071,,0.000,+0.030 (shift ff),,0 router markers,738683,79964,runs/signoff-6.rst

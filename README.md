@@ -15,26 +15,30 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 The picture shows the placed design of run place-8 (commit 783863e): the north and
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
-cells colored by unit. The second picture shows the final layout of signoff-4 (commit 65a7438) with met1 in blue,
+cells colored by unit. The second picture shows the final layout of signoff-6 (commit 20ee5c2) with met1 in blue,
 met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written by
 flow/routed_picture.py from the GDS.
 
 ## Status
 
 The design is **not signed off**. `make signoff` has been run end to end from a clean
-checkout twice: signoff-2 (commit 7fd85af) and signoff-3 (commit ce9c84c). Each built the GDS
-from the RTL and gave a full `signoff` verdict in all three modes at ss, tt and ff, then ran
-the project's own scripts. The latest run, signoff-4 (commit 65a7438), restarted the stages
-from the clock trees on over signoff-3's placement (whose inputs are unchanged) and ran
-`make signoff SIGNOFF_ARGS=--record`; it is not a clean-checkout run. It is the first with
-the ECO stage on, and its verdict is SIGNOFF FAIL because it ran with signoff-3's pending
-list: rows for slack, clocks, record and the fast-corner loads had nothing under them any
-more, and its own electrical figures were not yet listed. Setup, hold and every clock item
-now pass; the misses left are antennas (2 nets) and transition and load limits.
-signoff/pending now lists exactly signoff-4's misses; with it, a partial run of the five
-checks concerned is recorded in runs/signoff-4.rst. The RTL is frozen at commit f79425a
-(runs/freeze.rst). Figures name the run (its record is in runs/) and the commit it was built
-from; the table's figures are at commit 65a7438 unless a row says otherwise.
+checkout three times: signoff-2 (commit 7fd85af), signoff-3 (ce9c84c) and signoff-5
+(67ab038), each building the GDS from the RTL, giving a full `signoff` verdict in all three
+modes at ss, tt and ff and running the project's own scripts. signoff-5's verdict is
+SIGNOFF FAIL only because three of the pending rows it ran with (transition at tt) had
+nothing under them; its other misses were listed or of the same items (runs/signoff-5.rst).
+The latest run, signoff-6, ran the ECO of commit 20ee5c2 and the stages after it over
+signoff-4's routed database, with `make signoff SIGNOFF_ARGS=--record`; it is not a
+clean-checkout run. Setup, hold, antennas, memory loads and every clock item pass there; the
+one miss left to `signoff` is 34 pins over the 0.5 ns transition limit at ss. signoff/pending
+lists exactly signoff-6's misses, and with it a partial run of antenna, electrical, slack,
+clocks and record gave PASS, OPEN, PASS, PASS, PASS (runs/signoff-6.rst); a full run with
+that list has not been made. The project's own clock script still fails insertion and skew
+on clk_core and scan_clk. Since commit 56e2fb6 synthesis writes the same netlist from the
+same inputs, which two runs before it did not; no full run of that synthesis has been made.
+The RTL is frozen at commit f79425a (runs/freeze.rst). Figures name the run (its record is in
+runs/) and the commit it was built from; the table's figures are signoff-6's unless a row
+says otherwise.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -51,21 +55,21 @@ from; the table's figures are at commit 65a7438 unless a row says otherwise.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.178, +0.176, repaired from -0.315 | cts-3, 783863e |
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
-| Detailed routing | no violation | 0 violations (2,378 s, antenna round 775 s); the ECO's route of every net 2,239 s, 0 violations | signoff-4, 65a7438 |
-| Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.062 ns (func and capture, ss) | signoff-4, 65a7438 |
-| Hold, every mode, extracted | 0 | met everywhere, worst +0.030 ns (shift, ff) | signoff-4, 65a7438 |
-| Antennas | none | **2 nets** (7 in signoff-3, 927 in signoff-2) | signoff-4, 65a7438 |
-| Transition and load limits | none over | **114 pins over 0.5 ns at ss** (worst 0.957 ns; 798 in signoff-3), 3 at tt; **1 memory output over 27.56 fF** (30.84 fF) | signoff-4, 65a7438 |
-| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes | signoff-4, 65a7438 |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.435, **4.654, 4.999 ns** | signoff-4, 65a7438, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.315, **0.803, 1.608 ns** | signoff-4, 65a7438, tools/clock_tree_report.py |
-| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-4, 65a7438 |
-| IR drop (static, at the workload's power) | 3% | 0.166% (2.99 mV) at 155.7 mW | signoff-4, 65a7438 |
-| Power on the workload | | 155.7 mW, memories at 5 mW each included; the power check passes | signoff-4, 65a7438 |
-| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-4, 65a7438 |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-4, 65a7438 |
-| Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests; check_floorplan passes again (the controllers' cells fixed) | signoff-4, 65a7438 |
-| Cells and cell area in the final layout | | 79,897 placed cells, 738,277 um2 (signoff's count) | signoff-4, 65a7438 |
+| Detailed routing | no violation | 0 violations (2,378 s, antenna round 775 s, signoff-4); the ECO's route of every net 1,979 s, 0 violations | signoff-6, 20ee5c2 |
+| Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.071 ns (func and capture, ss); signoff-5 met too | signoff-6, 20ee5c2 |
+| Hold, every mode, extracted | 0 | met everywhere, worst +0.030 ns (shift, ff) | signoff-6, 20ee5c2 |
+| Antennas | none | none (2 nets in signoff-4; 1 in signoff-5, whose ECO made one antenna round) | signoff-6, 20ee5c2 |
+| Transition and load limits | none over | **34 pins over 0.5 ns at ss** (worst 0.645 ns; 114 in signoff-4), none at tt; no memory output over 27.56 fF | signoff-6, 20ee5c2 |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (signoff-5 too) | signoff-6, 20ee5c2 |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.442, **4.650, 4.995 ns** (controller 1.44 ns of clk_core's, runs/cts-trial-3.rst) | signoff-6, 20ee5c2, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.320, **0.795, 1.602 ns** | signoff-6, 20ee5c2, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-6, 20ee5c2 |
+| IR drop (static, at the workload's power) | 3% | 0.166% (2.99 mV) at 155.7 mW | signoff-6, 20ee5c2 |
+| Power on the workload | | 155.7 mW, memories at 5 mW each included; the power check passes | signoff-6, 20ee5c2 |
+| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-6, 20ee5c2 |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-6, 20ee5c2 |
+| Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests | signoff-6, 20ee5c2 |
+| Cells and cell area in the final layout | | 79,964 placed cells, 738,683 um2 (signoff's count) | signoff-6, 20ee5c2 |
 | Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-3, ce9c84c); signoff-4 (stages from the clock trees on, 65a7438): **SIGNOFF FAIL** on stale pending rows, 24 checks pass, antenna and electrical misses now in signoff/pending | signoff-3, signoff-4 |
 
 ### Closed
@@ -102,6 +106,15 @@ from; the table's figures are at commit 65a7438 unless a row says otherwise.
   and hold repair with unchanged cells locked, every net routed again on its global routes,
   one antenna round and fill (signoff-4: setup -0.029 to +0.062 ns at ss, antennas 7 to 2
   nets, slew at ss 798 to 114 pins, memory loads 4 to 1).
+- The ECO's repair times the nets it creates or changes on placement estimates beneath the
+  extracted parasitics (they had none before, and got clkbuf_1 repeaters on long routes),
+  buffers memory outputs over 22 fF, and repeats antenna rounds until none is left, at most
+  three (signoff-6: antennas 2 nets to none, slew at ss 114 to 34 pins and at tt 3 to none,
+  memory loads 1 to none, setup +0.071 ns at ss).
+- Synthesis writes the same netlist from the same inputs: insbuf's alias buffers are named and
+  sorted by flow/alias_buffers.py (two runs in a row gave identical files; before it, signoff-4's
+  and signoff-5's netlists held the same cells under different buffer names, and their
+  placements differed).
 - Clock trees: registers that the tree builder left on the nets feeding the leaf buffers sit
   behind a leaf buffer of their own (4 below fe_clk, 30 below core_clk), and every item of
   signoff's clocks check passes (signoff-4).
@@ -122,23 +135,26 @@ from; the table's figures are at commit 65a7438 unless a row says otherwise.
 
 ### Open
 
-- **Not a clean-checkout run**: signoff-4 restarted the stages from the clock trees on over
-  signoff-3's placement; a `make signoff` from a clean checkout of the current commit has not
-  been run (about 3 hours 40 minutes with the ECO's route of every net).
-- **Sign-off misses** (signoff/pending, signoff-4): 114 pins over the 0.5 ns transition limit
-  at ss (worst 0.957 ns; 56 antenna diodes, 48 other cell pins, 10 memory inputs) and 3 at tt;
-  one memory output over 27.56 fF (``u_track_range.u_macro/dout1[1]``, 30.84 fF at ss); 2
-  antenna nets. The ECO's own extraction showed fewer, since a driver's net keeps its old
-  parasitics until the next extraction and the ECO does not extract again after its route.
-- **Verdict with the new pending list measured in part**: signoff-4 ran with signoff-3's
-  rows, several of which had nothing under them, so its verdict is FAIL. With its own misses
-  as rows, `signoff run --only antenna,electrical,slack,clocks,record` on its build is
-  recorded in runs/signoff-4.rst; a full run with them has not been seen.
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-4's database
-  fails insertion on clk_core (4.654 ns) and scan_clk in shift (4.999 ns) against 3.5 ns,
-  and skew on clk_core (0.803 ns) and scan_clk (1.608 ns) against 0.6 ns; clk_fe passes
-  (3.435 ns, 0.315 ns). The controllers alone take 1.4 to 1.8 ns at ss, and the trees have
-  seven levels of clkbuf_16 below them. A placed trunk has not been tried.
+- **Not a clean-checkout run of the current flow**: signoff-6 ran the ECO of commit 20ee5c2
+  over signoff-4's routed database; the last `make signoff` from a clean checkout, signoff-5,
+  ran the ECO of commit 67ab038 (one antenna round, no estimates for changed nets) and its
+  verdict is SIGNOFF FAIL on three stale pending rows. A clean run of the current commit takes
+  about 3 hours 40 minutes, and with the alias-buffer change its placement will differ from
+  signoff-4's.
+- **Sign-off miss** (signoff/pending, signoff-6): 34 pins over the 0.5 ns transition limit at
+  ss in each mode, worst ``u_tracker.gate_2551/B`` at 0.645 ns (6 memory inputs, 10 antenna
+  diodes, 18 other cell pins, two of them outputs of the ECO's own driver buffers). The ECO
+  does not extract its new routes again, so it does not see them.
+- **Verdict with the new pending list measured in part**: with signoff-6's misses as rows,
+  `signoff run --only antenna,electrical,slack,clocks,record` gave PASS, OPEN, PASS, PASS,
+  PASS (runs/signoff-6.rst); a full run with them has not been seen.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-6's database
+  fails insertion on clk_core (4.650 ns) and scan_clk in shift (4.995 ns) against 3.5 ns, and
+  skew on clk_core (0.795 ns) and scan_clk (1.602 ns) against 0.6 ns; clk_fe passes (3.442 ns,
+  0.320 ns). clk_core's controller takes 1.44 ns at ss (0.6 ns planned) and its tree seven
+  clkbuf_16 levels, 0.34 to 0.48 ns each; leaf clusters of 30 or 40 sinks saved 0.13 ns and
+  cost 0.24 ns of skew (runs/cts-trial-3.rst). A placed trunk, fewer H-tree levels and a
+  smaller controller path have not been tried.
 - **Runs differ from restarted stages**: signoff-2 rebuilt signoff-1's flow from a clean
   checkout and its figures moved slightly (927 against 929 antenna nets, 1,942 against 2,104
   slew pins), since signoff-1's stages had been restarted by hand (runs/signoff-2.rst).
@@ -152,8 +168,9 @@ from; the table's figures are at commit 65a7438 unless a row says otherwise.
 - **Port budgets in shift**: the locked limits give no budget in shift, nor for the scan
   data ports in any mode; those ports are bounded by set_max_delay and set_min_delay.
 - **Repeatability**: two placements of commit 17a04e1 at 8 threads gave clk_core
-  +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow); the cause has not
-  been found.
+  +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow). One cause was found:
+  synthesis named insbuf's alias buffers differently from run to run (fixed in 56e2fb6). Whether
+  placement and the later stages now repeat exactly has not been seen.
 - **Timing margins in the flow**: ahead of the ECO the flow times on estimates and on
   global-route parasitics from one RC model; the ECO extracts the routed wires for each
   corner with the kit's rules (its setup at ss before repair was within 2 ps of sign-off's on
