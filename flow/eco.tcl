@@ -185,14 +185,17 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the clock controllers' cells fixed where the floorplan put them
-set refixed 0
-foreach inst [$block getInsts] {
-  if {[string match u_clock_controller_* [$inst getName]] && ![$inst isFixed]} {
-    $inst setPlacementStatus FIRM
-    incr refixed
+proc fix_controller_cells {when} {
+  set refixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match u_clock_controller_* [$inst getName]] && ![$inst isFixed]} {
+      $inst setPlacementStatus FIRM
+      incr refixed
+    }
   }
+  puts "eco: $refixed clock controller cells fixed again $when"
 }
-puts "eco: $refixed clock controller cells fixed again"
+fix_controller_cells "after legalisation"
 
 set changed {}
 dict for {name cell} [cell_state] {
@@ -240,6 +243,11 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
 }
 set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
 puts "eco: $violations nets in antenna violation after repair"
+
+# The controllers' cells again: in signoff-5, u_clock_controller_core.u_scan_gate.u_cell was fixed in the
+# legalised database and placed, at the same spot, in the ECO's result, after the route and antenna repair, and
+# check_floorplan failed on it.
+fix_controller_cells "after the antenna repair"
 
 # Fill the rows again
 # The tie cells' padding serves legalisation only, so it is cleared before the check with fill in the rows.
