@@ -28,3 +28,4 @@ signoff-3,2026-12-24,ce9c84c,make signoff from a clean checkout (FAIL: slack clo
 signoff-4,2026-12-24,65a7438,stages from the clock trees on over signoff-3 placement and make signoff --record (FAIL on stale pending rows: slack clocks record; electrical; open: antenna),0.062,,0.000,+0.030 (shift ff),,0 router markers,738277,79897,runs/signoff-4.rst
 cts-trial-3,2026-12-25,67ab038,trial clock trees with larger leaf clusters (not kept),,,,,,,,,runs/cts-trial-3.rst
 signoff-6,2026-12-25,20ee5c2,ECO and later stages over signoff-4's routes and make signoff --record (FAIL on stale pending rows: antenna electrical; partial run with its own rows: electrical open),0.071,,0.000,+0.030 (shift ff),,0 router markers,738683,79964,runs/signoff-6.rst
+signoff-5,2026-12-25,67ab038,make signoff from a clean checkout (FAIL on stale pending rows: electrical; open: antenna),0.063,,0.000,+0.031 (shift ff),,0 router markers,738331,79643,runs/signoff-5.rst

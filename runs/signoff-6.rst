@@ -90,7 +90,9 @@ on the same build:
    PASS  record       4 of 4 items passed, 0 s
    SIGNOFF PARTIAL citrine_srp (not signed off): 4 passed; open: electrical
 
-The other 26 checks passed in the full run above; a full run with this list has not been made.
+The other 26 checks passed in the full run above. A full run with this list was started on the
+same build and stopped after ten minutes, since beside the full run of signoff-5 it loaded the
+machine with about 34 runnable processes on 15 cores; it has not been made.
 
 Own scripts on this final netlist and database (``make signoff``): scan_shift_sim,
 reset_x_sim, controller_sim, voter_upset_sim and check_floorplan pass, each with its

@@ -70,7 +70,7 @@ says otherwise.
 | Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-6, 20ee5c2 |
 | Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests | signoff-6, 20ee5c2 |
 | Cells and cell area in the final layout | | 79,964 placed cells, 738,683 um2 (signoff's count) | signoff-6, 20ee5c2 |
-| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-3, ce9c84c); signoff-4 (stages from the clock trees on, 65a7438): **SIGNOFF FAIL** on stale pending rows, 24 checks pass, antenna and electrical misses now in signoff/pending | signoff-3, signoff-4 |
+| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-5, 67ab038) on three stale pending rows (transition at tt), 26 checks pass, misses: slew at ss 58 pins, memory loads 3 at ss and 1 at tt, 1 antenna net; signoff-6 (ECO on signoff-4's routes, 20ee5c2): **SIGNOFF FAIL** on stale rows, 26 checks pass, then PARTIAL with its own rows (electrical open) | signoff-5, signoff-6 |
 
 ### Closed
 
@@ -141,6 +141,11 @@ says otherwise.
   verdict is SIGNOFF FAIL on three stale pending rows. A clean run of the current commit takes
   about 3 hours 40 minutes, and with the alias-buffer change its placement will differ from
   signoff-4's.
+- **check_floorplan failed on signoff-5**: one controller cell
+  (``u_clock_controller_core.u_scan_gate.u_cell``) ended placed rather than fixed, at the
+  floorplan's spot, after the ECO's route and antenna repair. The ECO now fixes the
+  controllers' cells again after its antenna repair (commit a4ad6b3), which has not been
+  through a run; check_floorplan passed on signoff-6.
 - **Sign-off miss** (signoff/pending, signoff-6): 34 pins over the 0.5 ns transition limit at
   ss in each mode, worst ``u_tracker.gate_2551/B`` at 0.645 ns (6 memory inputs, 10 antenna
   diodes, 18 other cell pins, two of them outputs of the ECO's own driver buffers). The ECO
