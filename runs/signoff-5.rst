@@ -79,6 +79,26 @@ placed, not fixed. It was fixed in the ECO's legalised database and placed in th
 result, so the status changed during the ECO's route, antenna repair or fill; the ECO now fixes
 the controllers' cells again after its antenna repair (commit a4ad6b3). Both self-tests pass.
 
+Full run with its own misses as pending rows
+--------------------------------------------
+
+With signoff/pending set, in the same clone, to this run's misses (rows from
+tools/pending_rows.py, and the own clock row), ``signoff run signoff/citrine_srp.toml`` on the
+same build, 02:26 to 03:34 (UTC):
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 504 s
+   OPEN  electrical   19 of 28 items passed, 946 s
+   PASS  drc          3 of 3 items passed, 3685 s
+   SIGNOFF OPEN citrine_srp (not signed off): 27 passed; open: antenna, electrical;
+                not applicable: lock, frozen, rebuilt, levels, faults
+
+Every other check passed, record included. So this clean-checkout build has a full verdict in
+all three modes at every corner with every sign-off miss under a pending row that carries its
+figure. Those rows are not committed: the committed list is signoff-6's, whose ECO is the
+current one.
+
 This run's flow is that of signoff-4 from the ECO on; signoff-6 shows the ECO of commit
 20ee5c2 on signoff-4's routes. Its build folder was not kept in the repository; its record of
 figures (runs/signoff.csv, renewed by ``--record`` in its clone) was not copied, since the

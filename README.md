@@ -26,7 +26,8 @@ checkout three times: signoff-2 (commit 7fd85af), signoff-3 (ce9c84c) and signof
 (67ab038), each building the GDS from the RTL, giving a full `signoff` verdict in all three
 modes at ss, tt and ff and running the project's own scripts. signoff-5's verdict is
 SIGNOFF FAIL only because three of the pending rows it ran with (transition at tt) had
-nothing under them; its other misses were listed or of the same items (runs/signoff-5.rst).
+nothing under them; run again on the same build with its own misses as rows, `signoff` gave
+SIGNOFF OPEN (27 passed; open: antenna, electrical; runs/signoff-5.rst).
 The latest run, signoff-6, ran the ECO of commit 20ee5c2 and the stages after it over
 signoff-4's routed database, with `make signoff SIGNOFF_ARGS=--record`; it is not a
 clean-checkout run. Setup, hold, antennas, memory loads and every clock item pass there; the
@@ -70,7 +71,7 @@ says otherwise.
 | Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-6, 20ee5c2 |
 | Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests | signoff-6, 20ee5c2 |
 | Cells and cell area in the final layout | | 79,964 placed cells, 738,683 um2 (signoff's count) | signoff-6, 20ee5c2 |
-| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-5, 67ab038) on three stale pending rows (transition at tt), 26 checks pass, misses: slew at ss 58 pins, memory loads 3 at ss and 1 at tt, 1 antenna net; signoff-6 (ECO on signoff-4's routes, 20ee5c2): **SIGNOFF FAIL** on stale rows, 26 checks pass, then PARTIAL with its own rows (electrical open) | signoff-5, signoff-6 |
+| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-5, 67ab038) on three stale pending rows (transition at tt), 26 checks pass; on the same build with its own rows **SIGNOFF OPEN** (27 pass; antenna, electrical open); misses: slew at ss 58 pins, memory loads 3 at ss and 1 at tt, 1 antenna net; signoff-6 (ECO on signoff-4's routes, 20ee5c2): **SIGNOFF FAIL** on stale rows, 26 checks pass, then PARTIAL with its own rows (electrical open) | signoff-5, signoff-6 |
 
 ### Closed
 
