@@ -95,10 +95,16 @@ detailed_route: $(BUILD)/route/routed.odb
 # Timing ECO on the routed database
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree|Global route|Detailed route|ECO)
+# Each round extracts the last one's routes and repairs on them; the number of rounds is eco_rounds in config.tcl.
+ECO_ROUNDS = $(shell awk '$$1 == "set" && $$2 == "eco_rounds" {print $$3}' flow/config.tcl)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow.log flow/eco_extract.tcl
-	ECO_CORNER=fast $(OPENROAD) -log $(BUILD)/eco/eco_extract_fast.log flow/eco_extract.tcl
-	$(OPENROAD) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	@test -n "$(ECO_ROUNDS)" || { echo "eco: no eco_rounds in flow/config.tcl"; exit 1; }
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow_$$round.log flow/eco_extract.tcl && \
+	  ECO_ROUND=$$round ECO_CORNER=fast $(OPENROAD) -log $(BUILD)/eco/eco_extract_fast_$$round.log flow/eco_extract.tcl && \
+	  ECO_ROUND=$$round $(OPENROAD) -log $(BUILD)/eco/eco_$$round.log flow/eco.tcl || exit 1; \
+	done
+	cp $(BUILD)/eco/eco_$(ECO_ROUNDS).odb $@
 eco: $(BUILD)/eco/eco.odb
 
 # Final database, netlist, DEF and GDS

@@ -110,6 +110,11 @@ set cts_setup_margin 1.0
 # Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm: 374 ps clock
 # edges at tt, and sign-off found registers with no tree between them and the port (signoff-1).
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
+# Delay cells on the scan clock into the front-end controller, in order from its scan clock gate to its mux. In
+# shift at ss, on placement estimates, the front-end registers' arrivals moved from 3.723-3.979 ns to
+# 4.820-5.075 ns, inside the core tree's 4.722-5.281 ns; clkdlybuf4s50_2 with clkdlybuf4s25_2 overshot to 5.397 ns
+# (runs/cts-trial-5.rst)
+set shift_fe_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
 # Extra hold margin in shift on the paths between the two trees (ns)
 # Repaired to 0.05 ns on placement estimates, the write pointer synchronizer's shift paths missed hold by 0.063 ns
 # at ff and 0.081 ns at tt once routed (signoff-1): the trees' skew of about 1 ns grows with the real wires, and
@@ -151,15 +156,28 @@ set eco_extraction_rules [dict create \
   fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 # Cut resistance in ohms, from the platform's via figures in setRC.tcl
 set eco_cut_resistance {mcon 9.249 via 4.5 via2 3.369 via3 0.377 via4 0.0058}
+# Rounds of extraction and repair: each after the first extracts the last one's routes, on which signoff-6 left 34
+# pins over the slew limit at ss that its own repair had put under it on placement estimates
+set eco_rounds 2
+# Wire resistance and capacitance per micron for the nets that a round creates or changes: the platform's met2
+# resistance, and its met2 capacitance times 1.5, the ratio of extracted to estimated wire capacitance on the
+# larger nets of signoff-6's routes (1.41 over all sampled nets, 1.58 over those above 50 fF)
+set eco_wire_resistance 8.929e-04
+set eco_wire_capacitance 2.04e-04
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Rounds of slew and load repair; one round left 39 of 801 pins over on signoff-3's routes
 set eco_design_rounds 3
 # Buffer beside the driver of each net that those rounds leave over a limit, and beside a memory output
-set eco_net_buffer sky130_fd_sc_hd__buf_8
+# buf_16: at ss, buf_8's output transition reaches 0.575 ns at 0.232 pF by its Liberty table, and a buf_8 that the
+# ECO put beside a driver in signoff-6 drove 0.24 pF at 0.587 ns; buf_16 gives 0.370 ns at that load
+set eco_net_buffer sky130_fd_sc_hd__buf_16
 set eco_macro_output_buffer sky130_fd_sc_hd__buf_4
-# Load on a memory output, in pF at ss, above which it is buffered beside the memory as well: 80% of its 27.56 fF
-set eco_macro_output_load 0.022
+# Load on a memory output, in pF at ss, above which it is buffered beside the memory as well: 58% of its 27.56 fF.
+# Each round routes every net again, and a route can move far from the one extracted: at 80% (22 fF),
+# u_track_range.u_macro/dout1[1], at 18.2 fF on the first round's routes, came out of the second round's route at
+# 31.4 fF, its wire to a buffer 45 um away grown from 15.6 to 28.6 fF (runs/eco-trial-1.rst).
+set eco_macro_output_load 0.016
 # Rounds of antenna check, repair and detailed route after the ECO's own route
 set eco_antenna_rounds 3
 set eco_setup_margin 0.05

@@ -136,12 +136,13 @@ foreach net $tree_roots {
   puts "cts: [leaf_stray_sinks $net] registers below [$net getName] moved behind a leaf buffer of their own"
 }
 
-# Find the last buffers of a tree, those that drive registers
+# Find the last buffers of a tree, those that drive registers, each with its level below the root (the root's
+# own driver is level 0)
 proc leaf_buffers {root_net} {
   set leaves {}
-  set pending [list $root_net]
+  set pending [list [list $root_net 0]]
   while {[llength $pending]} {
-    set net [lindex $pending 0]
+    lassign [lindex $pending 0] net level
     set pending [lrange $pending 1 end]
     set drives_register 0
     foreach iterm [$net getITerms] {
@@ -149,14 +150,14 @@ proc leaf_buffers {root_net} {
       set inst [$iterm getInst]
       if {[string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
         set output_net [[$inst findITerm X] getNet]
-        if {$output_net ne "NULL"} { lappend pending $output_net }
+        if {$output_net ne "NULL"} { lappend pending [list $output_net [expr {$level + 1}]] }
       } else {
         set drives_register 1
       }
     }
     if {$drives_register} {
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend leaves [$iterm getInst] }
+        if {[$iterm isOutputSignal]} { lappend leaves [list [$iterm getInst] $level] }
       }
     }
   }
@@ -164,13 +165,18 @@ proc leaf_buffers {root_net} {
 }
 
 # Hang each memory clock pin on its own buffer beside it, fed like the nearest leaf buffer of its tree
-# The memory then sees the same number of levels as the registers around it.
+# The memory then sees the same number of levels as the registers around it. Only the leaves at the tree's full
+# depth count: the builder also leaves a few buffers that drive registers one level higher, and the nearest leaf
+# of u_track_alt's clk0 was one of them, so that pin was clocked 0.29 ns before the earliest register and alone
+# set clk_core's skew at 0.852 ns (runs/cts-trial-5.rst).
 set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
 foreach item $memory_pins {
   lassign $item iterm net_name
   set root_net [$block findNet $net_name]
   set leaves [leaf_buffers $root_net]
   if {![llength $leaves]} { error "cts: no leaf buffer found below $net_name" }
+  set depth [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
+  set leaves [lmap leaf $leaves {expr {[lindex $leaf 1] == $depth ? [lindex $leaf 0] : [continue]}}]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -191,8 +197,35 @@ foreach item $memory_pins {
   $iterm connect $net
   $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed from %s, %.0f um from its leaf" $name [$nearest getName] [ord::dbu_to_microns $best]]
+  puts [format "cts: %s fed from %s (level %d), %.0f um from its leaf" $name [$nearest getName] $depth \
+    [ord::dbu_to_microns $best]]
 }
+
+# Delay the scan clock on its way into the front-end controller
+# In shift both trees carry scan_clk, and the front-end tree, with a third of the sinks, reached its registers
+# about 1.2 ns before the core tree did (at ss, medians 3.856 and 5.052 ns), so scan_clk's skew in shift was
+# 1.557 ns against 0.6 ns. Delay cells between the front-end scan clock gate and its mux's scan input delay that
+# tree in shift only: in func and capture the mux takes the functional clock. The delay is fixed by the cells,
+# not measured here: a placement that moves either tree by more than about 0.1 ns needs other cells.
+set delay_net [[[$block findInst u_clock_controller_fe.u_clock_mux] findITerm A1] getNet]
+set mux_iterm [[$block findInst u_clock_controller_fe.u_clock_mux] findITerm A1]
+lassign [[$block findInst u_clock_controller_fe.u_clock_mux] getLocation] mux_x mux_y
+set index 0
+foreach master_name $shift_fe_delay_cells {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] fe_scan_clock_delay_$index]
+  set net [odb::dbNet_create $block fe_scan_clock_delay_${index}_net]
+  $net setSigType CLOCK
+  $mux_iterm disconnect
+  [$delay findITerm A] connect $delay_net
+  [$delay findITerm X] connect $net
+  $mux_iterm connect $net
+  set delay_net $net
+  $delay setLocation $mux_x $mux_y
+  $delay setPlacementStatus PLACED
+  $delay setDoNotTouch 1
+  incr index
+}
+puts "cts: $index delay cells on the front-end controller's scan clock: $shift_fe_delay_cells"
 
 # Legalize the tree and connect its supplies
 detailed_placement

@@ -2,25 +2,37 @@
 # Repairs slew, load, setup and hold on parasitics extracted from the routed wires (flow/eco_extract.tcl), then
 # legalises only the new and resized cells, reroutes the nets that they touch and fills the rows again.
 
+# ECO_ROUND numbers the round: the first starts from the routed database, each later one from the last round's
+# result and its own extraction, so that nets which the last round created or rerouted are judged on their wires.
 source flow/config.tcl
 set view_corners {slow fast}
 source flow/views.tcl
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $build_dir/reports
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round < 1 || $round > $eco_rounds} { error "eco: round $round is not one of 1 to $eco_rounds" }
+set input_db [expr {$round == 1 ? "$build_dir/route/routed.odb" : "$eco_dir/eco_[expr {$round - 1}].odb"}]
+set output_db $eco_dir/eco_$round.odb
+# Reports of the first round keep their names; later rounds' carry the round's number
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
 
 # Pass the routed database through while the ECO is off
 if {!$eco_enabled} {
-  file copy -force $build_dir/route/routed.odb $eco_dir/eco.odb
+  file copy -force $input_db $output_db
   puts "eco: off, routed database passed through"
   exit
 }
-read_db $build_dir/route/routed.odb
+puts "eco: round $round of $eco_rounds, from $input_db"
+read_db $input_db
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_thread_count $threads
 source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer met2
+# Changed nets are estimated with the extraction's wire capacitance: the routed nets' extracted wire capacitance
+# was 1.41 times their met2 placement estimate (1.58 on nets over 50 fF), a sample of 3,582 nets of signoff-6
+# (runs/eco-trial-1.rst), so that repair_design sized buffers for loads that the routes then exceeded.
+set_wire_rc -signal -resistance $eco_wire_resistance -capacitance $eco_wire_capacitance
 set_wire_rc -clock -layer met4
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
@@ -50,10 +62,10 @@ puts "eco: $removed fill and decap cells taken out"
 # microns, 0.957 ns at ss in signoff-4. The extracted parasitics read next replace the estimates on every routed net.
 estimate_parasitics -placement
 foreach corner $view_corners {
-  read_spef -corner $corner $eco_dir/$corner.spef
+  read_spef -corner $corner $eco_dir/${corner}_$round.spef
 }
 source flow/timing_report.tcl
-timing_report $build_dir/reports/eco_timing_before.txt
+timing_report $build_dir/reports/${tag}_timing_before.txt
 proc count_electrical {file label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
@@ -94,13 +106,13 @@ global_route -start_incremental
 set start [clock seconds]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Each round sees the nets of the last one's buffers on their estimates; the rounds stop once a round gains nothing.
-set electrical_report $build_dir/reports/eco_electrical_before.txt
+set electrical_report $build_dir/reports/${tag}_electrical_before.txt
 set count [count_electrical $electrical_report "routed wires"]
-for {set round 1} {$round <= $eco_design_rounds && $count > 0} {incr round} {
+for {set pass 1} {$pass <= $eco_design_rounds && $count > 0} {incr pass} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set last $count
-  set electrical_report $build_dir/reports/eco_electrical_$round.txt
-  set count [count_electrical $electrical_report "after repair_design round $round"]
+  set electrical_report $build_dir/reports/${tag}_electrical_$pass.txt
+  set count [count_electrical $electrical_report "after repair_design pass $pass"]
   if {$count >= $last} break
 }
 
@@ -157,19 +169,25 @@ dict for {net_name net} $over_nets {
   set box [$iterm getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set stem "eco_[llength $buffered]"
+  set stem "${tag}_[llength $buffered]"
   insert_buffer -buffer_cell $master -net $net \
     -load_pins [get_pins -of_objects $net -filter "direction==input"] -location [list $x $y] \
     -buffer_name ${stem}_buffer -net_name ${stem}_net
 }
 puts "eco: [llength $buffered] nets buffered at their drivers: [lrange $buffered 0 7]"
+# The buffers' nets are estimated from placement; one more pass of repair_design sees those that the estimate puts
+# over a limit, such as a far load that the buffer still drives alone.
+set count [count_electrical $build_dir/reports/${tag}_electrical_buffered.txt "after the driver buffers"]
+if {$count > 0} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-count_electrical $build_dir/reports/eco_electrical_repaired.txt "after repair_design"
+count_electrical $build_dir/reports/${tag}_electrical_repaired.txt "after repair_design"
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -repair_tns 100 \
   -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -skip_pin_swap -skip_buffer_removal
 puts "eco: repair [expr {[clock seconds] - $start}] s"
-timing_report $build_dir/reports/eco_timing_repaired.txt
+timing_report $build_dir/reports/${tag}_timing_repaired.txt
 
 # Legalise the new and resized cells only
 set state [cell_state]
@@ -223,25 +241,25 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-write_db $eco_dir/eco_placed.odb
+write_db $eco_dir/eco_placed_$round.odb
 set route_args [list -droute_end_iter $drt_iterations -verbose 1]
 set start [clock seconds]
-detailed_route {*}$route_args -output_drc $build_dir/reports/eco_drc.rpt
+detailed_route {*}$route_args -output_drc $build_dir/reports/${tag}_drc.rpt
 puts "eco: detailed route [expr {[clock seconds] - $start}] s"
-write_db $eco_dir/eco_routed.odb
+write_db $eco_dir/eco_routed_$round.odb
 
 # Repair the antennas that the new wires break, as after the first detailed route
 # One round left 2 of 16 nets in violation in signoff-4, so rounds go on until none is left or the rounds run out.
-for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-  set violations [check_antennas -report_file $build_dir/reports/eco_antenna_$round.rpt]
-  puts "eco: antenna round $round, $violations nets in violation"
+for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
+  set violations [check_antennas -report_file $build_dir/reports/${tag}_antenna_$pass.rpt]
+  puts "eco: antenna round $pass, $violations nets in violation"
   if {$violations == 0} break
   set start [clock seconds]
   repair_antennas -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_args -output_drc $build_dir/reports/eco_drc_$round.rpt
-  puts "eco: antenna round $round [expr {[clock seconds] - $start}] s"
+  detailed_route {*}$route_args -output_drc $build_dir/reports/${tag}_drc_$pass.rpt
+  puts "eco: antenna round $pass [expr {[clock seconds] - $start}] s"
 }
-set violations [check_antennas -report_file $build_dir/reports/eco_antenna.rpt]
+set violations [check_antennas -report_file $build_dir/reports/${tag}_antenna.rpt]
 puts "eco: $violations nets in antenna violation after repair"
 
 # The controllers' cells again: in signoff-5, u_clock_controller_core.u_scan_gate.u_cell was fixed in the
@@ -260,4 +278,4 @@ foreach net {vccd1 vssd1} {
 }
 
 # Slack on the rerouted wires is left to sign-off, which extracts the final layout itself.
-write_db $eco_dir/eco.odb
+write_db $output_db

@@ -1,0 +1,52 @@
+cts-trial-5: memory clock pins at the tree's full depth, and the front-end tree delayed in shift
+================================================================================================
+
+tools/clock_tree_report.py judges skew with the SRAM clock pins at 0.6 ns per domain (review
+finding 11). On signoff-6 it failed clk_core's skew (0.795 ns) and scan_clk's in shift
+(1.602 ns). This record finds the cause of each and tries a change of flow/cts.tcl for it.
+Each trial is the tree stage up to legalisation (no repair) on the placed database of commit
+67ab038, one thread, then clock_tree_report on placement estimates at ss. Arrivals are in ns.
+
+clk_core: one memory pin a level short
+--------------------------------------
+
+With the flow's tree (cts-trial-4's first row), clk_core's registers arrived from 4.280 to
+4.839 ns (0.559 ns apart) and the memory clock pins from 3.987 to 4.760 ns: the skew of
+0.852 ns came from one pin, ``u_track_alt.u_macro/clk0`` at 3.987 ns. Its buffer hung on
+``clknet_5_26_0_core_clk``, one level above the leaves: the nearest leaf buffer to that
+memory was one of the few that the tree builder leaves driving registers a level higher,
+and the memory buffer copies its feed. The other fifteen memory buffers hung at level 7.
+The memory buffers now copy the nearest leaf at the tree's full depth only.
+
+clk_fe against clk_core in shift
+--------------------------------
+
+In shift scan_clk runs through both controllers. The front-end tree (3,099 sinks) reached its
+registers at 3.723 to 3.979 ns, the core tree at 4.429 to 5.281 ns, so scan_clk's skew was
+1.557 ns. Delay cells between the front-end controller's scan clock gate and its mux's scan
+input delay that tree in shift alone; in func and capture the mux passes the functional
+clock, so neither clk_fe nor its capture bursts move.
+
+.. code-block:: text
+
+   change                                    clk_core skew   scan_clk in shift: fe, core arrivals   skew
+   flow (signoff-6's cts.tcl)                0.852           3.723-3.979, 4.429-5.281               1.557
+   memory feed at full depth                 0.559           -                                     -
+   + clkdlybuf4s50_2, clkdlybuf4s25_2        0.559           5.141-5.397, 4.722-5.281               0.675
+   + clkdlybuf4s50_2, clkdlybuf4s18_2        0.559           4.979-5.235, 4.722-5.281               0.559
+   + clkdlybuf4s50_2, clkbuf_2 (kept)        0.559           4.820-5.075, 4.722-5.281               0.559
+
+The kept pair puts the front-end registers 0.10 ns inside the core tree's early end and
+0.21 ns inside its late end. clk_fe's own figures do not move (3.647 ns, 0.255 ns). The
+memory change alone moved the core tree's earliest sink in shift from 4.429 to 4.722 ns.
+
+Insertion is not changed: clk_core 4.839 ns, and scan_clk in shift 5.281 ns, against 3.5 ns
+(cts-trial-4 says where it goes).
+
+Not yet seen
+------------
+
+Both changes have been through the tree stage only, not through repair, routing and the
+ECO; the routed figures of signoff-6 were 0.2 ns earlier than these estimates on both trees.
+Hold in shift between the two trees, which flow/cts_shift_trees.tcl repairs at a wider margin,
+has not been timed with the delay in place.
