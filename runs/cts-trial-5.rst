@@ -43,10 +43,36 @@ memory change alone moved the core tree's earliest sink in shift from 4.429 to 4
 Insertion is not changed: clk_core 4.839 ns, and scan_clk in shift 5.281 ns, against 3.5 ns
 (cts-trial-4 says where it goes).
 
+Through the flow's tree stage
+-----------------------------
+
+Commit 9629517's ``make cts global_route``, restarted from signoff-7's placed database (the
+same synthesis and placement as signoff-7, commit 4210cec), against signoff-7's own tree stage,
+clock_tree_report on each tree stage's database after repair (placement estimates, ss):
+
+.. code-block:: text
+
+                                       signoff-7 (4210cec)        commit 9629517
+   clk_core registers, memory pins      4.226-4.807, 3.926-4.746   4.226-4.807, 4.196-4.746
+   clk_core skew                        0.880                      0.610
+   shift: clk_fe, clk_core registers    3.514-3.758, 4.667-5.248   4.610-4.854, 4.667-5.248
+   scan_clk skew in shift               1.734                      0.638
+   insertion: clk_core, scan_clk        4.807, 5.248               4.807, 5.248
+   shift hold buffers (two steps)       426 + 507                  551 + 3
+   setup at ss on global-route          clk_core -0.009, clk_fe    clk_core -0.061 (3 endpoints),
+     parasitics after repair            +0.022                     clk_fe +0.022
+
+Both skews now sit at about the clk_core registers' own spread (0.581 ns), still over 0.6 ns
+by 0.010 and 0.038 ns: the front-end registers in shift start 0.057 ns before the core tree's
+earliest register, so the delay is about 0.1 ns short on this placement. Setup on global-route
+parasitics came out 0.052 ns worse on the same worst path, from ``u_tracker`` into
+``track_alt_p0_write_data[31]_reg`` (a register, not a memory pin); the path has not been
+read stage by stage, so the cause (the tree's changes, or the different hold buffers ahead
+of routing) is not known. The ECO has repaired misses of this size on earlier runs.
+
 Not yet seen
 ------------
 
-Both changes have been through the tree stage only, not through repair, routing and the
-ECO; the routed figures of signoff-6 were 0.2 ns earlier than these estimates on both trees.
-Hold in shift between the two trees, which flow/cts_shift_trees.tcl repairs at a wider margin,
-has not been timed with the delay in place.
+Neither change has been through routing and the ECO; signoff-6's routed figures were about
+0.2 ns earlier than the tree stage's estimates on both trees. The registers' own spread in
+clk_core (0.58 ns) leaves the 0.6 ns limit no room, and insertion is unchanged.
