@@ -70,9 +70,27 @@ parasitics came out 0.052 ns worse on the same worst path, from ``u_tracker`` in
 read stage by stage, so the cause (the tree's changes, or the different hold buffers ahead
 of routing) is not known. The ECO has repaired misses of this size on earlier runs.
 
+Routed
+------
+
+The same restart then ran ``make detailed_route`` (8 of its 40 antenna nets left after one
+round, as the stage does; 0 router violations), and clock_tree_report read the routed
+database on parasitics that it extracts, against signoff-7's final database (after its ECO):
+
+.. code-block:: text
+
+                          signoff-7 final (4210cec)      commit 9629517, routed, before the ECO
+   clk_fe                 3.277 ns, skew 0.262 ns        3.290 ns, skew 0.274 ns
+   clk_core               4.570 ns, skew 0.914 ns        4.551 ns, skew 0.579 ns
+   scan_clk in shift      4.995 ns, skew 1.621 ns        4.952 ns, skew 0.579 ns
+
+On the routed wires both skews pass (0.579 ns against 0.6 ns, the earliest sink now
+``u_pulse_list_0.u_macro/clk0``); clock_tree_report failed only insertion, on clk_core and
+scan_clk.
+
 Not yet seen
 ------------
 
-Neither change has been through routing and the ECO; signoff-6's routed figures were about
-0.2 ns earlier than the tree stage's estimates on both trees. The registers' own spread in
-clk_core (0.58 ns) leaves the 0.6 ns limit no room, and insertion is unchanged.
+Neither change has been through the ECO and sign-off: the ECO's repairs and reroute can move
+arrivals by a few tens of picoseconds, and 0.021 ns is all the margin left to skew. Insertion
+is unchanged.

@@ -29,3 +29,7 @@ signoff-4,2026-12-24,65a7438,stages from the clock trees on over signoff-3 place
 cts-trial-3,2026-12-25,67ab038,trial clock trees with larger leaf clusters (not kept),,,,,,,,,runs/cts-trial-3.rst
 signoff-6,2026-12-25,20ee5c2,ECO and later stages over signoff-4's routes and make signoff --record (FAIL on stale pending rows: antenna electrical; partial run with its own rows: electrical open),0.071,,0.000,+0.030 (shift ff),,0 router markers,738683,79964,runs/signoff-6.rst
 signoff-5,2026-12-25,67ab038,make signoff from a clean checkout (FAIL on stale pending rows: electrical; open: antenna),0.063,,0.000,+0.031 (shift ff),,0 router markers,738331,79643,runs/signoff-5.rst
+signoff-7,2026-12-25,4210cec,make signoff from a clean checkout (FAIL: antenna with no row under it; open: electrical; with its own rows antenna and electrical open),0.124,,0.000,+0.031 (shift ff),,0 router markers,736769,79380,runs/signoff-7.rst
+eco-trial-1,2026-12-25,4210cec with the ECO changes of 9629517 at a 22 fF memory threshold,two ECO rounds and later stages over signoff-4's routes; signoff --only antenna electrical slack,0.034,,0.000,+0.030 (shift ff),,0 router markers,,,runs/eco-trial-1.rst
+cts-trial-4,2026-12-25,67ab038,trial clock trees with the builder's buffer distance (not kept),,,,,,,,,runs/cts-trial-4.rst
+cts-trial-5,2026-12-25,9629517,trial clock trees (memory pins at full depth and front-end scan delay; kept) and the flow's tree to detailed route on signoff-7's placement,,,,,,,,,runs/cts-trial-5.rst

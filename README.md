@@ -15,30 +15,33 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 The picture shows the placed design of run place-8 (commit 783863e): the north and
 south macro rows, the two track halves stacked in the east column with the 100 um gap
 between them kept free of logic, the bus channel at x = 693 to 873 um, and the standard
-cells colored by unit. The second picture shows the final layout of signoff-6 (commit 20ee5c2) with met1 in blue,
-met2 in red, met3 in green, met4 in yellow and the met5 straps in gray, written by
-flow/routed_picture.py from the GDS.
+cells colored by unit. The second picture shows the final layout of signoff-7 (commit 4210cec,
+a clean-checkout run) with met1 in blue, met2 in red, met3 in green, met4 in yellow and the
+met5 straps in gray, written by flow/routed_picture.py from the GDS.
 
 ## Status
 
 The design is **not signed off**. `make signoff` has been run end to end from a clean
-checkout three times: signoff-2 (commit 7fd85af), signoff-3 (ce9c84c) and signoff-5
-(67ab038), each building the GDS from the RTL, giving a full `signoff` verdict in all three
-modes at ss, tt and ff and running the project's own scripts. signoff-5's verdict is
-SIGNOFF FAIL only because three of the pending rows it ran with (transition at tt) had
-nothing under them; run again on the same build with its own misses as rows, `signoff` gave
-SIGNOFF OPEN (27 passed; open: antenna, electrical; runs/signoff-5.rst).
-The latest run, signoff-6, ran the ECO of commit 20ee5c2 and the stages after it over
-signoff-4's routed database, with `make signoff SIGNOFF_ARGS=--record`; it is not a
-clean-checkout run. Setup, hold, antennas, memory loads and every clock item pass there; the
-one miss left to `signoff` is 34 pins over the 0.5 ns transition limit at ss. signoff/pending
-lists exactly signoff-6's misses, and with it a partial run of antenna, electrical, slack,
-clocks and record gave PASS, OPEN, PASS, PASS, PASS (runs/signoff-6.rst); a full run with
-that list has not been made. The project's own clock script still fails insertion and skew
-on clk_core and scan_clk. Since commit 56e2fb6 synthesis writes the same netlist from the
-same inputs, which two runs before it did not; no full run of that synthesis has been made.
+checkout four times: signoff-2 (commit 7fd85af), signoff-3 (ce9c84c), signoff-5 (67ab038)
+and signoff-7 (4210cec), each building the GDS from the RTL, giving a full `signoff` verdict
+in all three modes at ss, tt and ff and running the project's own scripts on the final
+netlist. signoff-7's verdict is SIGNOFF FAIL: 26 checks pass, electrical is open under its
+pending rows, and antenna fails because the rows it ran with (signoff-6's) had none for its
+three antenna nets. signoff/pending now lists exactly signoff-7's misses with their figures,
+and with it `signoff run --only antenna,electrical` on the same build gave OPEN and OPEN
+(runs/signoff-7.rst). Setup and hold are met in every mode and corner (worst +0.124 ns and
++0.031 ns); the misses are 39 pins over the 0.5 ns transition limit at ss and 3 antenna nets.
+The project's own clock script fails insertion and skew on clk_core and scan_clk.
+
+After signoff-7 the flow changed (commits 9629517 and e485e4d): the ECO runs two rounds, each
+on its own extraction (eco-trial-1, over signoff-4's routes: slew at ss 34 pins to 3, no
+antenna net, one memory load over its limit, since answered by a lower threshold), and the
+clock trees hang the memory clock pins at the tree's full depth and delay the front-end scan
+clock in shift (cts-trial-5: on the routed wires of signoff-7's placement, skew 0.914 to
+0.579 ns on clk_core and 1.621 to 0.579 ns on scan_clk in shift). No clean-checkout run of
+these changes has been made, so the pending rows are those of commit 4210cec's flow.
 The RTL is frozen at commit f79425a (runs/freeze.rst). Figures name the run (its record is in
-runs/) and the commit it was built from; the table's figures are signoff-6's unless a row
+runs/) and the commit it was built from; the table's figures are signoff-7's unless a row
 says otherwise.
 
 | Target | Limit | Measured | Run, commit |
@@ -47,7 +50,7 @@ says otherwise.
 | Coverage of lines and branches | 90% | 98.5% and 96.8% | mutants-3, 3ded857 |
 | Mutants caught, all modules and control | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | mutants-3, 3ded857 |
 | assoc_cycles_per_reply (workload) | at most 8.0 | 4.609 | ci_function, 7069f42 |
-| Cells after synthesis | ceiling 74,000 (37,000 planned) | 58,596 (478,391 um2) at 8 comparators | synth-2, 17a04e1 |
+| Cells after synthesis | ceiling 74,000 (37,000 planned) | 58,588 at 8 comparators (58,596 and 478,391 um2 in synth-2) | signoff-7, 4210cec |
 | Starting utilization, cells and macros | 45% | 45.1% | freeze, route-4 |
 | Outline, north-south to east-west | 1.3 | 1.299 (core 1,962.4 x 2,548.6 um, die 1,982.9 x 2,571.8 um) | freeze, route-4 |
 | Scan chains | at most 300 flops, one domain each | clk_fe 12 of at most 259, clk_core 24 of at most 283 | place-8, 783863e |
@@ -56,22 +59,22 @@ says otherwise.
 | Hold WNS at ff after the clock trees (clk_fe, clk_core, shift) | 0 | +0.178, +0.176, repaired from -0.315 | cts-3, 783863e |
 | Global-route overflow | 0 | 0 | route-4, 783863e |
 | Setup WNS at ss on global-route parasitics after repair (clk_fe, clk_core) | 0 | +0.087, +0.017 ns | route-4, 783863e |
-| Detailed routing | no violation | 0 violations (2,378 s, antenna round 775 s, signoff-4); the ECO's route of every net 1,979 s, 0 violations | signoff-6, 20ee5c2 |
-| Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.071 ns (func and capture, ss); signoff-5 met too | signoff-6, 20ee5c2 |
-| Hold, every mode, extracted | 0 | met everywhere, worst +0.030 ns (shift, ff) | signoff-6, 20ee5c2 |
-| Antennas | none | none (2 nets in signoff-4; 1 in signoff-5, whose ECO made one antenna round) | signoff-6, 20ee5c2 |
-| Transition and load limits | none over | **34 pins over 0.5 ns at ss** (worst 0.645 ns; 114 in signoff-4), none at tt; no memory output over 27.56 fF | signoff-6, 20ee5c2 |
-| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (signoff-5 too) | signoff-6, 20ee5c2 |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.442, **4.650, 4.995 ns** (controller 1.44 ns of clk_core's, runs/cts-trial-3.rst) | signoff-6, 20ee5c2, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.320, **0.795, 1.602 ns** | signoff-6, 20ee5c2, tools/clock_tree_report.py |
-| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-6, 20ee5c2 |
-| IR drop (static, at the workload's power) | 3% | 0.166% (2.99 mV) at 155.7 mW | signoff-6, 20ee5c2 |
-| Power on the workload | | 155.7 mW, memories at 5 mW each included; the power check passes | signoff-6, 20ee5c2 |
-| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-6, 20ee5c2 |
-| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-6, 20ee5c2 |
-| Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests | signoff-6, 20ee5c2 |
-| Cells and cell area in the final layout | | 79,964 placed cells, 738,683 um2 (signoff's count) | signoff-6, 20ee5c2 |
-| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-5, 67ab038) on three stale pending rows (transition at tt), 26 checks pass; on the same build with its own rows **SIGNOFF OPEN** (27 pass; antenna, electrical open); misses: slew at ss 58 pins, memory loads 3 at ss and 1 at tt, 1 antenna net; signoff-6 (ECO on signoff-4's routes, 20ee5c2): **SIGNOFF FAIL** on stale rows, 26 checks pass, then PARTIAL with its own rows (electrical open) | signoff-5, signoff-6 |
+| Detailed routing | no violation | 0 violations (2,550 s, antenna round 728 s); the ECO's route of every net 2,170 s, 0 violations | signoff-7, 4210cec |
+| Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.124 ns (func and capture, ss) | signoff-7, 4210cec |
+| Hold, every mode, extracted | 0 | met everywhere, worst +0.031 ns (shift, ff) | signoff-7, 4210cec |
+| Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1 | signoff-7, 4210cec |
+| Transition and load limits | none over | **39 pins over 0.5 ns at ss** (worst 0.600 ns), none at tt; no memory output over 27.56 fF; eco-trial-1 (two ECO rounds over signoff-4's routes): 3 pins (0.511 ns) and one memory output at 31.39 fF | signoff-7, 4210cec |
+| Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (clock edges at tt at most 130.7 ps) | signoff-7, 4210cec |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.277, **4.570, 4.995 ns**; commit 9629517 routed (before its ECO): 3.290, **4.551, 4.952 ns** (cts-trial-5; where it goes: cts-trial-3, cts-trial-4) | signoff-7, 4210cec, tools/clock_tree_report.py |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.262, **0.914, 1.621 ns**; commit 9629517 routed (before its ECO): 0.274, 0.579, 0.579 ns (cts-trial-5) | signoff-7, 4210cec, tools/clock_tree_report.py |
+| Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-7, 4210cec |
+| IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.1 mW | signoff-7, 4210cec |
+| Power on the workload | | 155.1 mW (clock network 40.6 mW, memories 67.4 mW); the power check passes | signoff-7, 4210cec |
+| DRC, LVS (kit decks) | clean | DRC 3 of 3 and LVS 11 of 11 items pass (memories as black boxes; density not checked) | signoff-7, 4210cec |
+| Netlist checks: structure, equiv, crossings, gatesim, rtl | pass | structure, equiv, crossings, gatesim (24 of 24) and rtl (6 of 6) pass | signoff-7, 4210cec |
+| Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests (check_floorplan's controller cells too, which failed in signoff-5) | signoff-7, 4210cec |
+| Cells and cell area in the final layout | | 79,380 placed cells, 736,769 um2 (signoff's count), utilization 50.1% | signoff-7, 4210cec |
+| Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-7, 4210cec): 26 checks pass, electrical open, antenna failed with no row under its 3 nets; on the same build with its own misses as the committed rows, `signoff run --only antenna,electrical`: **OPEN, OPEN** | signoff-7 |
 
 ### Closed
 
@@ -94,8 +97,9 @@ says otherwise.
   and GDS (flow/gds.py: the kit cells in the file equal the kit's), and a sign-off
   routing check with no marker, open or short (route-4, signoff-1, signoff-3). DRC and LVS pass.
 - `make signoff` from a clean checkout builds the GDS from the RTL and runs `signoff` in
-  all three modes at ss, tt and ff and the own scripts (signoff-2, signoff-3: about 100
-  minutes to GDS and an hour of sign-off at 8 threads).
+  all three modes at ss, tt and ff and the own scripts (signoff-2, signoff-3, signoff-5 and
+  signoff-7; signoff-7 took 3 hours 13 minutes to GDS and 65 minutes of sign-off at 8 threads),
+  and every miss of the last one (signoff-7) stands in signoff/pending with its figure.
 - Repairs ahead of detailed routing (signoff-3): a clkbuf_16 at each clock port, shift hold
   between the two trees at a 0.3 ns wider margin (flow/cts_shift_trees.tcl), slew and load
   on global-route parasitics read back from SPEF in three rounds, and antenna repair on the
@@ -121,7 +125,8 @@ says otherwise.
   signoff's clocks check passes (signoff-4).
 - Clock controllers' placement: repair_design had resized controller cells in place and left
   them unfixed (check_floorplan failed on signoff-3); global route and the ECO fix them again
-  after each legalisation, and check_floorplan passes on signoff-4.
+  after each legalisation, and the ECO once more after its antenna repair (signoff-5 failed
+  on one cell placed by that repair); check_floorplan passes on signoff-7.
 - Scan outputs are gated with scan_mode, so they are low in functional mode and known
   after reset; tools/reset_x_sim.py and the scan shift simulation pass on the clock-tree
   netlist of route-4.
@@ -136,31 +141,43 @@ says otherwise.
 
 ### Open
 
-- **Not a clean-checkout run of the current flow**: signoff-6 ran the ECO of commit 20ee5c2
-  over signoff-4's routed database; the last `make signoff` from a clean checkout, signoff-5,
-  ran the ECO of commit 67ab038 (one antenna round, no estimates for changed nets) and its
-  verdict is SIGNOFF FAIL on three stale pending rows. A clean run of the current commit takes
-  about 3 hours 40 minutes, and with the alias-buffer change its placement will differ from
-  signoff-4's.
-- **check_floorplan failed on signoff-5**: one controller cell
-  (``u_clock_controller_core.u_scan_gate.u_cell``) ended placed rather than fixed, at the
-  floorplan's spot, after the ECO's route and antenna repair. The ECO now fixes the
-  controllers' cells again after its antenna repair (commit a4ad6b3), which has not been
-  through a run; check_floorplan passed on signoff-6.
-- **Sign-off miss** (signoff/pending, signoff-6): 34 pins over the 0.5 ns transition limit at
-  ss in each mode, worst ``u_tracker.gate_2551/B`` at 0.645 ns (6 memory inputs, 10 antenna
-  diodes, 18 other cell pins, two of them outputs of the ECO's own driver buffers). The ECO
-  does not extract its new routes again, so it does not see them.
-- **Verdict with the new pending list measured in part**: with signoff-6's misses as rows,
-  `signoff run --only antenna,electrical,slack,clocks,record` gave PASS, OPEN, PASS, PASS,
-  PASS (runs/signoff-6.rst); a full run with them has not been seen.
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-6's database
-  fails insertion on clk_core (4.650 ns) and scan_clk in shift (4.995 ns) against 3.5 ns, and
-  skew on clk_core (0.795 ns) and scan_clk (1.602 ns) against 0.6 ns; clk_fe passes (3.442 ns,
-  0.320 ns). clk_core's controller takes 1.44 ns at ss (0.6 ns planned) and its tree seven
-  clkbuf_16 levels, 0.34 to 0.48 ns each; leaf clusters of 30 or 40 sinks saved 0.13 ns and
-  cost 0.24 ns of skew (runs/cts-trial-3.rst). A placed trunk, fewer H-tree levels and a
-  smaller controller path have not been tried.
+- **Flow changed after the last clean run**: signoff-7 is a clean run of commit 4210cec. The
+  two-round ECO and the clock-tree changes of commits 9629517 and e485e4d have been through
+  eco-trial-1 (the ECO over signoff-4's routes, judged by `signoff run --only
+  antenna,electrical,slack`) and cts-trial-5 (the tree stage to detailed routing on
+  signoff-7's placement), not through a clean `make signoff`; the ECO's memory threshold of
+  16 fF has not been through any run. The pending rows are signoff-7's, so a run of the
+  current flow is expected to move them. A clean run now takes about 4 hours 20 minutes at
+  8 threads with the second ECO round (signoff-7: 3 hours 20 minutes to sign-off's end, and
+  20 minutes of own scripts).
+- **Sign-off misses** (signoff/pending, signoff-7): 39 pins over the 0.5 ns transition limit
+  at ss in each mode, worst ``u_tracker.gate_2544/B`` and its antenna diode at 0.600 ns; 3
+  antenna nets, two of them on met4 at ``u_pulse_list_1.u_macro`` address pins (ratios
+  22,233 and 20,962 against 11,320 and 7,495) and one on met1 at a register (515 against
+  400), which the ECO's second and third antenna rounds left as they were. eco-trial-1's two
+  rounds left 3 slew pins (0.511 ns), no antenna net, and one memory output,
+  ``u_track_range.u_macro/dout1[1]``, at 31.39 fF against 27.56 fF: its route to a buffer
+  45 um away grew from 15.6 to 28.6 fF of wire when the second round routed every net again.
+  The threshold at which the ECO buffers a memory output is now 16 fF, not 22; a route that
+  moves as far on a net under it would still go unseen, since the last round's routes are
+  not extracted by the flow.
+- **Verdict with the new pending list measured in part**: with signoff-7's misses as rows,
+  `signoff run --only antenna,electrical` gave OPEN, OPEN on signoff-7's build; the other 26
+  checks passed in signoff-7 itself with no row under them. A full run with the committed list
+  has not been made.
+- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-7's final
+  database fails insertion on clk_core (4.570 ns) and scan_clk in shift (4.995 ns) against
+  3.5 ns, and skew on clk_core (0.914 ns) and scan_clk (1.621 ns) against 0.6 ns; clk_fe
+  passes (3.277 ns, 0.262 ns). The skews came from one memory clock pin hung a level above
+  the leaves and from the front-end tree arriving about 1.2 ns before the core tree in
+  shift; with both changed (cts-trial-5), the routed database of signoff-7's placement read
+  0.579 ns on both, 0.021 ns inside the limit before any ECO. Insertion is set by the
+  controller (1.41 ns at ss against 0.6 planned) and a binary H-tree of seven clkbuf_16
+  levels over about 2.6 mm of wire from the east-edge controller; leaf clusters and the
+  builder's buffer distance did not shorten it (cts-trial-3, cts-trial-4). A trunk of the
+  flow's own to a few taps, and no port buffer on clk_core, have not been tried. In the same
+  restart, setup on global-route parasitics came out 0.052 ns worse on its worst path, cause
+  not read.
 - **Runs differ from restarted stages**: signoff-2 rebuilt signoff-1's flow from a clean
   checkout and its figures moved slightly (927 against 929 antenna nets, 1,942 against 2,104
   slew pins), since signoff-1's stages had been restarted by hand (runs/signoff-2.rst).
@@ -175,8 +192,9 @@ says otherwise.
   data ports in any mode; those ports are bounded by set_max_delay and set_min_delay.
 - **Repeatability**: two placements of commit 17a04e1 at 8 threads gave clk_core
   +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow). One cause was found:
-  synthesis named insbuf's alias buffers differently from run to run (fixed in 56e2fb6). Whether
-  placement and the later stages now repeat exactly has not been seen.
+  synthesis named insbuf's alias buffers differently from run to run (fixed in 56e2fb6; signoff-7
+  was the first clean run with it). Whether placement and the later stages now repeat exactly
+  has not been seen: no two runs of one commit have been compared since.
 - **Timing margins in the flow**: ahead of the ECO the flow times on estimates and on
   global-route parasitics from one RC model; the ECO extracts the routed wires for each
   corner with the kit's rules (its setup at ss before repair was within 2 ps of sign-off's on
@@ -189,7 +207,7 @@ says otherwise.
 - The tracker's scan range adder is mapped as a ripple chain of about 30 cells; ABC's
   own delay estimate leaves it off the critical path at any delay target tried
   (runs/route-3.rst).
-- CI takes about 55 minutes against an aim of 20.
+- CI takes 40 to 55 minutes against an aim of 20 (40 minutes on a clean clone of e485e4d).
 - Not started: the hand-off views.
 
 ## Using the repository
