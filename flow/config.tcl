@@ -53,10 +53,14 @@ set scan_max_chain 300
 set scan_controller_pattern {*u_clock_mux}
 
 # Floorplan
+# The outline is frozen: die and core boxes in um (x0 y0 x1 y1), as the freeze's floorplan made them from 45%
+# starting utilization and 1.3:1. A netlist change cannot move them. The floorplan check still measures the
+# starting utilization and the aspect against the two targets below.
+set die_area {0 0 1982.915 2571.79}
+set core_area {10.12 10.88 1972.48 2559.52}
 set core_utilization 0.45
 set utilization_tolerance 0.02
 set aspect_ratio 1.3
-set core_margin 10.0
 set bus_channel_width 180.0
 set macro_gap 60.0
 set macro_halo 5.0

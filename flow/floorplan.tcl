@@ -7,9 +7,8 @@ file mkdir $floorplan_dir $build_dir/reports
 read_db $build_dir/scan/$design.odb
 set block [ord::get_db_block]
 
-# Size the core from the scanned netlist and the macros
-initialize_floorplan -utilization [expr {$core_utilization * 100}] -aspect_ratio $aspect_ratio \
-  -core_space $core_margin -site $site
+# The frozen outline: die and core boxes as numbers, so that the netlist cannot move them
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform_dir/make_tracks.tcl
 set core [$block getCoreArea]
 set core_x0 [ord::dbu_to_microns [$core xMin]]

@@ -74,3 +74,8 @@ sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [[goal]]
 figure = "bench_assoc_cycles_per_reply"
 max = 8.0
+
+# outline at the RTL freeze: 45% starting utilization, 1.3:1 along the bus
+[[goal]]
+figure = "die_area_um2"
+max = 5100000
