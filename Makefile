@@ -12,11 +12,11 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcar
 VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 
 # ci, ci_function and ci_flow are listed below
-.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts global_route detailed_route eco final cts_trial reports early check check_faults picture ci_flow clean FORCE
+.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts global_route detailed_route eco final reports early check check_faults picture ci_flow clean FORCE
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
-settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Trial clock tree|Clock tree|Global route|Detailed route|ECO)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
+settings = awk '/^\# (Synthesis|Scan|Floorplan|Power grid|Placement|Clock tree|Global route|Detailed route|ECO)/ {keep = ($$0 ~ /^\# ($(1))/)} /^\# (Kit and views|Cells never placed)/ {keep = 1} keep' flow/config.tcl
 
 # Rewrite a stage's input hash only when the inputs' content changes, so that make's time rules follow content
 define hash
@@ -70,7 +70,7 @@ $(BUILD)/place/placed.odb: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/placed.odb
 
 # Clock trees and repair
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_shift_trees.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/placed.odb flow/cts.tcl flow/clock_tree.tcl flow/cts_shift.tcl flow/cts_shift_trees.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree)
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(OPENROAD) -log $(BUILD)/cts/cts.log flow/cts.tcl
@@ -93,9 +93,10 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree|Global route|Detailed route|ECO)
 # Each round extracts the last one's routes and repairs on them; the number of rounds is eco_rounds in config.tcl.
+# The last round's routes are extracted once more and checked.
 ECO_ROUNDS = $(shell awk '$$1 == "set" && $$2 == "eco_rounds" {print $$3}' flow/config.tcl)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	@test -n "$(ECO_ROUNDS)" || { echo "eco: no eco_rounds in flow/config.tcl"; exit 1; }
@@ -104,6 +105,8 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	  ECO_ROUND=$$round ECO_CORNER=fast $(OPENROAD) -log $(BUILD)/eco/eco_extract_fast_$$round.log flow/eco_extract.tcl && \
 	  ECO_ROUND=$$round $(OPENROAD) -log $(BUILD)/eco/eco_$$round.log flow/eco.tcl || exit 1; \
 	done
+	ECO_ROUND=$$(($(ECO_ROUNDS) + 1)) ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow_last.log flow/eco_extract.tcl
+	$(OPENROAD) -log $(BUILD)/eco/eco_check.log flow/eco_check.tcl
 	cp $(BUILD)/eco/eco_$(ECO_ROUNDS).odb $@
 eco: $(BUILD)/eco/eco.odb
 
@@ -115,13 +118,6 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final/$(DESIGN).def --out $@
 final: $(BUILD)/final/$(DESIGN).gds
 
-# Trial clock tree against the insertion budget
-$(BUILD)/cts_trial/inputs.sha: $(BUILD)/place/placed.odb flow/cts_trial.tcl flow/views.tcl $(FLOW_SDC) FORCE
-	$(call hash,Trial clock tree)
-$(BUILD)/reports/cts_trial.txt: $(BUILD)/cts_trial/inputs.sha
-	$(OPENROAD) -log $(BUILD)/cts_trial/cts_trial.log flow/cts_trial.tcl
-	grep -q "cts_trial: pass" $@
-cts_trial: $(BUILD)/reports/cts_trial.txt
 
 # Placement reports: slack per clock, bus legs, memory pins, global route overflow
 $(BUILD)/reports/inputs.sha: $(BUILD)/place/placed.odb flow/reports.tcl flow/timing_report.tcl $(FLOW_SDC) FORCE

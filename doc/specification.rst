@@ -897,10 +897,19 @@ state and the host link sit at the east end of both bands, next to the host
 pins. bus_pipe stage 1 sits at the top of band 1 and stage 2 at the bottom of
 band 2.
 
-The macros' 0.04 ns input transition limit is met by this placement where it
-can be. Where it cannot, the pins are listed with the reason in the sign-off
-configuration, and timing uses a run-time Liberty copy without the limit and a
-transition limit in the SDC.
+Every address, data, mask and control pin of a macro is driven by its own
+buffer, placed beside the pin and kept from repair, so the pin sees a wire of a
+few microns. A buf_4 serves a pin that has a row beside it. A pin on a macro
+face flush with the core edge has no row within 30 um, and its buf_16 stands up
+to 424 um away. The macros' Liberty tables stop at 0.04 ns of input transition,
+which no kit cell can drive at ss, so the pins are listed with the reason in the
+sign-off configuration, and timing uses a run-time Liberty copy without the
+limit and a transition limit of 0.5 ns in the SDC. Every figure that the macros'
+setup, hold and clock-to-output tables give for a transition above 0.04 ns is an
+extrapolation of the typical tables, on top of the typical-only estimate above.
+The pin buffers keep that extrapolation short, with a target of 0.15 ns at ss
+on every pin. The clock pins are driven by the clock tree's leaf buffers (see
+Clock trees).
 
 Pins
 ~~~~
@@ -925,16 +934,56 @@ each. This is the block's share, since the chip grid's own drop adds to it. The
 analysis takes 5 mW for each of the eight macros (40 mW, 25 mA at 1.60 V) plus
 the cells' power from the workload run's activity.
 
-Clock tree placement
-~~~~~~~~~~~~~~~~~~~~
+Clock trees
+~~~~~~~~~~~
 
-The clk_core controller sits just inside the east edge at mid-height, and its
-tree spans the whole die. Its farthest sinks are the pulse lists' clock pins at
-the bus channel, about 2.07 mm Manhattan from the controller, and bus_pipe near
-x = 700 um, about 2.0 mm away. The trunk is budgeted at 2.2 mm to allow for
-detours around the macros. The clk_fe controller sits on the east side of the
-front end next to the FIFOs, so scan_clk from the east edge reaches it in about
-1.3 mm.
+The clk_core controller sits just inside the east edge at mid-height, beside
+its port, and the clk_fe controller on the east side of the front end, so
+scan_clk from the east edge reaches it in about 1.4 mm. clk_core drives its
+controller's clock gate directly, and the controller's own registers through a
+clkbuf_4. clk_fe and the front-end branch of scan_clk each get a clkbuf_16 at
+the port that drives the long wire. The core controller's scan gate takes
+scan_clk straight from the port.
+
+Each controller's output buffer (a clkbuf_16 after the mux) drives a tree of
+clkbuf_16 that the flow builds itself. Each level splits a group of registers
+into two, four or eight groups of equal count, cutting across the longer side at the
+median. A group's buffer stands at its parent group's centroid and drives one
+wire to its own group, where its children's buffers stand. The core tree splits
+four, four, eight and four ways (512 leaf buffers of about 13 registers), and
+the front-end tree four ways at each of four levels (256 leaf buffers of about
+12). A leaf whose registers spread over more than 450 um of half perimeter is
+split in two on the same net. Every register therefore sees exactly the same
+number of buffers, one per level, and each leaf drives its registers with a
+clock edge under the 150 ps allowed at tt. Each memory clock pin gets a leaf
+buffer of its own beside the nearest group's leaf buffers, so it sees as many
+levels as the registers around it, and drives a wire of up to 720 um to the pin.
+
+.. list-table:: Clock insertion budget at ss
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Part
+     - Budget
+     - Content
+   * - controller
+     - 1.2 ns
+     - port wire, clock gate, mux and the output buffer's wire to the tree's
+       first level
+   * - tree
+     - 1.6 ns
+     - four levels of clkbuf_16, about 0.4 ns each
+   * - margin
+     - 0.7 ns
+     - wire detours, OCV and the memory pins' long leaves
+   * - insertion
+     - 3.5 ns
+     - the limit, port to any sink, SRAM clock pins included
+
+Skew is limited to 0.6 ns per domain, SRAM clock pins included. In shift both
+trees carry scan_clk, and the front-end branch's 1.4 mm wire puts the
+front-end registers about 0.1 to 0.2 ns after the core registers, inside the
+same limit.
 
 Sizes, margins and timing budgets
 ---------------------------------
@@ -972,8 +1021,8 @@ All budgets are at ss, 1.60 V, 100 C with 5% OCV.
    * - scan data ports in shift
      - 40 - 10 - 1.2 = 28.8 ns
    * - clock insertion, port to any sink
-     - 0.6 ns controller, 2.2 ns trunk, 0.5 ns leaves, 3.3 ns of the 3.5 ns
-       limit
+     - 1.2 ns controller and 1.6 ns tree, 2.8 ns of the 3.5 ns limit (see
+       Clock trees)
    * - skew per domain
      - 0.6 ns, SRAM clock pins included
 
@@ -981,10 +1030,6 @@ The bus legs follow from the floorplan. The north and south rows are about
 417 um tall, so stage 1 at the top of band 1 is about 430 um from bus_in,
 stage 2 at the bottom of band 2 is about 430 um from bus_out, and the middle leg
 is 2,530 - 2 x 430 = 1,670 um.
-
-The trunk figure follows from clkbuf_16 repeaters at 0.67 to 0.79 ns/mm. Over
-2.2 mm that is 1.5 to 1.7 ns, or 1.8 ns with 5% OCV, inside the 2.2 ns budget.
-A trial tree at the floorplan checks the budget before placement work goes on.
 
 Output ports launch from a clock that arrives up to the insertion delay late,
 so the outputs keep their budget less the insertion (about 3.3 ns), for example

@@ -95,30 +95,32 @@ set estimate_setup_margin 1.0
 set estimate_repair_passes 10
 set hold_margin 0.05
 
-# Trial clock tree insertion budget at ss (ns)
-set budget_controller 0.6
-set budget_trunk 2.2
-set budget_leaves 0.5
-set insertion_limit 3.5
-set skew_limit 0.6
-
 # Clock tree
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_memory_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_cluster_size 20
-set clock_cluster_diameter 60
+# Buffer of every tree level, and each tree's splits from its root to its leaves: 512 leaves of about 13 core
+# registers and 256 of about 12 front-end registers
+# With 26 core registers a leaf, 17 leaves had clock edges over 150 ps at tt on placement estimates (cts-trial-6).
+set clock_tree_master sky130_fd_sc_hd__clkbuf_16
+set clock_tree_branching {fe_tree {4 4 4 4} core_tree {4 4 8 4}}
+# Widest leaf, as the half perimeter of its registers and its buffer (um); a wider one is split in two
+set clock_leaf_span 450
 # Setup repair after the tree, on placement estimates (ns)
 set cts_setup_margin 1.0
-# Buffer at each clock port, ahead of the controllers
+# Longest wire that slew and load repair leaves unbuffered, from the tree stage on (um)
+# The ECO's driver buffers drove loads 650 um away from their others on routes of up to 870 um, 0.58 to 0.60 ns
+# at ss against 0.5 ns (signoff-7), which their placement estimates had put under the limit.
+set max_wire_length 500
+# Clock ports whose long wire gets a buffer at the port, each with the loads that the buffer drives
 # Each port reached its controller's flops and clock gates over an unbuffered wire of up to 1.4 mm: 374 ps clock
 # edges at tt, and sign-off found registers with no tree between them and the port (signoff-1).
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
-# Delay cells on the scan clock into the front-end controller, in order from its scan clock gate to its mux. In
-# shift at ss, on placement estimates, the front-end registers' arrivals moved from 3.723-3.979 ns to
-# 4.820-5.075 ns, inside the core tree's 4.722-5.281 ns; clkdlybuf4s50_2 with clkdlybuf4s25_2 overshot to 5.397 ns
-# (runs/cts-trial-5.rst)
-set shift_fe_delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set clock_port_buffered {clk_fe * scan_clk u_clock_controller_fe.*}
+# Unbuffered clock ports, each with its controller, whose registers get a buffer of their own
+set clock_port_registers {clk_core u_clock_controller_core}
+set clock_register_buffer sky130_fd_sc_hd__clkbuf_4
+# Buffer beside each memory input pin, and a stronger one where no row stands beside the pin (um)
+set memory_input_buffer sky130_fd_sc_hd__buf_4
+set memory_input_far_buffer sky130_fd_sc_hd__buf_16
+set memory_input_far_distance 30
 # Extra hold margin in shift on the paths between the two trees (ns)
 # Repaired to 0.05 ns on placement estimates, the write pointer synchronizer's shift paths missed hold by 0.063 ns
 # at ff and 0.081 ns at tt once routed (signoff-1): the trees' skew of about 1 ns grows with the real wires, and

@@ -19,8 +19,8 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Take the memory clock pins off their nets
-# The tree builder would give the memories a macro tree of their own, clocked well before the registers. They are
-# hung on the register trees once those are built.
+# A memory clock pin stands up to 700 um from the registers around it, so it gets a leaf of its own once the
+# register trees are built.
 set memory_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -34,12 +34,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_pins] memory clock pins taken off their nets"
 
-# Buffer each clock port ahead of its controllers
-# Each port reaches its controller's flops and clock gates over a wire of up to 1.4 mm. The buffer stands at the
-# port, inside the core, and drives that wire; the tree below each controller is built as before.
+# Buffer the clock ports' long wires to a controller
+# clk_fe runs 600 um from the west edge to its controller, and scan_clk 1.4 mm from the east edge to the
+# front-end controller. The buffer stands at the port, inside the core, and drives that wire alone. The clk_core
+# controller and the core's scan clock gate stand at their ports and take them unbuffered: scan_clk's buffer
+# drove both controllers, and the wire to the front end put 0.70 ns on the core tree in shift (cts-trial-6).
 set core_box [$block getCoreArea]
 set port_buffer_master [[ord::get_db] findMaster $clock_port_buffer]
-foreach port {clk_fe clk_core scan_clk} {
+foreach {port loads} $clock_port_buffered {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
   set box [$bterm getBBox]
@@ -49,6 +51,7 @@ foreach port {clk_fe clk_core scan_clk} {
   set net [odb::dbNet_create $block ${port}_port_buffer_net]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
+    if {![string match $loads [[$iterm getInst] getName]]} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -59,173 +62,86 @@ foreach port {clk_fe clk_core scan_clk} {
   puts [format "cts: %s buffered at (%.1f, %.1f) um" $port [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Build a tree below each controller's output buffer
-# The port nets reach only the controllers' own cells, so no tree is built there.
-set tree_roots {}
-foreach prefix {u_clock_controller_fe u_clock_controller_core} {
-  lappend tree_roots [[[$block findInst $prefix.u_clock_buffer] findITerm X] getNet]
-}
-set tree_nets [lmap net $tree_roots {$net getName}]
-set start [clock seconds]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -clk_nets $tree_nets
-puts "cts: tree [expr {[clock seconds] - $start}] s"
-
-# Put the registers that the tree builder hung on a net of buffers behind a leaf buffer of their own
-# The builder leaves a cluster of one or two registers on the net that feeds the leaf buffers: one such net drove
-# eleven leaf buffers, a dummy load and two registers, whose clock edge was 267 ps at tt against 150 ps (28 pins in
-# all), and another register on such a net arrived 0.63 ns before the mean of the port registers at ss (signoff-3).
-# Each of those registers now sits behind a buffer of the same master as its siblings' leaf buffers, at the
-# registers' centroid, so that it sees the same number of levels as they do. The builder's dummy loads
-# (clkload*), buffers or inverters that drive nothing, stay where they are and count as no tree buffer: counted
-# as one, they made a first version buffer whole leaf clusters again, 0.37 ns later than their siblings.
-proc is_tree_buffer {iterm} {
-  set inst [$iterm getInst]
-  if {![string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
-    return 0
+# Give an unbuffered clock port's controller registers a buffer of their own
+# The port then drives only its controller's clock gate, and the port's own delay and edge stay short.
+foreach port [dict keys $clock_port_registers] {
+  set port_net [[$block findBTerm $port] getNet]
+  set gate [$block findInst [dict get $clock_port_registers $port].u_func_gate.u_cell]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_register_buffer] ${port}_register_buffer]
+  set net [odb::dbNet_create $block ${port}_register_buffer_net]
+  $net setSigType CLOCK
+  set moved 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
   }
-  set output [[$inst findITerm X] getNet]
-  expr {$output ne "NULL" && [llength [$output getITerms]] > 1}
-}
-proc leaf_stray_sinks {root_net} {
-  set block [ord::get_db_block]
-  set count 0
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set buffers {}
-    set strays {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      if {[is_tree_buffer $iterm]} {
-        lappend buffers [$iterm getInst]
-        set output_net [[[$iterm getInst] findITerm X] getNet]
-        if {$output_net ne "NULL"} { lappend pending $output_net }
-      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
-        lappend strays $iterm
-      }
-    }
-    if {![llength $buffers] || ![llength $strays]} continue
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $strays {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set master [[lindex $buffers 0] getMaster]
-    set name "clkbuf_stray_[$net getName]"
-    set buffer [odb::dbInst_create $block $master $name]
-    set new_net [odb::dbNet_create $block "${name}_net"]
-    $new_net setSigType CLOCK
-    foreach iterm $strays {
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation [expr {$sum_x / [llength $strays]}] [expr {$sum_y / [llength $strays]}]
-    $buffer setPlacementStatus PLACED
-    incr count [llength $strays]
-  }
-  return $count
-}
-foreach net $tree_roots {
-  puts "cts: [leaf_stray_sinks $net] registers below [$net getName] moved behind a leaf buffer of their own"
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: $port drives its clock gate and a buffer for $moved controller registers"
 }
 
-# Find the last buffers of a tree, those that drive registers, each with its level below the root (the root's
-# own driver is level 0)
-proc leaf_buffers {root_net} {
-  set leaves {}
-  set pending [list [list $root_net 0]]
-  while {[llength $pending]} {
-    lassign [lindex $pending 0] net level
-    set pending [lrange $pending 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match sky130_fd_sc_hd__clkbuf* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-        set output_net [[$inst findITerm X] getNet]
-        if {$output_net ne "NULL"} { lappend pending [list $output_net [expr {$level + 1}]] }
-      } else {
-        set drives_register 1
-      }
-    }
-    if {$drives_register} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { lappend leaves [list [$iterm getInst] $level] }
-      }
-    }
+# Drive each memory input from a buffer at its pin
+# The memories' Liberty tables stop at 0.04 ns of input transition, so a long net into an address or data pin left
+# their setup, hold and clock-to-output figures far outside the tables (0.484 ns at ss in place-3), and the long
+# met4 wire into a pin broke the antenna rule (signoff-7). The buffer stands beside the pin, drives a few microns,
+# and is kept from repair.
+set memory_input_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk0 clk1}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "cts: memory pin [$inst getName]/[[$iterm getMTerm] getName] not found" }
+    set name memory_input_buffer_$memory_input_count
+    insert_buffer -buffer_cell $memory_input_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    set_dont_touch [get_cells $name]
+    incr memory_input_count
   }
-  return $leaves
 }
+puts "cts: $memory_input_count memory inputs driven from a buffer at the pin"
 
-# Hang each memory clock pin on its own buffer beside it, fed like the nearest leaf buffer of its tree
-# The memory then sees the same number of levels as the registers around it. Only the leaves at the tree's full
-# depth count: the builder also leaves a few buffers that drive registers one level higher, and the nearest leaf
-# of u_track_alt's clk0 was one of them, so that pin was clocked 0.29 ns before the earliest register and alone
-# set clk_core's skew at 0.852 ns (runs/cts-trial-5.rst).
-set buffer_master [[ord::get_db] findMaster $clock_memory_buffer]
+# Give a stronger buffer to the pins that face the core's edge
+# A memory flush with the core's edge has pins on that face with no row beside them, and their buffers land up to
+# 424 um away.
+detailed_placement
+set far_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match memory_input_buffer_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set box [$iterm getBBox] }
+  }
+  lassign [$inst getLocation] x y
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [ord::microns_to_dbu $memory_input_far_distance]} {
+    $inst swapMaster [[ord::get_db] findMaster $memory_input_far_buffer]
+    incr far_inputs
+  }
+}
+puts "cts: $far_inputs memory input buffers more than $memory_input_far_distance um from their pin take $memory_input_far_buffer"
+
+# Build each controller's tree, then hang the memory clock pins on it as leaves of their own
+# The tree builder's H-tree took seven levels of clkbuf_16 across the die for clk_core, and its paths below one root
+# differed by up to two buffers (cts-trial-3, cts-trial-6).
+source flow/clock_tree.tcl
+foreach {prefix name} {u_clock_controller_fe fe_tree u_clock_controller_core core_tree} {
+  set root [[[$block findInst $prefix.u_clock_buffer] findITerm X] getNet]
+  set root_name($name) [$root getName]
+  build_clock_tree $root $name [dict get $clock_tree_branching $name]
+}
 foreach item $memory_pins {
   lassign $item iterm net_name
-  set root_net [$block findNet $net_name]
-  set leaves [leaf_buffers $root_net]
-  if {![llength $leaves]} { error "cts: no leaf buffer found below $net_name" }
-  set depth [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 1}]]
-  set leaves [lmap leaf $leaves {expr {[lindex $leaf 1] == $depth ? [lindex $leaf 0] : [continue]}}]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} { set nearest $leaf; set best $distance }
-  }
-  set feed [[$nearest findITerm A] getNet]
-  set name "[[$iterm getInst] getName].[[$iterm getMTerm] getName]_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed from %s (level %d), %.0f um from its leaf" $name [$nearest getName] $depth \
-    [ord::dbu_to_microns $best]]
+  tree_leaf [expr {$net_name eq $root_name(fe_tree) ? "fe_tree" : "core_tree"}] $iterm
 }
-
-# Delay the scan clock on its way into the front-end controller
-# In shift both trees carry scan_clk, and the front-end tree, with a third of the sinks, reached its registers
-# about 1.2 ns before the core tree did (at ss, medians 3.856 and 5.052 ns), so scan_clk's skew in shift was
-# 1.557 ns against 0.6 ns. Delay cells between the front-end scan clock gate and its mux's scan input delay that
-# tree in shift only: in func and capture the mux takes the functional clock. The delay is fixed by the cells,
-# not measured here: a placement that moves either tree by more than about 0.1 ns needs other cells.
-set delay_net [[[$block findInst u_clock_controller_fe.u_clock_mux] findITerm A1] getNet]
-set mux_iterm [[$block findInst u_clock_controller_fe.u_clock_mux] findITerm A1]
-lassign [[$block findInst u_clock_controller_fe.u_clock_mux] getLocation] mux_x mux_y
-set index 0
-foreach master_name $shift_fe_delay_cells {
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] fe_scan_clock_delay_$index]
-  set net [odb::dbNet_create $block fe_scan_clock_delay_${index}_net]
-  $net setSigType CLOCK
-  $mux_iterm disconnect
-  [$delay findITerm A] connect $delay_net
-  [$delay findITerm X] connect $net
-  $mux_iterm connect $net
-  set delay_net $net
-  $delay setLocation $mux_x $mux_y
-  $delay setPlacementStatus PLACED
-  $delay setDoNotTouch 1
-  incr index
-}
-puts "cts: $index delay cells on the front-end controller's scan clock: $shift_fe_delay_cells"
 
 # Legalize the tree and connect its supplies
 detailed_placement
@@ -245,7 +161,7 @@ estimate_parasitics -placement
 # 9,900 loads on one port buffer. They are released for this repair only.
 set start [clock seconds]
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $cts_setup_margin -max_passes 10 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
@@ -263,5 +179,6 @@ foreach net {vccd1 vssd1} {
 # Report slack per clock
 source flow/timing_report.tcl
 timing_report $build_dir/reports/cts_timing.txt
+memory_transition_report $build_dir/reports/cts_memory_transitions.txt
 
 write_db $cts_dir/cts_func.odb

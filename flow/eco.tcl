@@ -109,7 +109,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 set electrical_report $build_dir/reports/${tag}_electrical_before.txt
 set count [count_electrical $electrical_report "routed wires"]
 for {set pass 1} {$pass <= $eco_design_rounds && $count > 0} {incr pass} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
   set last $count
   set electrical_report $build_dir/reports/${tag}_electrical_$pass.txt
   set count [count_electrical $electrical_report "after repair_design pass $pass"]
@@ -179,7 +179,7 @@ puts "eco: [llength $buffered] nets buffered at their drivers: [lrange $buffered
 # over a limit, such as a far load that the buffer still drives alone.
 set count [count_electrical $build_dir/reports/${tag}_electrical_buffered.txt "after the driver buffers"]
 if {$count > 0} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 count_electrical $build_dir/reports/${tag}_electrical_repaired.txt "after repair_design"

@@ -77,7 +77,7 @@ for {set round 1} {$round <= $grt_design_rounds} {incr round} {
   count_electrical $build_dir/reports/global_route_electrical_${round}_read.txt "round $round, routes read back"
   set start [clock seconds]
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin -max_wire_length $max_wire_length
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
   puts "global_route: round $round repair_design [expr {[clock seconds] - $start}] s"
   count_electrical $build_dir/reports/global_route_electrical_${round}_repaired.txt "round $round after repair_design"

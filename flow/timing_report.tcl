@@ -27,3 +27,22 @@ proc timing_report {file} {
   }
   close $handle
 }
+
+# Worst input transition of each memory at the slow corner, clock pins apart
+proc memory_transition_report {file} {
+  set handle [open $file w]
+  foreach cell [get_cells -filter "ref_name =~ sky130_sram*"] {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] in {clk0 clk1}} continue
+      if {![llength [get_nets -quiet -of_objects $pin]]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    }
+    set line [format "memory input transition: %-24s worst %.3f ns at %s" [get_full_name $cell] $worst $worst_pin]
+    puts $line
+    puts $handle $line
+  }
+  close $handle
+}

@@ -1,0 +1,143 @@
+# Citrine-SRP clock trees
+
+# Split sinks into two halves of equal count across the longer side of their bounding box
+proc tree_halves {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# Split sinks into two, four or eight groups of equal count
+proc tree_groups {sinks count} {
+  if {$count ni {2 4 8}} { error "clock tree: a node splits in two, four or eight, not $count" }
+  set groups [list $sinks]
+  while {[llength $groups] < $count} {
+    set halves {}
+    foreach group $groups { lappend halves {*}[tree_halves $group] }
+    set groups $halves
+  }
+  return $groups
+}
+
+proc tree_centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Add one buffer of a group at its parent's centroid, driving a net to the group
+proc tree_buffer {name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tree_master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Half perimeter of the box around a group's sinks and its buffer's place, in um
+proc tree_span {sinks x y} {
+  set xs [concat [lmap sink $sinks {lindex $sink 1}] $x]
+  set ys [concat [lmap sink $sinks {lindex $sink 2}] $y]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [ord::dbu_to_microns $span]
+}
+
+proc tree_node {name sinks input_net x y branching} {
+  # Split a leaf whose sinks spread too far into two leaves on the same net
+  # A leaf of 14 registers spread over 975 um of wire had a 218 ps clock edge at tt (cts-trial-6).
+  if {![llength $branching] && [llength $sinks] > 1 && [tree_span $sinks $x $y] > $::clock_leaf_span} {
+    set index 0
+    foreach half [tree_halves $sinks] {
+      tree_node ${name}_$index $half $input_net $x $y {}
+      incr index
+    }
+    return
+  }
+  set net [tree_buffer $name $x $y $input_net]
+  lassign [tree_centroid $sinks] centre_x centre_y
+  if {![llength $branching]} {
+    foreach sink $sinks {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    return
+  }
+  lappend ::clock_tree_feeds($::clock_tree_name) [list $net $centre_x $centre_y [llength $branching]]
+  set index 0
+  foreach group [tree_groups $sinks [lindex $branching 0]] {
+    tree_node ${name}_$index $group $net $centre_x $centre_y [lrange $branching 1 end]
+    incr index
+  }
+}
+
+# Build a clock tree of one buffer master below a root net
+# Each level splits a group's sinks into two or four groups of equal count, cutting across the longer side at the
+# median. Every group's buffer stands at its parent group's centroid and drives one wire to its own group, where
+# its children's buffers stand, so that each net carries one wire and a few pins. Every sink then sees exactly one
+# buffer per level. The tree's buffers are legalized and fixed.
+proc build_clock_tree {root_net name branching} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  set ::clock_tree_name $name
+  set ::clock_tree_feeds($name) {}
+  lappend ::clock_tree_feeds($name) [list $root_net {*}[tree_centroid $sinks] [llength $branching]]
+  lassign [tree_centroid $sinks] centre_x centre_y
+  set index 0
+  foreach group [tree_groups $sinks [lindex $branching 0]] {
+    tree_node ${name}_$index $group $root_net $centre_x $centre_y [lrange $branching 1 end]
+    incr index
+  }
+  set leaves 1
+  foreach count $branching { set leaves [expr {$leaves * $count}] }
+  puts [format "clock tree %s: %d sinks on %d leaf buffers, %d levels, from (%.0f, %.0f) um" $name [llength $sinks] \
+    $leaves [llength $branching] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+
+  # Legalize and fix the tree
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+  }
+}
+
+# Hang a sink on the tree as a leaf of its own
+# The sink gets a leaf buffer beside the children of the nearest last-but-one group, so that it sees as many levels
+# as the registers around it.
+proc tree_leaf {name iterm} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach feed $::clock_tree_feeds($name) {
+    lassign $feed net x y height
+    if {$height != 1} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $x $y] }
+  }
+  lassign $best distance net x y
+  set buffer_name "[[$iterm getInst] getName].[[$iterm getMTerm] getName]_buffer"
+  set leaf_net [tree_buffer $buffer_name $x $y $net]
+  $iterm connect $leaf_net
+  puts [format "clock tree %s: %s on %s, %.0f um from its leaf buffer" $name [$iterm getName] [$net getName] \
+    [ord::dbu_to_microns $distance]]
+}

@@ -1,0 +1,125 @@
+cts-trial-6: clock trees of the flow's own, memory input buffers and a wire length limit
+========================================================================================
+
+tools/clock_tree_report.py failed clk_core (4.570 ns insertion, 0.914 ns skew) and scan_clk in
+shift (4.995 ns, 1.621 ns) on signoff-7's final database, against 3.5 ns and 0.6 ns with the SRAM
+clock pins. cts-trial-3 found the causes: the controller's four cells took 1.44 ns at ss, and the
+tree builder's binary H-tree put seven levels of clkbuf_16 between the controller and each
+register. This record tries three structures on signoff-7's placed database (commit 4210cec,
+the same netlist and placement as commit 785eaf8), each through the tree stage, judged with
+clock_tree_report at ss on placement estimates, and then through global routing. All runs used
+four threads.
+
+The controller
+--------------
+
+A mux2i_4 with a clkinv_16 after it in place of the mux2_4 and its clkbuf_16 was tried on the
+database (one trial, the placed cells swapped): 0.233 ns and 0.484 ns against 0.317 ns and
+0.397 ns, the same 0.71 ns, because the mux2i_4 gives the inverter a 0.71 ns edge. The clock gate
+and the mux are the fewest cells that keep the switch glitch-free, so the RTL is unchanged.
+
+What did pay is on the port side. The clk_core port buffer (0.29 ns) is gone: the port drives the
+controller's clock gate directly and the controller's ten registers through a clkbuf_4 of their
+own, so the port sees 32 fF and the gate 0.336 ns. scan_clk's port buffer drove both controllers,
+and its 1.4 mm wire to the front end put 0.70 ns on the core controller in shift (1.849 ns against
+1.140 ns in func). It now drives the front-end branch alone, and the core's scan gate takes the
+port directly.
+
+.. code-block:: text
+
+   clk_core (in)                          0.123   32 fF, the gate and the register buffer
+   u_func_gate.u_cell       dlclkp_4      0.336
+   u_clock_mux              mux2_4        0.315
+   u_clock_buffer           clkbuf_16     0.468   276 fF, the wire to the tree's first level
+                                          1.242   controller, against 1.439 in cts-trial-3
+
+Three structures
+----------------
+
+1. An inverter trunk to sixteen taps of equal register count, with the tree builder below each
+   tap. The builder moved each tap's driver to its registers (the trunk's last level then drove
+   431 fF, 0.81 ns), and once the trunk was fixed in place, the builder's depth below the taps
+   still varied from two to four buffers, within one tap too (CTS-0012/0013). Best: clk_core
+   3.817 ns, skew 0.893 ns. Not kept.
+2. A tree of the flow's own (flow/clock_tree.tcl): each level splits a group's registers into
+   groups of equal count at the median of the longer side, and each group's clkbuf_16 stands at
+   its parent's centroid and drives one wire to its group. Every register sees one buffer per
+   level. Memory clock pins get a leaf buffer each beside the nearest last-but-one group.
+3. The same with the scan_clk port buffer driving the front-end branch only (kept).
+
+.. code-block:: text
+
+   structure (core splits)            clk_fe         clk_core       scan_clk in shift
+   signoff-7's flow (routed, final)   3.277 / 0.262  4.570 / 0.914  4.995 / 1.621
+   1, builder below 16 taps           3.456 / 0.245  4.050 / 0.932  4.884 / 1.064
+   2, own tree 4 4 4 4                2.897 / 0.192  3.153 / 0.349  3.855 / 0.819
+   3, and scan_clk buffer to fe only  2.897 / 0.192  3.153 / 0.349  3.261 / 0.425
+
+   insertion / skew in ns, at ss, placement estimates except the first row
+
+Leaf size and clock edges
+-------------------------
+
+signoff's clocks check allows a 150 ps clock edge at tt at a register's clock pin. On placement
+estimates (met4 wire), leaves of about 26 registers broke it on 17 leaves, up to 259 ps, where a
+leaf's registers were spread along a macro edge. More, smaller leaves and a split of any leaf
+whose registers spread over more than the span limit:
+
+.. code-block:: text
+
+   core splits, span limit   leaves over 150 ps at tt (worst)   clk_core insertion / skew
+   4 4 4 4                   17 (0.259)                          3.153 / 0.349
+   4 4 4 8                    4 (0.218)                          3.213 / 0.398
+   4 4 8 4                    2 (0.182)                          3.230 / 0.390
+   4 4 8 4, 450 um            0 (0.115)                          3.294 / 0.454  (kept)
+   4 4 4 8, 300 um            0 (0.105)                          4.294 / 1.480
+
+A span limit of 300 um hung up to 87 split leaves on one net above them, which then arrived
+1 ns late; at 450 um four of the last-but-one nets carry up to 15 leaves (their own edges are
+not at clock pins). The kept tree's latest sink is u_pulse_list_0's clk1, 700 um from the
+nearest group. The front-end tree splits four ways at each of four levels.
+
+Memory inputs
+-------------
+
+Every address, data, mask and control pin of the eight memories now has a buf_4 beside it,
+kept from repair. 418 of the 444 buffers legalise within 30 um of their pin; the 26 on the faces
+of the pulse lists and the other memories that stand flush with the core edge land 73 to 424 um
+away and take a stronger buffer. Worst input transition per memory at ss, placement estimates:
+
+.. code-block:: text
+
+   memory           before (signoff-7's placement)   after, buf_8 far   after, buf_16 far (kept)
+   u_assoc_table    0.524 din0[6]                    0.094 addr1[0]     0.086 addr1[7]
+   u_modec_list     0.504 din0[31]                   0.094 addr1[0]     0.085 addr1[4]
+   u_modes_buf_0    0.498 din0[17]                   0.094 addr1[0]     0.085 addr1[7]
+   u_modes_buf_1    0.454 din0[4]                    0.094 addr1[0]     0.086 addr1[4]
+   u_pulse_list_0   0.477 din0[0]                    0.236 addr1[0]     0.169 addr1[1]
+   u_pulse_list_1   0.449 din0[30]                   0.236 addr1[0]     0.169 addr1[0]
+   u_track_alt      0.536 din0[10]                   0.097 addr1[1]     0.092 csb1
+   u_track_range    0.500 din0[13]                   0.095 addr1[1]     0.093 csb1
+
+The pulse lists' two address pins on their top faces, 424 um from any row, stay over the
+0.15 ns aim at 0.169 ns. The kept flow's tree stage (all changes, four threads): clk_fe 2.853 /
+0.189 ns, clk_core 3.264 / 0.454 ns, scan_clk in shift 3.297 / 0.454 ns, all within the limits;
+setup at ss +0.973 ns (clk_core) and +1.100 ns (clk_fe), hold at ff +0.060 and +0.054 ns; 87 hold
+buffers in func and 439 between the trees in shift.
+
+Global route
+------------
+
+Structure 3 with 26 registers a leaf, no memory buffers, through the flow's global-route stage
+(repair included), against signoff-7's own:
+
+.. code-block:: text
+
+                                        signoff-7 (4210cec)      structure 3
+   setup WNS at ss, clk_core / clk_fe   -0.009 / +0.022          -0.048 / +0.008
+   hold WNS at ff, clk_core / clk_fe    +0.054 / +0.060 (cts)    +0.054 / +0.099
+   shift hold buffers (two steps)       507 + 426                0 + 389
+   clk_core, GRT parasitics             -                        3.378 ns, skew 0.539 ns
+
+The worst setup path, u_tracker.held_last_range[0]_reg to u_tracker.state[2]_reg, was launched
+at 3.199 ns and captured at 2.686 ns: two neighbours on different first-level branches. The
+first-level branches' mean arrivals were 2.95 to 3.15 ns and the leaves' 2.88 to 3.38 ns, since
+the wires from a centroid to its groups differ in length. The ECO repairs misses of this size.
