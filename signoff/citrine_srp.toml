@@ -8,6 +8,18 @@ synth = "build/citrine_srp/synth/citrine_srp.v"
 odb = "build/citrine_srp/final/citrine_srp.odb"
 gds = "build/citrine_srp/final/citrine_srp.gds"
 
+# Tester budgets in shift, the specification's 10 ns in and out against scan_clk
+# The locked limits give no budget in shift, so these entries after their "*" entry add one.
+[[timing.port]]
+name = ["scan_fe_in*", "scan_core_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_fe_out*", "scan_core_out*", "host_*", "xmtr_*", "bus_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # modes, each with its own constraints
 [[mode]]
 name = "func"
