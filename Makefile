@@ -177,3 +177,4 @@ clean:
 power_sources: $(BUILD)/pdn/$(DESIGN).odb
 	openroad -python -no_splash -exit tools/power_sources.py $< signoff/$(DESIGN).power.toml
 include flow/signoff.mk
+include flow/handoff.mk

@@ -32,6 +32,8 @@ $(call own_run,clock_tree_report,python3 tools/clock_tree_report.py $(FINAL_DB) 
 $(call own_run,clock_tree_report_self_test,python3 tools/clock_tree_report.py $(FINAL_DB) $$(test -f $(FINAL_SPEF) && echo --spef $(FINAL_SPEF)) --before-tree $(BUILD)/place/placed.odb --self-test --work $(OWN)/clock_tree_report_self_test)
 $(call own_run,check_floorplan,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BUILD)/floorplan/$(DESIGN).odb)
 $(call own_run,check_floorplan_self_test,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BUILD)/floorplan/$(DESIGN).odb --self-test)
+$(call own_run,integration_check,python3 tools/integration_check.py --views $(HANDOFF) --work $(OWN)/integration_check)
+$(call own_run,integration_check_self_test,python3 tools/integration_check.py --views $(HANDOFF) --self-test --work $(OWN)/integration_check_self_test)
 endef
 
 # Print one line per run with the last line of its log, and fail if any run failed
@@ -45,14 +47,14 @@ own_summary = @echo "signoff_scripts: summary"; failed=0; \
   echo "signoff_scripts: $$failed of $$runs runs failed, logs in $(OWN)"; \
   test $$failed -eq 0
 
-signoff_scripts:
+signoff_scripts: views
 	@rm -rf $(OWN) && mkdir -p $(OWN)
 	$(own_scripts)
 	$(own_summary)
 
 # Sign-off of the final design, then the project's own scripts
 # SIGNOFF OPEN exits 0, so open items on the pending list do not fail the target.
-signoff: $(FINAL)/$(DESIGN).gds
+signoff: $(FINAL)/$(DESIGN).gds views
 	@rm -rf $(OWN) && mkdir -p $(OWN)
 	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS))
 	$(own_scripts)
