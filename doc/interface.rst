@@ -476,8 +476,8 @@ Mode     Content
 func     scan_mode and scan_en 0, port budgets (ADC input 4.2 ns, host
          5.0 ns, transmitter output 5.6 ns, bus 6.2 ns), crossings bounded
          with set_max_delay -ignore_clock_latency and false hold
-shift    scan_mode and scan_en 1, scan ports 10 ns in and out against
-         scan_clk, 1.2 ns setup uncertainty
+shift    scan_mode and scan_en 1, scan ports and functional outputs 10 ns
+         in and out against scan_clk, 1.2 ns setup uncertainty
 capture  scan_mode 1 and scan_en 0, port budgets as in func, paths within
          a domain at speed, crossings with the functional bounds
 =======  =============================================================
@@ -488,17 +488,19 @@ Hold uncertainty is 0.05 ns in every mode.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The Makefile builds the views from the routed database.
+``make views`` builds the views from the final database. The integration
+notes say how to read them.
 
 =======  =============================================================
 View     Content
 =======  =============================================================
-GDS      the layout, macros by reference to the PDK's SRAM views
+GDS      the layout with the kit's cell and SRAM layouts merged in
 LEF      the abstract with pins, supply straps and obstructions
-Liberty  a timing model at ss, tt and ff, for each mode
-netlist  the final gate-level Verilog with scan
-SPEF     parasitics extracted from the routed design
-SDC      one file for each of func, shift and capture
+Liberty  a timing model of functional mode at ss, tt and ff
+netlist  the final gate-level Verilog with scan, with and without
+         supply ports
+SPEF     parasitics extracted from the routed design at ss, tt and ff
+SDC      one flat file for each of func, shift and capture
 =======  =============================================================
 
 The SRAM macros have typical Liberty only, so timing through them in every

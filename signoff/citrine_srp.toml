@@ -33,6 +33,23 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Hand-off views, built by make views and copied into handoff/ by make views_commit
+[[rebuilt]]
+committed = "handoff/citrine_srp.lef"
+built = "build/citrine_srp/handoff/citrine_srp.lef"
+
+[[rebuilt]]
+committed = "handoff/citrine_srp.pins.csv"
+built = "build/citrine_srp/handoff/citrine_srp.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/citrine_srp/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/citrine_srp/handoff/*.sdc"
+
 # Memories
 # The layout was made with run-time copies of the kit's LEFs that give each input pin an antenna gate area. Timing
 # reads the kit's own typical Liberty, so its 0.04 ns input transition limit stays in view under timing.macro_pin.
