@@ -8,6 +8,18 @@ synth = "build/citrine_srp/synth/citrine_srp.v"
 odb = "build/citrine_srp/final/citrine_srp.odb"
 gds = "build/citrine_srp/final/citrine_srp.gds"
 
+# Tester budgets in shift, the specification's 10 ns in and out against scan_clk
+# The locked limits give no budget in shift, so these entries after their "*" entry add one.
+[[timing.port]]
+name = ["scan_fe_in*", "scan_core_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_fe_out*", "scan_core_out*", "host_*", "xmtr_*", "bus_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # modes, each with its own constraints
 [[mode]]
 name = "func"
@@ -20,6 +32,23 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Hand-off views, built by make views and copied into handoff/ by make views_commit
+[[rebuilt]]
+committed = "handoff/citrine_srp.lef"
+built = "build/citrine_srp/handoff/citrine_srp.lef"
+
+[[rebuilt]]
+committed = "handoff/citrine_srp.pins.csv"
+built = "build/citrine_srp/handoff/citrine_srp.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/citrine_srp/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/citrine_srp/handoff/*.sdc"
 
 # Memories
 # The layout was made with run-time copies of the kit's LEFs that give each input pin an antenna gate area. Timing
