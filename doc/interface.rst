@@ -459,7 +459,12 @@ Clocks and test
 
 clk_fe and clk_core are asynchronous to each other and must both run during
 either reset. scan_mode is static during a test. The tester must keep scan_en
-low whenever scan_mode changes and hold scan_clk low while scan_en changes. A
+low whenever scan_mode changes and hold scan_clk low while scan_en changes. It
+must also leave at least one scan_clk period (40 ns) between a scan_mode change
+and the next scan_en change, and between a scan_en change and the next scan_clk
+edge. scan_en reaches the clock muxes up to 14.8 ns and the last scan flop up to
+20.6 ns after its pin at ss, and a scan_en change that follows a scan_mode
+change within half a functional period can shorten a functional clock pulse. A
 capture pattern raises one of scan_trigger_fe and scan_trigger_core, and the
 chosen domain gets exactly two functional pulses.
 During shift, bus_out and the host outputs toggle with the chain data.

@@ -84,10 +84,10 @@ proc tree_node {name sinks input_net x y branching} {
 }
 
 # Build a clock tree of one buffer master below a root net
-# Each level splits a group's sinks into two or four groups of equal count, cutting across the longer side at the
-# median. Every group's buffer stands at its parent group's centroid and drives one wire to its own group, where
-# its children's buffers stand, so that each net carries one wire and a few pins. Every sink then sees exactly one
-# buffer per level. The tree's buffers are legalized and fixed.
+# Each level splits a group's sinks into two, four or eight groups of equal count, cutting across the longer side
+# at the median. Every group's buffer stands at its parent group's centroid and drives one wire to its own group,
+# where its children's buffers stand, so that each net carries one wire and a few pins. Every sink then sees
+# exactly one buffer per level. The tree's buffers are legalized and fixed.
 proc build_clock_tree {root_net name branching} {
   set block [ord::get_db_block]
   set sinks {}
@@ -120,9 +120,11 @@ proc build_clock_tree {root_net name branching} {
   }
 }
 
-# Hang a sink on the tree as a leaf of its own
-# The sink gets a leaf buffer beside the children of the nearest last-but-one group, so that it sees as many levels
-# as the registers around it.
+# Hang a sink on the tree on a branch of its own
+# A memory clock pin can stand 950 um from the nearest group. A branch buffer beside the last-but-one level's
+# buffers of the nearest group drives the long wire, and a leaf buffer at the pin drives the pin, so that the pin
+# sees as many levels as the registers and the long wire has a driver of its own. Hung on a leaf buffer at the
+# group, the clk1 pins saw 0.431 ns edges at ss (review finding R3-3).
 proc tree_leaf {name iterm} {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -130,14 +132,15 @@ proc tree_leaf {name iterm} {
   set best ""
   foreach feed $::clock_tree_feeds($name) {
     lassign $feed net x y height
-    if {$height != 1} continue
+    if {$height != 2} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $x $y] }
   }
   lassign $best distance net x y
   set buffer_name "[[$iterm getInst] getName].[[$iterm getMTerm] getName]_buffer"
-  set leaf_net [tree_buffer $buffer_name $x $y $net]
+  set branch_net [tree_buffer ${buffer_name}_branch $x $y $net]
+  set leaf_net [tree_buffer $buffer_name $pin_x $pin_y $branch_net]
   $iterm connect $leaf_net
-  puts [format "clock tree %s: %s on %s, %.0f um from its leaf buffer" $name [$iterm getName] [$net getName] \
+  puts [format "clock tree %s: %s on %s, %.0f um from its branch buffer" $name [$iterm getName] [$net getName] \
     [ord::dbu_to_microns $distance]]
 }

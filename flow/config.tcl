@@ -102,7 +102,9 @@ set hold_margin 0.05
 set clock_tree_master sky130_fd_sc_hd__clkbuf_16
 set clock_tree_branching {fe_tree {4 4 4 4} core_tree {4 4 8 4}}
 # Widest leaf, as the half perimeter of its registers and its buffer (um); a wider one is split in two
-set clock_leaf_span 450
+# At 450 um, a leaf of sweep address registers with a cluster 450 um away set clk_core's skew at 0.667 ns on
+# global-route parasitics (cts-trial-6, review finding R3-2).
+set clock_leaf_span 300
 # Setup repair after the tree, on placement estimates (ns)
 set cts_setup_margin 1.0
 # Longest wire that slew and load repair leaves unbuffered, from the tree stage on (um)

@@ -103,9 +103,9 @@ foreach inst [$block getInsts] {
     set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if {[llength $pin] != 1} { error "cts: memory pin [$inst getName]/[[$iterm getMTerm] getName] not found" }
     set name memory_input_buffer_$memory_input_count
-    insert_buffer -buffer_cell $memory_input_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    set_dont_touch [get_cells $name]
+    set buffer [insert_buffer -buffer_cell $memory_input_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
     incr memory_input_count
   }
 }
@@ -123,7 +123,9 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [ord::microns_to_dbu $memory_input_far_distance]} {
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $memory_input_far_buffer]
+    $inst setDoNotTouch 1
     incr far_inputs
   }
 }
