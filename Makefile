@@ -12,7 +12,7 @@ FLOW_SDC := $(filter-out constraints/shift.sdc constraints/capture.sdc,$(wildcar
 VIEWS := $(foreach m,$(SRAMS),$(BUILD)/views/$(m).lib $(BUILD)/views/$(m).lef)
 
 # ci, ci_function and ci_flow are listed below
-.PHONY: ci ci_function ci_flow all synth scan floorplan pdn place cts global_route detailed_route eco final cts_trial reports early check check_faults picture ci_flow clean FORCE
+.PHONY: ci ci_function ci_flow ci_place all synth scan floorplan pdn place cts global_route detailed_route eco final cts_trial reports early check check_faults picture ci_flow clean FORCE
 all: place
 
 # Stage settings: the common block of flow/config.tcl and the stage's own block
@@ -133,19 +133,27 @@ $(BUILD)/reports/congestion.rpt: $(BUILD)/reports/inputs.sha
 reports: $(BUILD)/reports/congestion.rpt
 
 # Floorplan and scan targets on the placed design
-CHECK := openroad -python -exit tools/check_floorplan.py $(BUILD)/place/placed.odb --floorplan $(BUILD)/floorplan/$(DESIGN).odb
-FAULTS := orientation channel pin_side bus_order utilization chain_length layers controller
-check: $(BUILD)/place/placed.odb
+# CI gives its own placement and report folder.
+PLACED ?= $(BUILD)/place/placed.odb
+CHECK_REPORTS ?= $(BUILD)/reports
+CHECK = openroad -python -exit tools/check_floorplan.py $(PLACED) --floorplan $(BUILD)/floorplan/$(DESIGN).odb
+check: $(PLACED)
 	$(CHECK)
 
 # Break each target in memory once and require the check to fail
-check_faults: $(BUILD)/place/placed.odb
-	@mkdir -p $(BUILD)/reports
-	@for fault in $(FAULTS); do \
-	  if $(CHECK) --fault $$fault > $(BUILD)/reports/fault_$$fault.txt 2>&1; then \
-	    echo "check_faults: $$fault passed unseen"; exit 1; \
-	  else echo "check_faults: $$fault caught"; fi; \
-	done
+# Each fault is a target of its own, so that make -j runs them side by side. A fault counts as caught only when
+# the check ran to its end and failed, since a crash says nothing about the target.
+FAULTS := orientation channel pin_side bus_order utilization chain_length layers controller
+FAULT_CHECKS := $(addprefix check_fault_,$(FAULTS))
+.PHONY: $(FAULT_CHECKS)
+check_faults: $(FAULT_CHECKS)
+$(FAULT_CHECKS): check_fault_%: $(PLACED)
+	@mkdir -p $(CHECK_REPORTS)
+	@if $(CHECK) --fault $* > $(CHECK_REPORTS)/fault_$*.txt 2>&1; then \
+	  echo "check_faults: $* passed unseen"; exit 1; \
+	elif ! grep -q '^check: [1-9][0-9]* failures' $(CHECK_REPORTS)/fault_$*.txt; then \
+	  echo "check_faults: $* did not run to its end, see $(CHECK_REPORTS)/fault_$*.txt"; exit 1; \
+	else echo "check_faults: $* caught"; fi
 
 # Layout picture
 $(BUILD)/reports/placed.png: $(BUILD)/place/placed.odb flow/picture.tcl flow/picture.py
@@ -154,21 +162,58 @@ $(BUILD)/reports/placed.png: $(BUILD)/place/placed.odb flow/picture.tcl flow/pic
 picture: $(BUILD)/reports/placed.png
 
 # Constraints and taps before routing
-early: $(BUILD)/place/placed.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/placed.odb --out build/so_early
+EARLY_OUT ?= build/so_early
+early: $(PLACED)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED) --out $(EARLY_OUT)
 
-# Continuous integration: the flow through placement, the floorplan check with its faults, and the early sign-off
+# Continuous integration
+# The function checks and the flow run side by side, each pinned to a core set of its own, since the sign-off run
+# starts as many simulations and proofs as its set has cores. The flow's OpenROAD runs take one thread a core of its
+# set. The eight cores of the two sets leave a shared machine the rest.
+CI_FUNCTION_CORES ?= 0-4
+CI_FLOW_CORES ?= 5-7
+CI_FLOW_THREADS = $(shell taskset -c $(CI_FLOW_CORES) nproc)
+CI_BUILD := $(BUILD)/ci
+CI_SETTINGS := PLACED=$(CI_BUILD)/place/placed.odb CHECK_REPORTS=$(CI_BUILD)/reports EARLY_OUT=build/signoff/ci_early
+
+# CI's placement: the place stage for wirelength and without its repairs, in a folder of its own
+$(CI_BUILD)/place/inputs.sha: $(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/stitch.tcl flow/timing_report.tcl flow/views.tcl rtl/citrine_pkg.sv $(FLOW_SDC) FORCE
+	$(call hash,Placement)
+$(CI_BUILD)/place/placed.odb: $(CI_BUILD)/place/inputs.sha
+	@test -n "$(CI_FLOW_THREADS)" || { echo "ci_place: no cores in CI_FLOW_CORES=$(CI_FLOW_CORES)"; exit 1; }
+	PLACE_MODE=ci PLACE_THREADS=$(CI_FLOW_THREADS) openroad -no_splash -threads $(CI_FLOW_THREADS) -exit -log $(CI_BUILD)/place/place.log flow/place.tcl
+ci_place: $(CI_BUILD)/place/placed.odb
+
+# The flow through global placement and scan stitching, the floorplan check with its faults, and the early sign-off
 # The place stage stops on an illegal placement or an unconnected supply, and the early run on an unconstrained
 # endpoint or a constraint that matches nothing.
-ci_flow: check check_faults early
+ci_flow:
+	taskset -c $(CI_FLOW_CORES) $(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) $(CI_SETTINGS) early check check_faults
 
 # Model self-test, bench, coverage and mutants under signoff
 ci_function:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	taskset -c $(CI_FUNCTION_CORES) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # The test command
-ci: ci_function ci_flow
+# The function checks and the flow up to the floorplan check run side by side, each line marked with its half. The
+# early sign-off comes last, alone on both sets, because it takes 8 minutes on the flow's three cores and 4 on eight.
+# It is left out when the placement failed, and the command fails if any part fails.
+ci: SHELL := /bin/bash
+ci:
+	@set -o pipefail; \
+	{ $(MAKE) --no-print-directory ci_function 2>&1 | sed -u 's/^/function: /'; } & function_job=$$!; \
+	{ taskset -c $(CI_FLOW_CORES) $(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) $(CI_SETTINGS) check check_faults 2>&1 | \
+	  sed -u 's/^/flow: /'; } & flow_job=$$!; \
+	wait $$function_job; function_status=$$?; \
+	wait $$flow_job; flow_status=$$?; \
+	early_status=skipped; \
+	if [ -f $(CI_BUILD)/place/placed.odb ]; then \
+	  taskset -c $(CI_FUNCTION_CORES),$(CI_FLOW_CORES) $(MAKE) --no-print-directory $(CI_SETTINGS) early 2>&1 | sed -u 's/^/early: /'; \
+	  early_status=$$?; \
+	fi; \
+	echo "ci: function checks exit $$function_status, flow exit $$flow_status, early sign-off exit $$early_status"; \
+	test $$function_status -eq 0 -a $$flow_status -eq 0 -a "$$early_status" = 0
 
 clean:
 	rm -rf $(BUILD)

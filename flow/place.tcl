@@ -4,8 +4,21 @@ source flow/config.tcl
 set view_corners {slow fast}
 source flow/views.tcl
 set place_dir $build_dir/place
+set grid_database $build_dir/pdn/$design.odb
+
+# Keep CI's placement apart from the stage's
+# With PLACE_MODE=ci (make ci_place) the stage places for wirelength, skips the repairs and the timing report, runs
+# PLACE_THREADS threads and writes its database and reports under ci/, so that CI never replaces what the full flow
+# reads.
+set ci_mode [expr {[info exists ::env(PLACE_MODE)] && $::env(PLACE_MODE) eq "ci"}]
+if {$ci_mode} {
+  set build_dir $build_dir/ci
+  set place_dir $build_dir/place
+  set threads $::env(PLACE_THREADS)
+}
+
 file mkdir $place_dir $build_dir/reports
-read_db $build_dir/pdn/$design.odb
+read_db $grid_database
 read_sdc constraints/func.sdc
 set_thread_count $threads
 
@@ -55,8 +68,14 @@ foreach {module side depth} $placement_fences {
 }
 
 # Global placement
+# CI places for wirelength alone. The timing-driven passes spend about 15 of the stage's 20 minutes in their
+# single-threaded repair, and none of CI's checks reads timing.
 set start [clock seconds]
-global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+if {$ci_mode} {
+  global_placement -density $place_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+}
 puts "place: global placement [expr {[clock seconds] - $start}] s"
 
 write_db $place_dir/global.odb
@@ -72,21 +91,26 @@ repair_tie_fanout -separation 5 $tie_library/$tie_cell/HI
 source flow/stitch.tcl
 
 # Repair slew, capacitance and fanout
-estimate_parasitics -placement
-set start [clock seconds]
-repair_design -slew_margin 10 -cap_margin 10
-puts "place: repair_design [expr {[clock seconds] - $start}] s"
+# CI skips every repair: its checks read the chains, the legal placement, the supply and the constraints.
+if {!$ci_mode} {
+  estimate_parasitics -placement
+  set start [clock seconds]
+  repair_design -slew_margin 10 -cap_margin 10
+  puts "place: repair_design [expr {[clock seconds] - $start}] s"
+}
 
 # Legalize
 detailed_placement
 estimate_parasitics -placement
 
 # Repair setup at the slow corner and hold at the fast one
-set start [clock seconds]
-repair_timing -setup -setup_margin $estimate_setup_margin -max_passes $estimate_repair_passes -repair_tns 50
-repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-puts "place: repair_timing [expr {[clock seconds] - $start}] s"
-detailed_placement
+if {!$ci_mode} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin $estimate_setup_margin -max_passes $estimate_repair_passes -repair_tns 50
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+  puts "place: repair_timing [expr {[clock seconds] - $start}] s"
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -96,7 +120,9 @@ foreach net {vccd1 vssd1} {
 }
 
 # Report slack per clock
-source flow/timing_report.tcl
-timing_report $build_dir/reports/place_timing.txt
+if {!$ci_mode} {
+  source flow/timing_report.tcl
+  timing_report $build_dir/reports/place_timing.txt
+}
 
 write_db $place_dir/placed.odb
