@@ -168,10 +168,12 @@ early: $(PLACED)
 
 # Continuous integration
 # The function checks and the flow run side by side, each pinned to a core set of its own, since the sign-off run
-# starts as many simulations and proofs as its set has cores. The flow's OpenROAD runs take one thread a core of its
-# set. The eight cores of the two sets leave a shared machine the rest.
+# would otherwise start as many simulations and proofs as the machine has cores. The sign-off run is given one job,
+# and the flow's OpenROAD runs one thread, for each core of its set. The eight cores of the two sets leave a shared
+# machine the rest.
 CI_FUNCTION_CORES ?= 0-4
 CI_FLOW_CORES ?= 5-7
+CI_FUNCTION_JOBS = $(shell taskset -c $(CI_FUNCTION_CORES) nproc)
 CI_FLOW_THREADS = $(shell taskset -c $(CI_FLOW_CORES) nproc)
 CI_BUILD := $(BUILD)/ci
 CI_SETTINGS := PLACED=$(CI_BUILD)/place/placed.odb CHECK_REPORTS=$(CI_BUILD)/reports EARLY_OUT=build/signoff/ci_early
@@ -193,7 +195,7 @@ ci_flow:
 # Model self-test, bench, coverage and mutants under signoff
 ci_function:
 	python3 -m pytest -q model/test_model.py
-	taskset -c $(CI_FUNCTION_CORES) signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	taskset -c $(CI_FUNCTION_CORES) signoff run signoff/$(DESIGN).toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # The test command
 # The function checks and the flow up to the floorplan check run side by side, each line marked with its half. The
