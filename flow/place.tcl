@@ -68,8 +68,8 @@ foreach {module side depth} $placement_fences {
 }
 
 # Global placement
-# CI places for wirelength alone. The timing-driven passes spend about 15 of the stage's 20 minutes in their
-# single-threaded repair, and none of CI's checks reads timing.
+# CI places for wirelength alone. The timing-driven passes take about 17 of global placement's 20 minutes, mostly
+# on one thread, and none of CI's checks reads timing.
 set start [clock seconds]
 if {$ci_mode} {
   global_placement -density $place_density -pad_left 1 -pad_right 1
