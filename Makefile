@@ -199,7 +199,7 @@ ci_function:
 
 # The test command
 # The function checks and the flow up to the floorplan check run side by side, each line marked with its half. The
-# early sign-off comes last, alone on both sets, because it takes 8 minutes on the flow's three cores and 4 on eight.
+# early sign-off comes last, alone on both sets, because it takes 8 minutes on the flow's three cores and 3.5 on eight.
 # It is left out when the placement failed, and the command fails if any part fails.
 ci: SHELL := /bin/bash
 ci:
