@@ -9,7 +9,9 @@ errors, overflows and mode changes, and one recomputed the budgets against the
 macro LEFs and the slow-corner Liberty. They worked by reading and ran nothing.
 A second review of the refined design found five more cases. The plan was fixed
 as each row says, and the specification and the interface document describe
-the fixed design.
+the fixed design. A third review read the flow's own clock trees (runs/cts-trial-6.rst)
+before they were committed, with timing runs and the project's scripts on the
+trial's databases, and found five cases, rows R3.
 
 Rows R1 are from the first review and rows R2 from the second. Bench runs are
 named by their plusargs. All twelve bench runs pass on the RTL, which is not
@@ -196,6 +198,69 @@ updated as they run.
        alone and together, swept over a pulse transfer and a configuration
        handshake), the crossing check of the sign-off run
      - bench runs pass on the RTL, crossing check planned
+   * - R3-1
+     - Each leaf buffer of the flow's own clock tree stands at its parent
+       group's centroid and drives a wire across its group. With leaves of
+       about 26 registers, 1,092 register clock pins of clk_core had edges
+       over the 150 ps allowed at tt on the first global routes, up to
+       312 ps.
+     - serious
+     - Leaves of about 13 registers (the core tree splits 4, 4, 8 and 4
+       ways) and a split of any leaf wider than 300 um of half perimeter.
+       Buffers at the leaves' own centroids were tried and not kept: the
+       wires moved to the nets above, and skew rose to 0.595 ns.
+     - the sign-off clocks check at tt, tools/clock_tree_report
+     - open: the routed variant with 26-register leaves failed sign-off's
+       clocks check at tt (960 of 9,902 pins, up to 319 ps, cts-trial-6); the
+       kept tree passes on placement estimates (at most 106 ps) and has not
+       been routed
+   * - R3-2
+     - A split into groups of equal count puts registers that stand apart
+       into one leaf with a distant cluster (sweep address registers with
+       host link registers 450 um away). A detour of that leaf's net on a
+       second global route made clk_core's skew 0.626 ns and the leaf's
+       clock edge 0.805 ns at ss.
+     - serious
+     - A leaf wider than 300 um is split in two on the same net.
+     - tools/clock_tree_report on the routed database, the sign-off clocks
+       and electrical checks
+     - open: clk_core's skew 0.442 ns at the tree stage of the kept tree;
+       not yet routed
+   * - R3-3
+     - Each memory clock pin's leaf buffer stood at the nearest group and
+       drove up to 951 um of wire alone to the pin, so the clk1 pins saw
+       edges up to 0.431 ns at ss against 0.5 ns.
+     - minor
+     - A branch buffer at the group drives the long wire to a leaf buffer at
+       the pin, so the pin keeps the registers' number of levels. Six of the
+       eight clk1 pins belong to read ports that nothing uses and stay on the
+       tree, since the macros need a clock on every port.
+     - the sign-off electrical check, tools/clock_tree_report
+     - open: not yet routed; at the tree stage the memory pins arrive
+       inside the registers' range (cts-trial-6)
+   * - R3-4
+     - The functional clock gate takes scan_mode from the pin, and case
+       analysis in every mode leaves that path untimed, so a scan_mode change
+       inside the gate's 0.144 ns window around a functional edge gives a
+       runt pulse, about a 1% chance per change.
+     - minor
+     - None in this design, whose RTL is frozen and which predates the
+       finding. scan_mode is static during a test, and each domain is reset
+       after a test (doc/interface.rst), so a runt at entry or exit reaches
+       no state that outlives the test.
+     - not covered: a zero-delay netlist simulation cannot show it
+     - open
+   * - R3-5
+     - The tester rules carried no times. scan_en reaches the clock muxes
+       13.4 to 14.8 ns after its pin at ss, and a scan_en change within
+       half a functional period of a scan_mode change cuts a clk_core
+       pulse to 2.0 ns.
+     - minor
+     - The interface document now asks for at least one scan_clk period
+       between a scan_mode change and a scan_en change, and between a
+       scan_en change and the next scan_clk edge.
+     - doc/interface.rst, no run
+     - fixed in the document
 
 The other bench runs check normal operation rather than a finding:
 test=workload (sustained traffic, FIGURE assoc_cycles_per_reply and the

@@ -466,7 +466,9 @@ edge. scan_en reaches the clock muxes up to 14.8 ns and the last scan flop up to
 20.6 ns after its pin at ss, and a scan_en change that follows a scan_mode
 change within half a functional period can shorten a functional clock pulse. A
 capture pattern raises one of scan_trigger_fe and scan_trigger_core, and the
-chosen domain gets exactly two functional pulses.
+chosen domain gets exactly two functional pulses. The flops hold test data
+after a test, so both resets must be asserted after scan_mode falls and before
+functional operation.
 During shift, bus_out and the host outputs toggle with the chain data.
 
 Constraints by mode

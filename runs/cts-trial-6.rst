@@ -123,3 +123,38 @@ The worst setup path, u_tracker.held_last_range[0]_reg to u_tracker.state[2]_reg
 at 3.199 ns and captured at 2.686 ns: two neighbours on different first-level branches. The
 first-level branches' mean arrivals were 2.95 to 3.15 ns and the leaves' 2.88 to 3.38 ns, since
 the wires from a centroid to its groups differ in length. The ECO repairs misses of this size.
+
+Routed, with leaves of 26 registers
+-----------------------------------
+
+An earlier variant (core splits 4, 4, 4, 4, memory leaves at the group, the memory input buffers
+with buf_8 on the far pins, commit a89436e otherwise) went through the flow's detailed route on
+six threads (0 router violations, 20 antenna pins left to the ECO). tools/clock_tree_report on
+the routed wires, extracted with the kit's rules:
+
+.. code-block:: text
+
+   clk_fe              2.784 ns, skew 0.162 ns
+   clk_core            3.376 ns, skew 0.635 ns (u_modec_list.u_macro/clk0 at 2.741 to
+                       u_reset_sync_core.release_stage[1]_reg at 3.376; registers 2.804 to 3.376)
+   scan_clk in shift   3.406 ns, skew 0.635 ns
+
+Insertion met 3.5 ns on every clock, and skew missed by 0.035 ns, set by the registers' own
+spread of 0.572 ns and a memory pin 0.06 ns before the earliest register. `signoff run --only
+electrical,clocks` on that routed database (before any ECO):
+
+.. code-block:: text
+
+   electrical port_buffers      pass  0 ports meet logic with no buffer or pad between
+   clocks tree/func             pass  9918 clock pins
+   clocks port_skew (all)       pass  clk_core 0.157 ns at ss, clk_fe 0.048, scan_clk 0.437 of 1.2
+   clocks slew/func/tt          fail  318.71 ps (at most 150), u_association.range_sweep_track[1]_reg/CLK;
+                                      960 of 9902 pins over
+   electrical slew/func/ss      fail  870 pins over (before the ECO), worst 1.343 ns
+
+So the unbuffered clk_core port passes sign-off's port rule, and the leaves of 26 registers broke
+the clock-edge limit at tt, as the review found on the global routes (R3-1). The kept tree's
+smaller leaves and span limit answer it; it has not been routed. Worst memory input transition
+on these routes at ss (the ECO's extraction): 0.091 to 0.108 ns on six memories and 0.446 and
+0.432 ns on the pulse lists' port-1 pins on their faces flush with the core's top and bottom
+edges, whose buf_8 stands 424 um away.

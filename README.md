@@ -21,28 +21,26 @@ met5 straps in gray, written by flow/routed_picture.py from the GDS.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has been run end to end from a clean
-checkout four times: signoff-2 (commit 7fd85af), signoff-3 (ce9c84c), signoff-5 (67ab038)
-and signoff-7 (4210cec), each building the GDS from the RTL, giving a full `signoff` verdict
-in all three modes at ss, tt and ff and running the project's own scripts on the final
-netlist. signoff-7's verdict is SIGNOFF FAIL: 26 checks pass, electrical is open under its
-pending rows, and antenna fails because the rows it ran with (signoff-6's) had none for its
-three antenna nets. signoff/pending now lists exactly signoff-7's misses with their figures,
-and with it `signoff run --only antenna,electrical` on the same build gave OPEN and OPEN
-(runs/signoff-7.rst). Setup and hold are met in every mode and corner (worst +0.124 ns and
-+0.031 ns); the misses are 39 pins over the 0.5 ns transition limit at ss and 3 antenna nets.
-The project's own clock script fails insertion and skew on clk_core and scan_clk.
+The design is **not signed off**. The last clean `make signoff` of the whole flow is signoff-7
+(commit 4210cec): SIGNOFF FAIL, 26 checks pass, with 39 slew pins at ss and 3 antenna nets as its
+misses (now the rows of signoff/pending), setup and hold met in every mode and corner, and the
+project's clock script failing insertion and skew. A clean run of commit 785eaf8 (the two-round
+ECO and the tree changes of e485e4d) was started in this period and had not reached sign-off when
+these figures were written.
 
-After signoff-7 the flow changed (commits 9629517 and e485e4d): the ECO runs two rounds, each
-on its own extraction (eco-trial-1, over signoff-4's routes: slew at ss 34 pins to 3, no
-antenna net, one memory load over its limit, since answered by a lower threshold), and the
-clock trees hang the memory clock pins at the tree's full depth and delay the front-end scan
-clock in shift (cts-trial-5: on the routed wires of signoff-7's placement, skew 0.914 to
-0.579 ns on clk_core and 1.621 to 0.579 ns on scan_clk in shift). No clean-checkout run of
-these changes has been made, so the pending rows are those of commit 4210cec's flow.
-The RTL is frozen at commit f79425a (runs/freeze.rst). Figures name the run (its record is in
-runs/) and the commit it was built from; the table's figures are signoff-7's unless a row
-says otherwise.
+Since then the flow builds its own clock trees (runs/cts-trial-6.rst): equal-count splits with
+one clkbuf_16 a group, memory clock pins on branches of their own, clk_core unbuffered and
+scan_clk's port buffer on the front-end branch only. On signoff-7's placement the tree stage gives
+clk_core 3.253 ns insertion and 0.442 ns skew, and scan_clk in shift 3.285 / 0.442 ns, against
+4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7; an earlier variant, routed, met 3.5 ns on every
+clock (clk_core 3.376 ns) and missed skew by 0.035 ns and the 150 ps clock edge at tt on 960 pins,
+which the kept variant's smaller leaves answer. Every memory input is driven by a buffer at its pin
+(0.09 to 0.11 ns at ss routed, against 0.45 to 0.54 ns; the pulse lists' four pins on the core edge
+stay at 0.43 to 0.45 ns), repair buffers wires over 500 um, and the ECO's last routes are extracted
+and checked. The hand-off views are built by `make views` and checked by tools/integration_check.py
+(doc/integration.rst), and CI takes about 20 minutes. None of these has been through a clean
+`make signoff`; that run is the next step. The RTL is frozen at commit f79425a (runs/freeze.rst).
+Figures name the run (its record is in runs/) and the commit it was built from.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -53,6 +51,7 @@ says otherwise.
 | Cells after synthesis | ceiling 74,000 (37,000 planned) | 58,588 at 8 comparators (58,596 and 478,391 um2 in synth-2) | signoff-7, 4210cec |
 | Starting utilization, cells and macros | 45% | 45.1% | freeze, route-4 |
 | Outline, north-south to east-west | 1.3 | 1.299 (core 1,962.4 x 2,548.6 um, die 1,982.9 x 2,571.8 um) | freeze, route-4 |
+| Die area (the outline goal) | at most 5,100,000 um2 | 5,099,600 um2; the die and core boxes are fixed numbers in flow/config.tcl | signoff-7's build under `signoff run --only lock,goals`, 785eaf8 |
 | Scan chains | at most 300 flops, one domain each | clk_fe 12 of at most 259, clk_core 24 of at most 283 | place-8, 783863e |
 | Placed setup WNS at ss (clk_fe, clk_core) | -0.52, -0.625 ns or better | +1.021, +0.794 ns | place-8, 783863e |
 | Setup WNS at ss after the clock trees (clk_fe, clk_core) | 0 | +0.996, +0.995 ns | cts-3, 783863e |
@@ -65,8 +64,8 @@ says otherwise.
 | Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1 | signoff-7, 4210cec |
 | Transition and load limits | none over | **39 pins over 0.5 ns at ss** (worst 0.600 ns), none at tt; no memory output over 27.56 fF; eco-trial-1 (two ECO rounds over signoff-4's routes): 3 pins (0.511 ns) and one memory output at 31.39 fF | signoff-7, 4210cec |
 | Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (clock edges at tt at most 130.7 ps) | signoff-7, 4210cec |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.277, **4.570, 4.995 ns**; commit 9629517 routed (before its ECO): 3.290, **4.551, 4.952 ns** (cts-trial-5; where it goes: cts-trial-3, cts-trial-4) | signoff-7, 4210cec, tools/clock_tree_report.py |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | 0.262, **0.914, 1.621 ns**; commit 9629517 routed (before its ECO): 0.274, 0.579, 0.579 ns (cts-trial-5) | signoff-7, 4210cec, tools/clock_tree_report.py |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; tree of the flow's own, tree stage: 2.853, 3.253, 3.285 ns; an earlier variant routed: 2.784, 3.376, 3.406 ns | signoff-7, 4210cec; cts-trial-6, b907f31 and a89436e |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | signoff-7: 0.262, **0.914, 1.621 ns**; tree stage: 0.189, 0.442, 0.442 ns; the earlier variant routed: 0.162, **0.635, 0.635 ns** | signoff-7, 4210cec; cts-trial-6, b907f31 and a89436e |
 | Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-7, 4210cec |
 | IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.1 mW | signoff-7, 4210cec |
 | Power on the workload | | 155.1 mW (clock network 40.6 mW, memories 67.4 mW); the power check passes | signoff-7, 4210cec |
@@ -75,6 +74,9 @@ says otherwise.
 | Scan shift, four-state reset, controller and voter netlist simulations; floorplan, scan and layer targets | pass | all pass on the final netlist, with their self-tests (check_floorplan's controller cells too, which failed in signoff-5) | signoff-7, 4210cec |
 | Cells and cell area in the final layout | | 79,380 placed cells, 736,769 um2 (signoff's count), utilization 50.1% | signoff-7, 4210cec |
 | Full `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (signoff-7, 4210cec): 26 checks pass, electrical open, antenna failed with no row under its 3 nets; on the same build with its own misses as the committed rows, `signoff run --only antenna,electrical`: **OPEN, OPEN** | signoff-7 |
+| Memory input transition at ss (worst per memory) | 0.15 ns aimed (0.5 ns in the SDC) | 0.091 to 0.108 ns on six memories, 0.432 and 0.446 ns on the pulse lists' pins at the core edge (routed, a89436e); signoff-7's placement 0.449 to 0.536 ns | cts-trial-6 |
+| CI on a fresh clone | 20 minutes aimed | 19:50 (44:12 before) | ci-time-1, 5ae733a |
+| CI's placement against the clean run's, same commit | equal | equal: instances, places, HPWL 2,857,440.3 um, slack | repeat-1, 785eaf8 |
 
 ### Closed
 
@@ -100,7 +102,8 @@ says otherwise.
   all three modes at ss, tt and ff and the own scripts (signoff-2, signoff-3, signoff-5 and
   signoff-7; signoff-7 took 3 hours 13 minutes to GDS and 65 minutes of sign-off at 8 threads),
   and every miss of the last one (signoff-7) stands in signoff/pending with its figure.
-- Repairs ahead of detailed routing (signoff-3): a clkbuf_16 at each clock port, shift hold
+- Repairs ahead of detailed routing (signoff-3): a clkbuf_16 at each clock port (since cts-trial-6
+  at clk_fe and on scan_clk's front-end branch only), shift hold
   between the two trees at a 0.3 ns wider margin (flow/cts_shift_trees.tcl), slew and load
   on global-route parasitics read back from SPEF in three rounds, and antenna repair on the
   global routes with one round after detailed routing. Against signoff-2: antennas 927 to 7
@@ -120,9 +123,9 @@ says otherwise.
   sorted by flow/alias_buffers.py (two runs in a row gave identical files; before it, signoff-4's
   and signoff-5's netlists held the same cells under different buffer names, and their
   placements differed).
-- Clock trees: registers that the tree builder left on the nets feeding the leaf buffers sit
-  behind a leaf buffer of their own (4 below fe_clk, 30 below core_clk), and every item of
-  signoff's clocks check passes (signoff-4).
+- Clock trees up to signoff-7: registers that the tree builder left on the nets feeding the leaf
+  buffers sat behind a leaf buffer of their own, and every item of signoff's clocks check passed
+  (signoff-4). The flow has built its own trees since cts-trial-6.
 - Clock controllers' placement: repair_design had resized controller cells in place and left
   them unfixed (check_floorplan failed on signoff-3); global route and the ECO fix them again
   after each legalisation, and the ECO once more after its antenna repair (signoff-5 failed
@@ -139,45 +142,51 @@ says otherwise.
   four-state reset, controller and voter netlist simulations, clock skew and insertion,
   floorplan and scan targets.
 
+- The outline is fixed: the floorplan takes the freeze's die and core boxes as numbers, and the
+  lock's die-area goal passes (5,099,600 um2 against 5,100,000).
+- CI's placement of a commit equals the clean run's placement of the same commit at 8 threads
+  (repeat-1), and CI takes about 20 minutes: the function checks and the flow run side by side,
+  and CI places in a wirelength-driven mode of its own (ci-time-1).
+- Hand-off views: `make views` builds the GDS, the netlists with and without supplies, an abstract
+  LEF, Liberty models at ss, tt and ff, SPEF, the SDC of each mode and the pin order;
+  tools/integration_check.py reads them as the chip will and passed on signoff-7's views, and its
+  self-test caught four planted faults (doc/integration.rst).
+
 ### Open
 
-- **Flow changed after the last clean run**: signoff-7 is a clean run of commit 4210cec. The
-  two-round ECO and the clock-tree changes of commits 9629517 and e485e4d have been through
-  eco-trial-1 (the ECO over signoff-4's routes, judged by `signoff run --only
-  antenna,electrical,slack`) and cts-trial-5 (the tree stage to detailed routing on
-  signoff-7's placement), not through a clean `make signoff`; the ECO's memory threshold of
-  16 fF has not been through any run. The pending rows are signoff-7's, so a run of the
-  current flow is expected to move them. A clean run now takes about 4 hours 20 minutes at
-  8 threads with the second ECO round (signoff-7: 3 hours 20 minutes to sign-off's end, and
-  20 minutes of own scripts).
-- **Sign-off misses** (signoff/pending, signoff-7): 39 pins over the 0.5 ns transition limit
-  at ss in each mode, worst ``u_tracker.gate_2544/B`` and its antenna diode at 0.600 ns; 3
-  antenna nets, two of them on met4 at ``u_pulse_list_1.u_macro`` address pins (ratios
-  22,233 and 20,962 against 11,320 and 7,495) and one on met1 at a register (515 against
-  400), which the ECO's second and third antenna rounds left as they were. eco-trial-1's two
-  rounds left 3 slew pins (0.511 ns), no antenna net, and one memory output,
-  ``u_track_range.u_macro/dout1[1]``, at 31.39 fF against 27.56 fF: its route to a buffer
-  45 um away grew from 15.6 to 28.6 fF of wire when the second round routed every net again.
-  The threshold at which the ECO buffers a memory output is now 16 fF, not 22; a route that
-  moves as far on a net under it would still go unseen, since the last round's routes are
-  not extracted by the flow.
-- **Verdict with the new pending list measured in part**: with signoff-7's misses as rows,
-  `signoff run --only antenna,electrical` gave OPEN, OPEN on signoff-7's build; the other 26
-  checks passed in signoff-7 itself with no row under them. A full run with the committed list
-  has not been made.
-- **Clock trees** (review finding 11): tools/clock_tree_report.py on signoff-7's final
-  database fails insertion on clk_core (4.570 ns) and scan_clk in shift (4.995 ns) against
-  3.5 ns, and skew on clk_core (0.914 ns) and scan_clk (1.621 ns) against 0.6 ns; clk_fe
-  passes (3.277 ns, 0.262 ns). The skews came from one memory clock pin hung a level above
-  the leaves and from the front-end tree arriving about 1.2 ns before the core tree in
-  shift; with both changed (cts-trial-5), the routed database of signoff-7's placement read
-  0.579 ns on both, 0.021 ns inside the limit before any ECO. Insertion is set by the
-  controller (1.41 ns at ss against 0.6 planned) and a binary H-tree of seven clkbuf_16
-  levels over about 2.6 mm of wire from the east-edge controller; leaf clusters and the
-  builder's buffer distance did not shorten it (cts-trial-3, cts-trial-4). A trunk of the
-  flow's own to a few taps, and no port buffer on clk_core, have not been tried. In the same
-  restart, setup on global-route parasitics came out 0.052 ns worse on its worst path, cause
-  not read.
+- **No clean run of the current flow**: the clock trees, memory input buffers, wire length limit,
+  last-route check, views and integration check, and CI's placement mode (commits a89436e to the
+  last) have been through trial stages only (cts-trial-6, ci-time-1). A clean `make signoff` now
+  takes about 4 hours 40 minutes at 8 threads (the two-round ECO and `make views` added to
+  signoff-7's 3 hours 20 minutes and 20 minutes of own scripts). The clean run of 785eaf8 started
+  in this period had reached its ECO when these figures were written.
+- **Sign-off misses** (signoff/pending, signoff-7): 39 pins over the 0.5 ns transition limit at ss,
+  worst ``u_tracker.gate_2544/B`` at 0.600 ns on an ECO buffer's net with a load 650 um from the
+  others, and 3 antenna nets, two on met4 at ``u_pulse_list_1.u_macro`` address pins. Both causes
+  have a change in the flow (repair_design's 500 um wire limit, a buffer at every memory input),
+  not yet seen through the ECO. The pending rows are signoff-7's, so the next clean run will move
+  them.
+- **Clock trees** (review finding 11, rows R3 of doc/design_review.rst): the routed variant of
+  cts-trial-6 met insertion on every clock but missed skew on clk_core and scan_clk by 0.035 ns and
+  the 150 ps clock edge at tt on 960 register pins. The kept variant (leaves of about 13 registers,
+  wide leaves split, memory pins on branches) passes on the tree stage and has not been routed. The
+  registers' spread after routing (0.572 ns in the routed variant) comes from the differing wire
+  lengths between the tree's levels; a balancing step has been tried once at the tree stage (0.595
+  ns, not kept).
+- **Memory input transitions**: the pulse lists' four port-1 pins on the faces flush with the core
+  edge have no row within 424 um, so their buffers drive long wires (0.43 to 0.45 ns routed with
+  buf_8; buf_16 is now used, not yet routed) against the 0.15 ns aimed. The memories' timing there
+  rests on extrapolation of their typical tables (doc/specification.rst, Memories).
+- **Committed views are signoff-7's**: `signoff`'s rebuilt check holds handoff/ equal to the views
+  that a run builds, so a run of a changed flow fails it until its views are committed with
+  `make views_commit`. The release views come from the release run.
+- **Review findings R3-4 and R3-5**: the functional clock gate's enable takes scan_mode untimed
+  from the pin (a runt is possible at a test-mode change, minor, RTL frozen), and scan_en's 20.6 ns
+  spread is bounded only by the tester rules now in doc/interface.rst.
+- **Port budgets in shift**: the scan data ports and the strobed outputs are timed against
+  scan_clk with the project's own 10 ns budget ([[timing.port]] entries with modes = ["shift"]);
+  the functional inputs in shift keep a 30 ns set_max_delay bound, since a port delay there fails
+  hold at unused inputs. The locked limits give no budget in shift.
 - **Runs differ from restarted stages**: signoff-2 rebuilt signoff-1's flow from a clean
   checkout and its figures moved slightly (927 against 929 antenna nets, 1,942 against 2,104
   slew pins), since signoff-1's stages had been restarted by hand (runs/signoff-2.rst).
@@ -188,13 +197,6 @@ says otherwise.
   runs/mutants-3.rst gives the reason for each. The test that catches the framer mutant
   measures the scan period against the bench's own 300-cycle allowance, not a specified
   figure (runs/mutants-2.rst).
-- **Port budgets in shift**: the locked limits give no budget in shift, nor for the scan
-  data ports in any mode; those ports are bounded by set_max_delay and set_min_delay.
-- **Repeatability**: two placements of commit 17a04e1 at 8 threads gave clk_core
-  +0.453 ns and +0.915 ns at ss (place-7 and the CI run of ci_flow). One cause was found:
-  synthesis named insbuf's alias buffers differently from run to run (fixed in 56e2fb6; signoff-7
-  was the first clean run with it). Whether placement and the later stages now repeat exactly
-  has not been seen: no two runs of one commit have been compared since.
 - **Timing margins in the flow**: ahead of the ECO the flow times on estimates and on
   global-route parasitics from one RC model; the ECO extracts the routed wires for each
   corner with the kit's rules (its setup at ss before repair was within 2 ps of sign-off's on
@@ -207,8 +209,6 @@ says otherwise.
 - The tracker's scan range adder is mapped as a ripple chain of about 30 cells; ABC's
   own delay estimate leaves it off the critical path at any delay target tried
   (runs/route-3.rst).
-- CI takes 40 to 55 minutes against an aim of 20 (40 minutes on a clean clone of e485e4d).
-- Not started: the hand-off views.
 
 ## Using the repository
 
@@ -224,7 +224,8 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, every net routed again on its global routes, antennas and fill), and the final database, netlist, DEF and GDS |
 | `make signoff` | the GDS, a full `signoff run` and the project's own scripts on the final results (`make signoff_scripts` runs the scripts alone; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
-| `make cts_trial` | the trial clock tree against the insertion budget |
+| `make views`, `make views_commit` | the hand-off views from the final database, and the copy of the committed ones into handoff/ |
+| `make ci_place` | CI's wirelength-driven placement, under build/citrine_srp/ci |
 | `make reports` | placed timing per clock at ss and ff, bus legs, SRAM pin transitions, global-route overflow |
 | `make check`, `make check_faults` | the floorplan and scan targets, and the same check on deliberately broken inputs |
 | `make picture` | the layout picture |
