@@ -93,7 +93,7 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/clock_balance.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree|Global route|Detailed route|ECO)
 # Each round extracts the last one's routes and repairs on them; the number of rounds is eco_rounds in config.tcl.
 # The last round's routes are extracted once more and checked.

@@ -172,6 +172,14 @@ set eco_rounds 2
 # larger nets of signoff-6's routes (1.41 over all sampled nets, 1.58 over those above 50 fF)
 set eco_wire_resistance 8.929e-04
 set eco_wire_capacitance 2.04e-04
+# Delay cells ahead of the clock trees' early leaves, each with its delay at ss driving a leaf (ns), the margin
+# below the latest sink that they aim at and the shortfall below which a leaf is left alone (ns), and each tree's
+# leaves besides its last level. On a routed tree they took clk_core's registers from 0.614 to 0.408 ns apart
+# (runs/cts-trial-6.rst).
+set eco_clock_delay_cells {sky130_fd_sc_hd__clkbuf_2 0.23 sky130_fd_sc_hd__clkdlybuf4s15_2 0.40 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55}
+set eco_clock_balance_margin 0.15
+set eco_clock_balance_threshold 0.10
+set eco_clock_extra_leaves {fe_tree {} core_tree {*u_macro.clk*_buffer}}
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Rounds of slew and load repair; one round left 39 of 801 pins over on signoff-3's routes

@@ -103,6 +103,14 @@ puts "eco: [llength $port_nets] port nets left untouched"
 # Case analysis holds the test controls in every mode; they are released for the slew repair, as at global route.
 # Pin swaps and removed buffers change nets without changing a cell, so the reroute below would miss them.
 global_route -start_incremental
+
+# Delay the clock trees' early leaves on the extracted wires
+source flow/clock_balance.tcl
+dict for {name branching} $clock_tree_branching {
+  delay_clock_leaves $name [llength $branching] [dict get $eco_clock_extra_leaves $name] $eco_clock_delay_cells \
+    $eco_clock_balance_margin $eco_clock_balance_threshold
+}
+
 set start [clock seconds]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Each round sees the nets of the last one's buffers on their estimates; the rounds stop once a round gains nothing.

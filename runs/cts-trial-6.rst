@@ -158,3 +158,29 @@ smaller leaves and span limit answer it; it has not been routed. Worst memory in
 on these routes at ss (the ECO's extraction): 0.091 to 0.108 ns on six memories and 0.446 and
 0.432 ns on the pulse lists' port-1 pins on their faces flush with the core's top and bottom
 edges, whose buf_8 stands 424 um away.
+
+Balancing on the routed wires
+-----------------------------
+
+On the routed variant's extraction (the ECO's slow-corner SPEF), the clk_core registers'
+arrivals at ss spread 0.614 ns (2.863 to 3.477 ns), while the front end's spread 0.185 ns. Stage
+delays of one level ranged from 0.338 to 0.565 ns: the level-3 net of the latest register carried
+258 fF against 78 fF on the earliest one's path. Two ways to close it, applied in a timing session
+on that database without rerouting:
+
+.. code-block:: text
+
+   change                                                     clk_core registers     spread
+   none                                                       2.863 to 3.477 ns      0.614 ns
+   next smaller master on buffers faster than the level's     2.933 to 3.460 ns      0.527 ns
+     slowest by 0.05 ns (66 buffers; leaves held by their
+     edge)                                                    (not kept)
+   a delay cell ahead of each leaf more than 0.10 ns short    3.069 to 3.477 ns      0.408 ns
+     of the latest sink less 0.15 ns (clkbuf_2, 0.23 ns;
+     clkdlybuf4s15_2, 0.40; clkdlybuf4s25_1, 0.55; 257 of
+     272 leaves; the front end's none)                        (kept, in the ECO)
+
+The delay cells stand ahead of the leaf buffers, so the registers' clock edges do not change, and
+the latest sink does not move. The ECO now adds them in each round on its own extraction
+(flow/clock_balance.tcl) before its repair; a leaf delayed in an earlier round is left alone. No
+ECO round with them has run, so the reroute's effect on the spread is not known.

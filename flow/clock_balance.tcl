@@ -1,0 +1,54 @@
+# Citrine-SRP clock tree balance on extracted parasitics
+
+# Delay the early leaves of a tree with a cell ahead of their buffer
+# The wires from a group's centroid to its groups differ in length, so a level's buffers drive different loads
+# (0.338 to 0.565 ns a stage at ss on one routed tree) and clk_core's registers arrived 0.61 ns apart
+# (runs/cts-trial-6.rst); a smaller master on the fast buffers closed only 0.09 ns of it. The target is the
+# tree's latest sink less a margin. Each leaf whose latest sink arrives more than the threshold before it gets the
+# delay cell that comes closest to its shortfall, placed beside it; a leaf delayed in an earlier round is left as
+# it is. The leaf keeps its master, so its sinks' edges do not change. Leaves are the tree's last level and the
+# extra buffers named in leaf_patterns. Returns the number of cells added.
+proc delay_clock_leaves {name levels leaf_patterns cells margin threshold} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [get_cells -quiet [concat ${name}_* $leaf_patterns]] {
+    set full [get_full_name $inst]
+    if {[string match ${name}_* $full] &&
+        [llength [lsearch -all [split [string range $full [string length $name] end] ""] _]] < $levels} continue
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    set latest ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} { set latest $arrival }
+    }
+    if {$latest ne ""} { lappend leaves [list $inst $latest] }
+  }
+  set target [expr {[tcl::mathfunc::max {*}[lmap item $leaves {lindex $item 1}]] - $margin}]
+  set added 0
+  foreach item $leaves {
+    lassign $item inst latest
+    set shortfall [expr {$target - $latest}]
+    if {$shortfall <= $threshold} continue
+    set best ""
+    foreach {master delay} $cells {
+      if {$best eq "" || abs($shortfall - $delay) < abs($shortfall - [lindex $best 1])} { set best [list $master $delay] }
+    }
+    set leaf [sta::sta_to_db_inst $inst]
+    if {[$block findInst "[$leaf getName]_delay"] ne "NULL"} continue
+    set input [$leaf findITerm A]
+    set feed [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $best 0]] "[$leaf getName]_delay"]
+    set net [odb::dbNet_create $block "[$leaf getName]_delay_net"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$cell findITerm A] connect $feed
+    [$cell findITerm X] connect $net
+    $input connect $net
+    lassign [$leaf getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "clock balance %s: %d of %d leaves delayed towards %.3f ns" $name $added [llength $leaves] $target]
+  return $added
+}
