@@ -531,8 +531,9 @@ with their figures.
        on both in cts-trial-5, not yet through a clean run
      - signoff/pending, signoff-7, cts-trial-5
    * - Flow changed after the last clean run
-     - the two-round ECO and the clock tree changes of commits 9629517 and
-       e485e4d have not been through ``make signoff``; these views will be
+     - the two-round ECO, the flow's own clock trees (cts-trial-6: clk_core
+       3.253 ns and 0.442 ns at the tree stage) and the buffers at the memory
+       inputs have not been through ``make signoff``; these views will be
        built again from the release run
      - README
    * - Memory timing

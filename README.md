@@ -34,7 +34,9 @@ scan_clk's port buffer on the front-end branch only. On signoff-7's placement th
 clk_core 3.253 ns insertion and 0.442 ns skew, and scan_clk in shift 3.285 / 0.442 ns, against
 4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7; an earlier variant, routed, met 3.5 ns on every
 clock (clk_core 3.376 ns) and missed skew by 0.035 ns and the 150 ps clock edge at tt on 960 pins,
-which the kept variant's smaller leaves answer. Every memory input is driven by a buffer at its pin
+which the kept variant's smaller leaves answer. On that variant's routed wires, delay cells ahead of
+the early leaves took clk_core's register spread from 0.614 to 0.408 ns in a timing session; the ECO
+now adds them in each round (flow/clock_balance.tcl). Every memory input is driven by a buffer at its pin
 (0.09 to 0.11 ns at ss routed, against 0.45 to 0.54 ns; the pulse lists' four pins on the core edge
 stay at 0.43 to 0.45 ns), repair buffers wires over 500 um, and the ECO's last routes are extracted
 and checked. The hand-off views are built by `make views` and checked by tools/integration_check.py
