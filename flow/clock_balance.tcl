@@ -5,11 +5,11 @@
 # (0.338 to 0.565 ns a stage at ss on one routed tree) and clk_core's registers arrived 0.61 ns apart
 # (runs/cts-trial-6.rst); a smaller master on the fast buffers closed only 0.09 ns of it. The target is the
 # tree's latest sink less a margin. Each leaf whose latest sink arrives more than the threshold before it gets the
-# delay cell that comes closest to its shortfall, placed beside it; a leaf delayed in an earlier round is left as
-# it is. The leaf keeps its master, so its sinks' edges do not change. Leaves are the tree's last level and the
+# delay cell that comes closest to its shortfall, placed beside it by the resizer, which keeps the parasitics in
+# step (cells added through the database stopped the next repair with EST-0104); a leaf delayed in an earlier
+# round is left as it is. The leaf keeps its master, so its sinks' edges do not change. Leaves are the tree's last level and the
 # extra buffers named in leaf_patterns. Returns the number of cells added.
 proc delay_clock_leaves {name levels leaf_patterns cells margin threshold} {
-  set block [ord::get_db_block]
   set leaves {}
   foreach inst [get_cells -quiet [concat ${name}_* $leaf_patterns]] {
     set full [get_full_name $inst]
@@ -34,19 +34,12 @@ proc delay_clock_leaves {name levels leaf_patterns cells margin threshold} {
       if {$best eq "" || abs($shortfall - $delay) < abs($shortfall - [lindex $best 1])} { set best [list $master $delay] }
     }
     set leaf [sta::sta_to_db_inst $inst]
-    if {[$block findInst "[$leaf getName]_delay"] ne "NULL"} continue
-    set input [$leaf findITerm A]
-    set feed [$input getNet]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $best 0]] "[$leaf getName]_delay"]
-    set net [odb::dbNet_create $block "[$leaf getName]_delay_net"]
-    $net setSigType CLOCK
-    $input disconnect
-    [$cell findITerm A] connect $feed
-    [$cell findITerm X] connect $net
-    $input connect $net
+    set driver [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match "[$leaf getName]_delay*" [[$driver getInst] getName]]} continue
     lassign [$leaf getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins -of_objects $inst -filter "direction==input"] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name "[$leaf getName]_delay" \
+      -net_name "[$leaf getName]_delay_net"
     incr added
   }
   puts [format "clock balance %s: %d of %d leaves delayed towards %.3f ns" $name $added [llength $leaves] $target]
