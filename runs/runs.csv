@@ -36,3 +36,4 @@ cts-trial-5,2026-12-25,9629517,trial clock trees (memory pins at full depth and 
 cts-trial-6,2026-12-25,a89436e and b907f31 (trial stages on signoff-7's placement),clock trees of the flow's own through the tree stage and global routing; one variant to detailed routing,-0.044,0.015,-0.044,0.060,,"0 after the first routing, 20 antenna pins",,,runs/cts-trial-6.rst
 repeat-1,2026-12-25,785eaf8,CI's placement against the clean run's placement of the same commit (equal),1.044,1.189,0.000,0.089,,,,68667 placed cells,runs/repeat-1.rst
 ci-time-1,2026-12-25,5ae733a,CI on a fresh clone: 44:12 to 19:50,,,,,,,,,runs/ci-time-1.rst
+signoff-8,2026-12-25,785eaf8,make signoff from a clean checkout stopped in the first ECO round (no verdict),-0.061,0.022,-0.091,+0.036 (ff),,"0 router violations, 3 antenna nets in ECO round 1",,,runs/signoff-8.rst

@@ -25,8 +25,8 @@ The design is **not signed off**. The last clean `make signoff` of the whole flo
 (commit 4210cec): SIGNOFF FAIL, 26 checks pass, with 39 slew pins at ss and 3 antenna nets as its
 misses (now the rows of signoff/pending), setup and hold met in every mode and corner, and the
 project's clock script failing insertion and skew. A clean run of commit 785eaf8 (the two-round
-ECO and the tree changes of e485e4d) was started in this period and had not reached sign-off when
-these figures were written.
+ECO and the tree changes of e485e4d) was stopped in its first ECO round once the flow had changed
+(runs/signoff-8.rst).
 
 Since then the flow builds its own clock trees (runs/cts-trial-6.rst): equal-count splits with
 one clkbuf_16 a group, memory clock pins on branches of their own, clk_core unbuffered and
@@ -160,8 +160,8 @@ Figures name the run (its record is in runs/) and the commit it was built from.
   last-route check, views and integration check, and CI's placement mode (commits a89436e to the
   last) have been through trial stages only (cts-trial-6, ci-time-1). A clean `make signoff` now
   takes about 4 hours 40 minutes at 8 threads (the two-round ECO and `make views` added to
-  signoff-7's 3 hours 20 minutes and 20 minutes of own scripts). The clean run of 785eaf8 started
-  in this period had reached its ECO when these figures were written.
+  signoff-7's 3 hours 20 minutes and 20 minutes of own scripts). signoff-8 (785eaf8) reached the
+  ECO's first round in 2 hours 27 minutes before it was stopped.
 - **Sign-off misses** (signoff/pending, signoff-7): 39 pins over the 0.5 ns transition limit at ss,
   worst ``u_tracker.gate_2544/B`` at 0.600 ns on an ECO buffer's net with a load 650 um from the
   others, and 3 antenna nets, two on met4 at ``u_pulse_list_1.u_macro`` address pins. Both causes
