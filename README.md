@@ -226,7 +226,7 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, every net routed again on its global routes, antennas and fill), and the final database, netlist, DEF and GDS |
 | `make signoff` | the GDS, a full `signoff run` and the project's own scripts on the final results (`make signoff_scripts` runs the scripts alone; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
-| `make views`, `make views_commit` | the hand-off views from the final database, and the copy of the committed ones into handoff/ |
+| `make views`, `make views_commit`, `make integration_check` | the hand-off views from the final database, the copy of the committed ones into handoff/, and the integration check with its self-test |
 | `make ci_place` | CI's wirelength-driven placement, under build/citrine_srp/ci |
 | `make reports` | placed timing per clock at ss and ff, bus legs, SRAM pin transitions, global-route overflow |
 | `make check`, `make check_faults` | the floorplan and scan targets, and the same check on deliberately broken inputs |
