@@ -55,13 +55,14 @@ proc tree_span {sinks x y} {
   return [ord::dbu_to_microns $span]
 }
 
-proc tree_node {name sinks input_net x y branching} {
-  # Split a leaf whose sinks spread too far into two leaves on the same net
-  # A leaf of 14 registers spread over 975 um of wire had a 218 ps clock edge at tt (cts-trial-6).
-  if {![llength $branching] && [llength $sinks] > 1 && [tree_span $sinks $x $y] > $::clock_leaf_span} {
+proc tree_node {name sinks input_net x y branching {split 1}} {
+  # Split a leaf whose sinks spread too far into two leaves on the same net, once
+  # A leaf of 14 registers spread over 975 um of wire had a 218 ps clock edge at tt, and splits repeated until
+  # every leaf was narrow hung 18 leaves on one net above them, 350 fF and 0.61 ns at ss (cts-trial-6).
+  if {$split && ![llength $branching] && [llength $sinks] > 1 && [tree_span $sinks $x $y] > $::clock_leaf_span} {
     set index 0
     foreach half [tree_halves $sinks] {
-      tree_node ${name}_$index $half $input_net $x $y {}
+      tree_node ${name}_$index $half $input_net $x $y {} 0
       incr index
     }
     return

@@ -101,10 +101,11 @@ set hold_margin 0.05
 # With 26 core registers a leaf, 17 leaves had clock edges over 150 ps at tt on placement estimates (cts-trial-6).
 set clock_tree_master sky130_fd_sc_hd__clkbuf_16
 set clock_tree_branching {fe_tree {4 4 4 4} core_tree {4 4 8 4}}
-# Widest leaf, as the half perimeter of its registers and its buffer (um); a wider one is split in two
+# Widest leaf, as the half perimeter of its registers and its buffer (um); a wider one is split in two, once
 # At 450 um, a leaf of sweep address registers with a cluster 450 um away set clk_core's skew at 0.667 ns on
-# global-route parasitics (cts-trial-6, review finding R3-2).
-set clock_leaf_span 300
+# global-route parasitics (review finding R3-2); splits repeated down to 300 um hung 18 leaves on one net above
+# them, which set clk_core's insertion at 3.757 ns once routed (cts-trial-6).
+set clock_leaf_span 400
 # Setup repair after the tree, on placement estimates (ns)
 set cts_setup_margin 1.0
 # Longest wire that slew and load repair leaves unbuffered, from the tree stage on (um)

@@ -184,3 +184,28 @@ The delay cells stand ahead of the leaf buffers, so the registers' clock edges d
 the latest sink does not move. The ECO now adds them in each round on its own extraction
 (flow/clock_balance.tcl) before its repair; a leaf delayed in an earlier round is left alone. No
 ECO round with them has run, so the reroute's effect on the spread is not known.
+
+The kept tree routed
+--------------------
+
+The tree of commit b907f31 (core splits 4, 4, 8, 4, leaves wider than 300 um split again until
+narrow, memory pins on branches, the memory input buffers kept from repair except that the
+dont_touch fix came later) went through the flow's global and detailed routes on signoff-7's
+placement (0 router violations; one antenna round left 1 net, against 8 in signoff-8's detailed
+route of the same placement). On the routed wires:
+
+.. code-block:: text
+
+   tools/clock_tree_report   clk_fe 2.803 ns / 0.180 ns; clk_core 3.757 / 0.872; scan_clk in
+                             shift 3.788 / 0.923 (latest u_tracker.alt_read[30]_reg)
+   signoff clocks, tt        12 of 9,902 register clock pins over 150 ps, worst 251 ps
+                             (the earlier variant: 960, worst 319 ps)
+   signoff electrical        port rule passes; slew at ss 863 pins and memory outputs up to
+                             42 fF before any ECO; memory inputs at ff at most 0.153 ns
+
+The smaller leaves answered the clock edges, but the late register's path ran through
+``core_tree_1_3_7``, a last-but-one net that the repeated splits of its scattered sweep and
+tracker registers had given 18 leaves: 350 fF, a 0.54 ns edge and 0.61 ns of stage delay at ss.
+The splits now stop after one (``clock_leaf_span`` 400 um): at the tree stage that gives clk_core
+3.276 ns and 0.437 ns, scan_clk 3.309 and 0.437 ns, at most five pins on a last-but-one net, and
+leaf edges at tt of at most 0.115 ns on placement estimates. That tree has not been routed.
