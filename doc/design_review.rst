@@ -211,9 +211,9 @@ updated as they run.
        wires moved to the nets above, and skew rose to 0.595 ns.
      - the sign-off clocks check at tt, tools/clock_tree_report
      - open: the routed variant with 26-register leaves failed sign-off's
-       clocks check at tt (960 of 9,902 pins, up to 319 ps, cts-trial-6); the
-       kept tree passes on placement estimates (at most 106 ps) and has not
-       been routed
+       clocks check at tt (960 of 9,902 pins, up to 319 ps); with 13-register
+       leaves and repeated splits, 12 pins, up to 251 ps (cts-trial-6); the
+       current tree splits once and has not been routed
    * - R3-2
      - A split into groups of equal count puts registers that stand apart
        into one leaf with a distant cluster (sweep address registers with
@@ -221,11 +221,12 @@ updated as they run.
        second global route made clk_core's skew 0.626 ns and the leaf's
        clock edge 0.805 ns at ss.
      - serious
-     - A leaf wider than 300 um is split in two on the same net.
+     - A leaf wider than 400 um is split in two on the same net, once.
+       Splitting again until every leaf was narrow hung 18 leaves on one net
+       above them (350 fF), which set clk_core's routed insertion at 3.757 ns.
      - tools/clock_tree_report on the routed database, the sign-off clocks
        and electrical checks
-     - open: clk_core's skew 0.442 ns at the tree stage of the kept tree;
-       not yet routed
+     - open: 0.437 ns at the tree stage; not yet routed
    * - R3-3
      - Each memory clock pin's leaf buffer stood at the nearest group and
        drove up to 951 um of wire alone to the pin, so the clk1 pins saw

@@ -33,7 +33,7 @@ signoff-7,2026-12-25,4210cec,make signoff from a clean checkout (FAIL: antenna w
 eco-trial-1,2026-12-25,4210cec with the ECO changes of 9629517 at a 22 fF memory threshold,two ECO rounds and later stages over signoff-4's routes; signoff --only antenna electrical slack,0.034,,0.000,+0.030 (shift ff),,0 router markers,,,runs/eco-trial-1.rst
 cts-trial-4,2026-12-25,67ab038,trial clock trees with the builder's buffer distance (not kept),,,,,,,,,runs/cts-trial-4.rst
 cts-trial-5,2026-12-25,9629517,trial clock trees (memory pins at full depth and front-end scan delay; kept) and the flow's tree to detailed route on signoff-7's placement,,,,,,,,,runs/cts-trial-5.rst
-cts-trial-6,2026-12-25,a89436e and b907f31 (trial stages on signoff-7's placement),clock trees of the flow's own through the tree stage and global routing; one variant to detailed routing,-0.044,0.015,-0.044,0.060,,"0 after the first routing, 20 antenna pins",,,runs/cts-trial-6.rst
+cts-trial-6,2026-12-25,"a89436e, b907f31 and 946dd29 (trial stages on signoff-7's placement)",clock trees of the flow's own: tree stage and global routing; two variants to detailed routing (clk_core 3.376 and 3.757 ns routed),-0.140,0.015,-0.200,-0.049 (ff),,"0 router violations, 1 antenna net after one round",,,runs/cts-trial-6.rst
 repeat-1,2026-12-25,785eaf8,CI's placement against the clean run's placement of the same commit (equal),1.044,1.189,0.000,0.089,,,,68667 placed cells,runs/repeat-1.rst
 ci-time-1,2026-12-25,5ae733a,CI on a fresh clone: 44:12 to 19:50,,,,,,,,,runs/ci-time-1.rst
 signoff-8,2026-12-25,785eaf8,make signoff from a clean checkout stopped in the first ECO round (no verdict),-0.061,0.022,-0.091,+0.036 (ff),,"0 router violations, 3 antenna nets in ECO round 1",,,runs/signoff-8.rst

@@ -30,11 +30,13 @@ ECO and the tree changes of e485e4d) was stopped in its first ECO round once the
 
 Since then the flow builds its own clock trees (runs/cts-trial-6.rst): equal-count splits with
 one clkbuf_16 a group, memory clock pins on branches of their own, clk_core unbuffered and
-scan_clk's port buffer on the front-end branch only. On signoff-7's placement the tree stage gives
-clk_core 3.253 ns insertion and 0.442 ns skew, and scan_clk in shift 3.285 / 0.442 ns, against
-4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7; an earlier variant, routed, met 3.5 ns on every
-clock (clk_core 3.376 ns) and missed skew by 0.035 ns and the 150 ps clock edge at tt on 960 pins,
-which the kept variant's smaller leaves answer. On that variant's routed wires, delay cells ahead of
+scan_clk's port buffer on the front-end branch only. On signoff-7's placement the current tree gives
+clk_core 3.276 ns insertion and 0.437 ns skew at the tree stage, and scan_clk in shift 3.309 / 0.437
+ns, against 4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7. Two earlier variants were routed: with
+leaves of 26 registers, insertion met 3.5 ns on every clock (clk_core 3.376 ns), skew missed by
+0.035 ns and 960 register clock edges were over 150 ps at tt; with leaves of 13 registers and
+repeated splits, 12 edges were over, but one net carrying 18 split leaves put clk_core at 3.757 ns
+and 0.872 ns. The current tree splits a wide leaf once and has not been routed. On that variant's routed wires, delay cells ahead of
 the early leaves took clk_core's register spread from 0.614 to 0.408 ns in a timing session; the ECO
 now adds them in each round (flow/clock_balance.tcl). Every memory input is driven by a buffer at its pin
 (0.09 to 0.11 ns at ss routed, against 0.45 to 0.54 ns; the pulse lists' four pins on the core edge
@@ -66,8 +68,8 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 | Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1 | signoff-7, 4210cec |
 | Transition and load limits | none over | **39 pins over 0.5 ns at ss** (worst 0.600 ns), none at tt; no memory output over 27.56 fF; eco-trial-1 (two ECO rounds over signoff-4's routes): 3 pins (0.511 ns) and one memory output at 31.39 fF | signoff-7, 4210cec |
 | Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (clock edges at tt at most 130.7 ps) | signoff-7, 4210cec |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; tree of the flow's own, tree stage: 2.853, 3.253, 3.285 ns; an earlier variant routed: 2.784, 3.376, 3.406 ns | signoff-7, 4210cec; cts-trial-6, b907f31 and a89436e |
-| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | signoff-7: 0.262, **0.914, 1.621 ns**; tree stage: 0.189, 0.442, 0.442 ns; the earlier variant routed: 0.162, **0.635, 0.635 ns** | signoff-7, 4210cec; cts-trial-6, b907f31 and a89436e |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; current tree, tree stage: 2.853, 3.276, 3.309 ns; routed variants: 2.784, 3.376, 3.406 ns (26-register leaves) and 2.803, **3.757, 3.788 ns** (repeated splits) | signoff-7, 4210cec; cts-trial-6, 946dd29, a89436e, b907f31 |
+| Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | signoff-7: 0.262, **0.914, 1.621 ns**; tree stage: 0.189, 0.437, 0.437 ns; routed variants: 0.162, **0.635, 0.635 ns** and 0.180, **0.872, 0.923 ns** | signoff-7, 4210cec; cts-trial-6 |
 | Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-7, 4210cec |
 | IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.1 mW | signoff-7, 4210cec |
 | Power on the workload | | 155.1 mW (clock network 40.6 mW, memories 67.4 mW); the power check passes | signoff-7, 4210cec |
@@ -168,13 +170,15 @@ Figures name the run (its record is in runs/) and the commit it was built from.
   have a change in the flow (repair_design's 500 um wire limit, a buffer at every memory input),
   not yet seen through the ECO. The pending rows are signoff-7's, so the next clean run will move
   them.
-- **Clock trees** (review finding 11, rows R3 of doc/design_review.rst): the routed variant of
-  cts-trial-6 met insertion on every clock but missed skew on clk_core and scan_clk by 0.035 ns and
-  the 150 ps clock edge at tt on 960 register pins. The kept variant (leaves of about 13 registers,
-  wide leaves split, memory pins on branches) passes on the tree stage and has not been routed. The
-  registers' spread after routing (0.572 ns in the routed variant) comes from the differing wire
-  lengths between the tree's levels; a balancing step has been tried once at the tree stage (0.595
-  ns, not kept).
+- **Clock trees** (review finding 11, rows R3 of doc/design_review.rst): two routed variants of
+  cts-trial-6 each missed a limit. Leaves of 26 registers met insertion (clk_core 3.376 ns) but
+  missed skew by 0.035 ns and the 150 ps clock edge at tt on 960 register pins; leaves of 13
+  registers with repeated splits left 12 pins over 150 ps but reached 3.757 ns insertion and
+  0.872 ns skew through one overloaded net. The current tree (one split at most) passes at the tree
+  stage and has not been routed. The equal-count split makes groups of uneven extent where the
+  registers cluster around the macros, and the routes add about 0.25 ns to the tree stage's
+  skew; the ECO's delay cells ahead of early leaves (0.614 to 0.408 ns in a timing session) have
+  not yet been through a reroute.
 - **Memory input transitions**: the pulse lists' four port-1 pins on the faces flush with the core
   edge have no row within 424 um, so their buffers drive long wires (0.43 to 0.45 ns routed with
   buf_8; buf_16 is now used, not yet routed) against the 0.15 ns aimed. The memories' timing there
