@@ -88,8 +88,9 @@ foreach port [dict keys $clock_port_registers] {
 # Drive each memory input from a buffer at its pin
 # The memories' Liberty tables stop at 0.04 ns of input transition, so a long net into an address or data pin left
 # their setup, hold and clock-to-output figures far outside the tables (0.484 ns at ss in place-3), and the long
-# met4 wire into a pin broke the antenna rule (signoff-7). The buffer stands beside the pin, drives a few microns,
-# and is kept from repair.
+# met4 wire into a pin broke the antenna rule (signoff-7). The buffer stands beside the pin and drives a few
+# microns. Its net to the pin is kept from repair, so that the buffer stays; kept itself, the buffer stopped
+# repair_design with RSZ-3006, which cannot buffer a net into a kept cell's input.
 set memory_input_count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -105,7 +106,7 @@ foreach inst [$block getInsts] {
     set name memory_input_buffer_$memory_input_count
     set buffer [insert_buffer -buffer_cell $memory_input_buffer -load_pins $pin -location [list $x $y] \
       -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects $pin]
     incr memory_input_count
   }
 }
@@ -123,9 +124,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > [ord::microns_to_dbu $memory_input_far_distance]} {
-    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $memory_input_far_buffer]
-    $inst setDoNotTouch 1
     incr far_inputs
   }
 }
