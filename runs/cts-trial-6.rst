@@ -209,3 +209,21 @@ tracker registers had given 18 leaves: 350 fF, a 0.54 ns edge and 0.61 ns of sta
 The splits now stop after one (``clock_leaf_span`` 400 um): at the tree stage that gives clk_core
 3.276 ns and 0.437 ns, scan_clk 3.309 and 0.437 ns, at most five pins on a last-but-one net, and
 leaf edges at tt of at most 0.115 ns on placement estimates. That tree has not been routed.
+
+The current tree
+----------------
+
+Commit cd3ccaf (one split at most; the memory input buffers' nets, not the buffers, kept from
+repair) through the flow's tree stage on signoff-7's placement at 8 threads. Keeping the buffers
+themselves had stopped this stage: repair_design cannot buffer a net into a kept cell's input
+(RSZ-3006 on net30560, an address net into u_pulse_list_1's buffer). With the nets kept it runs,
+and all 444 buffers remain.
+
+.. code-block:: text
+
+   clock_tree_report (placement estimates)   clk_fe 2.853 / 0.189 ns, clk_core 3.247 / 0.437 ns,
+                                             scan_clk in shift 3.279 / 0.437 ns: pass
+   setup at ss after repair                  clk_core +0.986 ns, clk_fe +1.100 ns
+   hold at ff after repair                   clk_core +0.056 ns, clk_fe +0.054 ns
+   memory input transitions at ss            0.085 to 0.093 ns on six memories, 0.169 ns on the
+                                             pulse lists
