@@ -31,7 +31,7 @@ ECO and the tree changes of e485e4d) was stopped in its first ECO round once the
 Since then the flow builds its own clock trees (runs/cts-trial-6.rst): equal-count splits with
 one clkbuf_16 a group, memory clock pins on branches of their own, clk_core unbuffered and
 scan_clk's port buffer on the front-end branch only. On signoff-7's placement the current tree gives
-clk_core 3.276 ns insertion and 0.437 ns skew at the tree stage, and scan_clk in shift 3.309 / 0.437
+clk_core 3.247 ns insertion and 0.437 ns skew at the tree stage, and scan_clk in shift 3.279 / 0.437
 ns, against 4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7. Two earlier variants were routed: with
 leaves of 26 registers, insertion met 3.5 ns on every clock (clk_core 3.376 ns), skew missed by
 0.035 ns and 960 register clock edges were over 150 ps at tt; with leaves of 13 registers and
@@ -68,7 +68,7 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 | Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1 | signoff-7, 4210cec |
 | Transition and load limits | none over | **39 pins over 0.5 ns at ss** (worst 0.600 ns), none at tt; no memory output over 27.56 fF; eco-trial-1 (two ECO rounds over signoff-4's routes): 3 pins (0.511 ns) and one memory output at 31.39 fF | signoff-7, 4210cec |
 | Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (clock edges at tt at most 130.7 ps) | signoff-7, 4210cec |
-| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; current tree, tree stage: 2.853, 3.276, 3.309 ns; routed variants: 2.784, 3.376, 3.406 ns (26-register leaves) and 2.803, **3.757, 3.788 ns** (repeated splits) | signoff-7, 4210cec; cts-trial-6, 946dd29, a89436e, b907f31 |
+| Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; current tree, tree stage: 2.853, 3.247, 3.279 ns; routed variants: 2.784, 3.376, 3.406 ns (26-register leaves) and 2.803, **3.757, 3.788 ns** (repeated splits) | signoff-7, 4210cec; cts-trial-6, cd3ccaf, a89436e, b907f31 |
 | Clock skew with memory pins (clk_fe, clk_core, scan_clk in shift) | 0.6 ns | signoff-7: 0.262, **0.914, 1.621 ns**; tree stage: 0.189, 0.437, 0.437 ns; routed variants: 0.162, **0.635, 0.635 ns** and 0.180, **0.872, 0.923 ns** | signoff-7, 4210cec; cts-trial-6 |
 | Routing check, placement, grid, macros, parasitics, corners | pass | pass | signoff-7, 4210cec |
 | IR drop (static, at the workload's power) | 3% | 0.166% (2.98 mV) at 155.1 mW | signoff-7, 4210cec |
