@@ -227,3 +227,22 @@ and all 444 buffers remain.
    hold at ff after repair                   clk_core +0.056 ns, clk_fe +0.054 ns
    memory input transitions at ss            0.085 to 0.093 ns on six memories, 0.169 ns on the
                                              pulse lists
+
+The same run went on through the flow's global route (repair included):
+
+.. code-block:: text
+
+   setup at ss            clk_core -0.047 ns (2 endpoints), clk_fe +0.015 ns
+   hold at ff             clk_core +0.025 ns, clk_fe +0.076 ns
+   clock_tree_report      clk_fe 2.923 / 0.177 ns; clk_core 3.776 / 0.904 ns; scan_clk in shift
+   (global-route SPEF)    3.813 / 0.904 ns: fail
+   clock edges at tt      13 register pins over 150 ps on 2 leaves, worst 0.206 ns
+
+The latest register's path ran through ``core_tree_1_3``, whose buffer at (1,367, 789) um drives
+ten pins about 220 um away by the track halves, at 292 fF on the global-route parasitics (about
+110 fF expected from its length and pins), and ``core_tree_1_3_6`` below it at 223 fF: 0.64 and
+0.61 ns a stage at ss. The global routes' detours round the macros and the track gap, which the
+tree stage's estimates do not see, cost this tree 0.53 ns of insertion; the first routed variant
+lost 0.16 ns at global route and 0.10 ns more in detailed routing. Where the groups' centroids
+fall by the macros is the next thing to change; this tree's detailed route had not finished when
+the record was written.

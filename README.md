@@ -36,7 +36,8 @@ ns, against 4.570 / 0.914 and 4.995 / 1.621 ns in signoff-7. Two earlier variant
 leaves of 26 registers, insertion met 3.5 ns on every clock (clk_core 3.376 ns), skew missed by
 0.035 ns and 960 register clock edges were over 150 ps at tt; with leaves of 13 registers and
 repeated splits, 12 edges were over, but one net carrying 18 split leaves put clk_core at 3.757 ns
-and 0.872 ns. The current tree splits a wide leaf once and has not been routed. On that variant's routed wires, delay cells ahead of
+and 0.872 ns. The current tree splits a wide leaf once; on its global routes it reads 3.776 ns and
+0.904 ns, since nets by the macros and the track gap detour (cts-trial-6). On that variant's routed wires, delay cells ahead of
 the early leaves took clk_core's register spread from 0.614 to 0.408 ns in a timing session; the ECO
 now adds them in each round (flow/clock_balance.tcl). Every memory input is driven by a buffer at its pin
 (0.09 to 0.11 ns at ss routed, against 0.45 to 0.54 ns; the pulse lists' four pins on the core edge
@@ -175,7 +176,8 @@ Figures name the run (its record is in runs/) and the commit it was built from.
   missed skew by 0.035 ns and the 150 ps clock edge at tt on 960 register pins; leaves of 13
   registers with repeated splits left 12 pins over 150 ps but reached 3.757 ns insertion and
   0.872 ns skew through one overloaded net. The current tree (one split at most) passes at the tree
-  stage and has not been routed. The equal-count split makes groups of uneven extent where the
+  stage (3.247 / 0.437 ns) but reads 3.776 / 0.904 ns on its global routes, through tree nets whose
+  routes detour round the macros and the track gap (292 fF on a 220 um net). The equal-count split makes groups of uneven extent where the
   registers cluster around the macros, and the routes add about 0.25 ns to the tree stage's
   skew; the ECO's delay cells ahead of early leaves (0.614 to 0.408 ns in a timing session) have
   not yet been through a reroute.
