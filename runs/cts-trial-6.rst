@@ -246,3 +246,27 @@ tree stage's estimates do not see, cost this tree 0.53 ns of insertion; the firs
 lost 0.16 ns at global route and 0.10 ns more in detailed routing. Where the groups' centroids
 fall by the macros is the next thing to change; this tree's detailed route had not finished when
 the record was written.
+
+One ECO round with the clock balance, rerouted
+----------------------------------------------
+
+The first routed variant (leaves of 26 registers) through one round of the current ECO (commit
+bee85d9: delay cells ahead of the early leaves, the 500 um wire limit, memory outputs over
+16 fF buffered, every net routed again), on six threads, then its routes extracted and read by
+tools/clock_tree_report:
+
+.. code-block:: text
+
+                          routed, before the ECO     after one ECO round
+   clk_fe                 2.784 / 0.162 ns           2.838 / 0.179 ns
+   clk_core               3.376 / 0.635 ns           3.487 / 0.399 ns
+   scan_clk in shift      3.406 / 0.635 ns           3.520 / 0.579 ns (insertion over by 0.020)
+   delay cells            -                          257 of 272 core leaves, none in the front end
+   antenna nets           20 pins                    13, 1, then 0 nets after three rounds
+   slew, load, fanout     881 pins (ECO's count)     12 pins after its repair, before the reroute
+
+The delay cells took clk_core's skew inside the limit on the rerouted wires, and put 0.11 ns on
+its insertion. The antenna rounds ended with no net left, where signoff-8's ECO left three, the
+memory address nets among them: the buffers at the memory inputs keep those nets short at the
+pins. A margin below the latest sink of 0.15 ns leaves insertion 0.013 ns inside the limit on
+clk_core and 0.020 ns over on scan_clk in shift.
