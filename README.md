@@ -67,7 +67,7 @@ Figures name the run (its record is in runs/) and the commit it was built from.
 | Detailed routing | no violation | 0 violations (2,550 s, antenna round 728 s); the ECO's route of every net 2,170 s, 0 violations | signoff-7, 4210cec |
 | Setup at ss, tt and ff, every mode, extracted | 0 | met everywhere, worst +0.124 ns (func and capture, ss) | signoff-7, 4210cec |
 | Hold, every mode, extracted | 0 | met everywhere, worst +0.031 ns (shift, ff) | signoff-7, 4210cec |
-| Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1 | signoff-7, 4210cec |
+| Antennas | none | **3 nets** (one on met1 at a register, two on met4 at memory address pins; the ECO's last two antenna rounds left the same three); none in signoff-6 and in eco-trial-1; one ECO round of the current flow on a trial tree ended with none (13, 1, 0 nets over three rounds) | signoff-7, 4210cec; cts-trial-6 |
 | Transition and load limits | none over | **39 pins over 0.5 ns at ss** (worst 0.600 ns), none at tt; no memory output over 27.56 fF; eco-trial-1 (two ECO rounds over signoff-4's routes): 3 pins (0.511 ns) and one memory output at 31.39 fF | signoff-7, 4210cec |
 | Clock tree (sign-off clocks check) | tree from each port, 150 ps edges, port skew 0.5 ns | every item passes (clock edges at tt at most 130.7 ps) | signoff-7, 4210cec |
 | Clock insertion with memory pins, controller included (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | signoff-7: 3.277, **4.570, 4.995 ns**; current tree, tree stage: 2.853, 3.247, 3.279 ns; routed variants: 2.784, 3.376, 3.406 ns (26-register leaves) and 2.803, **3.757, 3.788 ns** (repeated splits) | signoff-7, 4210cec; cts-trial-6, cd3ccaf, a89436e, b907f31 |
