@@ -270,3 +270,7 @@ its insertion. The antenna rounds ended with no net left, where signoff-8's ECO 
 memory address nets among them: the buffers at the memory inputs keep those nets short at the
 pins. A margin below the latest sink of 0.15 ns leaves insertion 0.013 ns inside the limit on
 clk_core and 0.020 ns over on scan_clk in shift.
+
+flow/eco_check.tcl on that round's extracted routes (run with one round set): 21 pins over a slew,
+load or fanout limit at ss, which a second round would take; memory input transitions 0.091 to
+0.108 ns on six memories and 0.446 and 0.454 ns on the pulse lists' edge pins (buf_8).
