@@ -109,10 +109,8 @@ proc build_clock_tree {root_net name branching} {
     tree_node ${name}_$index $group $root_net $centre_x $centre_y [lrange $branching 1 end]
     incr index
   }
-  set leaves 1
-  foreach count $branching { set leaves [expr {$leaves * $count}] }
-  puts [format "clock tree %s: %d sinks on %d leaf buffers, %d levels, from (%.0f, %.0f) um" $name [llength $sinks] \
-    $leaves [llength $branching] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+  puts [format "clock tree %s: %d sinks, splits %s, from (%.0f, %.0f) um" $name [llength $sinks] $branching \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
 
   # Legalize and fix the tree
   detailed_placement
