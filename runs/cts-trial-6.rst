@@ -274,3 +274,9 @@ clk_core and 0.020 ns over on scan_clk in shift.
 flow/eco_check.tcl on that round's extracted routes (run with one round set): 21 pins over a slew,
 load or fanout limit at ss, which a second round would take; memory input transitions 0.091 to
 0.108 ns on six memories and 0.446 and 0.454 ns on the pulse lists' edge pins (buf_8).
+
+The current tree's detailed route finished (1,796 s at 8 threads, 0 violations, 2 antenna nets
+after its round). tools/clock_tree_report on its routed wires, before any ECO: clk_fe 2.791 /
+0.183 ns, clk_core 3.489 / 0.695 ns (func); the global routes' 3.776 ns did not carry over to the
+detailed routes. The ECO's delay cells took the first variant's skew from 0.635 to 0.399 ns;
+whether they do as much here, without pushing insertion past 3.5 ns, is for the next run.
