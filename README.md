@@ -37,7 +37,8 @@ leaves of 26 registers, insertion met 3.5 ns on every clock (clk_core 3.376 ns),
 0.035 ns and 960 register clock edges were over 150 ps at tt; with leaves of 13 registers and
 repeated splits, 12 edges were over, but one net carrying 18 split leaves put clk_core at 3.757 ns
 and 0.872 ns. The current tree splits a wide leaf once; on its global routes it reads 3.776 ns and
-0.904 ns, since nets by the macros and the track gap detour (cts-trial-6). On that variant's routed wires, delay cells ahead of
+0.904 ns, since nets by the macros and the track gap detour, and on its detailed routes, before any
+ECO, 3.489 ns and 0.695 ns (cts-trial-6). On that variant's routed wires, delay cells ahead of
 the early leaves took clk_core's register spread from 0.614 to 0.408 ns in a timing session; the ECO
 now adds them in each round (flow/clock_balance.tcl), and one ECO round with them, rerouted, gave clk_core
 3.487 / 0.399 ns and scan_clk 3.520 / 0.579 ns, with no antenna net left. Every memory input is driven by a buffer at its pin
