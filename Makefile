@@ -93,9 +93,10 @@ $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_check.tcl flow/clock_balance.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/routed.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/eco_cells.tcl flow/eco_check.tcl flow/clock_balance.tcl flow/timing_report.tcl flow/views.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call hash,Clock tree|Global route|Detailed route|ECO)
 # Each round extracts the last one's routes and repairs on them; the number of rounds is eco_rounds in config.tcl.
+# A round's route keeps the untouched nets' wires, and routes every net again only where its attempts fail.
 # The last round's routes are extracted once more and checked.
 ECO_ROUNDS = $(shell awk '$$1 == "set" && $$2 == "eco_rounds" {print $$3}' flow/config.tcl)
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
@@ -104,6 +105,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	  ECO_ROUND=$$round ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow_$$round.log flow/eco_extract.tcl && \
 	  ECO_ROUND=$$round ECO_CORNER=fast $(OPENROAD) -log $(BUILD)/eco/eco_extract_fast_$$round.log flow/eco_extract.tcl && \
 	  ECO_ROUND=$$round $(OPENROAD) -log $(BUILD)/eco/eco_$$round.log flow/eco.tcl || exit 1; \
+	  flow/eco_route.sh $$round $(BUILD)/eco $(OPENROAD) || exit 1; \
 	done
 	ECO_ROUND=$$(($(ECO_ROUNDS) + 1)) ECO_CORNER=slow $(OPENROAD) -log $(BUILD)/eco/eco_extract_slow_last.log flow/eco_extract.tcl
 	$(OPENROAD) -log $(BUILD)/eco/eco_check.log flow/eco_check.tcl

@@ -197,5 +197,9 @@ set eco_macro_output_buffer sky130_fd_sc_hd__buf_4
 set eco_macro_output_load 0.016
 # Rounds of antenna check, repair and detailed route after the ECO's own route
 set eco_antenna_rounds 3
+# Routes of an ECO round that keep the untouched nets' wires, before one that routes every net again
+# The router can stop with DRT-1231 on a pin of a net that it ripped up near the new cells; each attempt after the
+# first takes those nets' wires off too.
+set eco_route_attempts 4
 set eco_setup_margin 0.05
 set eco_repair_passes 10

@@ -66,6 +66,7 @@ foreach corner $view_corners {
 }
 source flow/timing_report.tcl
 timing_report $build_dir/reports/${tag}_timing_before.txt
+puts "eco: [clock format [clock seconds] -format %H:%M:%S] extracted parasitics read"
 proc count_electrical {file label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   set count [llength [lsearch -all -regexp [split [exec cat $file] \n] {VIOLATED}]]
@@ -111,6 +112,7 @@ dict for {name branching} $clock_tree_branching {
     $eco_clock_balance_margin $eco_clock_balance_threshold
 }
 
+puts "eco: [clock format [clock seconds] -format %H:%M:%S] clock balance done"
 set start [clock seconds]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 # Each round sees the nets of the last one's buffers on their estimates; the rounds stop once a round gains nothing.
@@ -197,6 +199,8 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization 75 -skip_pin_swap
 puts "eco: repair [expr {[clock seconds] - $start}] s"
 timing_report $build_dir/reports/${tag}_timing_repaired.txt
 
+puts "eco: [clock format [clock seconds] -format %H:%M:%S] timing reported"
+
 # Legalise the new and resized cells only
 set state [cell_state]
 dict for {name cell} $state {
@@ -210,17 +214,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
-# Keep the clock controllers' cells fixed where the floorplan put them
-proc fix_controller_cells {when} {
-  set refixed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match u_clock_controller_* [$inst getName]] && ![$inst isFixed]} {
-      $inst setPlacementStatus FIRM
-      incr refixed
-    }
-  }
-  puts "eco: $refixed clock controller cells fixed again $when"
-}
+source flow/eco_cells.tcl
 fix_controller_cells "after legalisation"
 
 set changed {}
@@ -235,55 +229,44 @@ dict for {name cell} $before {
 }
 puts "eco: [llength $changed] cells added, resized or moved, $removed_cells removed"
 
-# Route every signal and clock net again on its global route
-# The changed nets alone, with their row neighbours, were rerouted on signoff-3's routes, and the router stopped in
-# its first iteration with DRT-1231 (a pin without an access point) on a register whose cell, neighbours and net
-# had not changed; the session ended with it, so the error can't be caught and routed round. With every wire
-# destroyed the router computes its pin access on the cells alone, as in the first detailed route, and takes the
-# global routes: the unchanged nets' from the global route stage, the changed nets' from the incremental route.
+# Take the wires off the nets that the repair touched, and keep every other net's detailed route
+# A net loses its wires when one of its cells was added, resized or moved: a buffer's input and output nets, a
+# resized cell's nets, the leaf nets behind the clock delay cells. The incremental global route has given those
+# nets new guides, written beside the database; flow/eco_route.tcl routes them in a run of its own.
 global_route -end_incremental
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set changed_nets [dict size $touched]
+
+# Take the wires off the asynchronous reset nets too
+# With only the changed cells' nets unrouted, the router ripped up reset nets where the new cells met their wires
+# and stopped twice with DRT-1231 (a pin without an access point) on the RESET_B pin of a register that had not
+# changed (eco-trial-2). Routed afresh, those nets get their access points computed with the rest.
+foreach inst [$block getInsts] {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set touched [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+set names {}
+dict for {name net} $touched {
+  lappend names $name
+  if {[$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: $rerouted nets to route again"
+set handle [open $eco_dir/eco_nets_$round.txt w]
+puts $handle [join [lsort $names] \n]
+close $handle
+puts "eco: $changed_nets nets of changed cells and [expr {[dict size $touched] - $changed_nets}] reset nets to route again, the list in eco_nets_$round.txt"
+write_guides $eco_dir/eco_$round.guide
 write_db $eco_dir/eco_placed_$round.odb
-set route_args [list -droute_end_iter $drt_iterations -verbose 1]
-set start [clock seconds]
-detailed_route {*}$route_args -output_drc $build_dir/reports/${tag}_drc.rpt
-puts "eco: detailed route [expr {[clock seconds] - $start}] s"
-write_db $eco_dir/eco_routed_$round.odb
-
-# Repair the antennas that the new wires break, as after the first detailed route
-# One round left 2 of 16 nets in violation in signoff-4, so rounds go on until none is left or the rounds run out.
-for {set pass 1} {$pass <= $eco_antenna_rounds} {incr pass} {
-  set violations [check_antennas -report_file $build_dir/reports/${tag}_antenna_$pass.rpt]
-  puts "eco: antenna round $pass, $violations nets in violation"
-  if {$violations == 0} break
-  set start [clock seconds]
-  repair_antennas -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_args -output_drc $build_dir/reports/${tag}_drc_$pass.rpt
-  puts "eco: antenna round $pass [expr {[clock seconds] - $start}] s"
-}
-set violations [check_antennas -report_file $build_dir/reports/${tag}_antenna.rpt]
-puts "eco: $violations nets in antenna violation after repair"
-
-# The controllers' cells again: in signoff-5, u_clock_controller_core.u_scan_gate.u_cell was fixed in the
-# legalised database and placed, at the same spot, in the ECO's result, after the route and antenna repair, and
-# check_floorplan failed on it.
-fix_controller_cells "after the antenna repair"
-
-# Fill the rows again
-# The tie cells' padding serves legalisation only, so it is cleared before the check with fill in the rows.
-filler_placement [concat $decap_cells $filler_cells]
-global_connect
-set_placement_padding -masters $tie_cell -left 0 -right 0
-check_placement -verbose
-foreach net {vccd1 vssd1} {
-  if {![check_power_grid -net $net]} { error "eco: $net does not reach every cell" }
-}
-
-# Slack on the rerouted wires is left to sign-off, which extracts the final layout itself.
-write_db $output_db
+puts "eco: [clock format [clock seconds] -format %H:%M:%S] placed database written"
