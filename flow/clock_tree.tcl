@@ -34,8 +34,54 @@ proc tree_centroid {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
+# Move a point out of every macro and blockage box, widened by the clearance, to the nearest edge of the box
+# A group's centroid can fall on a memory or at its face, where the memory-pin buffers crowd the tracks: on
+# cts-trial-6's routed tree, core_tree_1_3_5 stood at the west face of u_track_range and its net of 443 um half
+# perimeter routed at 253 fF, three times the capacitance per micron of the tree's other nets, and the latest
+# registers sat behind it. Points are in database units.
+proc tree_clear_point {x y} {
+  set block [ord::get_db_block]
+  set clearance [ord::microns_to_dbu $::clock_tree_macro_clearance]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set x0 [expr {$x0 - $clearance}]
+      set y0 [expr {$y0 - $clearance}]
+      set x1 [expr {$x1 + $clearance}]
+      set y1 [expr {$y1 + $clearance}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      # The nearest edge that lies inside the core
+      set best ""
+      foreach {nx ny} [list $x0 $y $x1 $y $x $y0 $x $y1] {
+        if {$nx < [$core xMin] || $nx > [$core xMax] || $ny < [$core yMin] || $ny > [$core yMax]} continue
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $nx $ny] }
+      }
+      if {$best eq ""} continue
+      lassign $best distance x y
+      incr moved
+    }
+    if {!$moved} break
+  }
+  return [list $x $y]
+}
+
 # Add one buffer of a group at its parent's centroid, driving a net to the group
-proc tree_buffer {name x y input_net} {
+# Unless told otherwise, the place is moved clear of the macros first.
+proc tree_buffer {name x y input_net {clear 1}} {
+  if {$clear} { lassign [tree_clear_point $x $y] x y }
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_tree_master] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -138,7 +184,7 @@ proc tree_leaf {name iterm} {
   lassign $best distance net x y
   set buffer_name "[[$iterm getInst] getName].[[$iterm getMTerm] getName]_buffer"
   set branch_net [tree_buffer ${buffer_name}_branch $x $y $net]
-  set leaf_net [tree_buffer $buffer_name $pin_x $pin_y $branch_net]
+  set leaf_net [tree_buffer $buffer_name $pin_x $pin_y $branch_net 0]
   $iterm connect $leaf_net
   puts [format "clock tree %s: %s on %s, %.0f um from its branch buffer" $name [$iterm getName] [$net getName] \
     [ord::dbu_to_microns $distance]]

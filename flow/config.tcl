@@ -106,6 +106,8 @@ set clock_tree_branching {fe_tree {4 4 4 4} core_tree {4 4 8 4}}
 # global-route parasitics (review finding R3-2); splits repeated down to 300 um hung 18 leaves on one net above
 # them, which set clk_core's insertion at 3.757 ns once routed (cts-trial-6).
 set clock_leaf_span 400
+# Clearance of a tree buffer from a macro or a blockage (um), except the leaf at a memory clock pin
+set clock_tree_macro_clearance 30.0
 # Setup repair after the tree, on placement estimates (ns)
 set cts_setup_margin 1.0
 # Longest wire that slew and load repair leaves unbuffered, from the tree stage on (um)
