@@ -52,10 +52,16 @@ signoff_scripts: views
 	$(own_scripts)
 	$(own_summary)
 
-# Sign-off of the final design, then the project's own scripts
+# Sign-off of the final design beside the project's own scripts
+# The two read the same final results and write apart, so a sub-make runs them side by side: sign-off takes about
+# an hour, most of it in its DRC deck, and the own scripts about twenty minutes, which no longer follow it.
 # SIGNOFF OPEN exits 0, so open items on the pending list do not fail the target.
+.PHONY: signoff_run signoff_own
 signoff: $(FINAL)/$(DESIGN).gds views
 	@rm -rf $(OWN) && mkdir -p $(OWN)
-	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS))
-	$(own_scripts)
+	@$(MAKE) --no-print-directory -j2 signoff_run signoff_own
 	$(own_summary)
+signoff_run:
+	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS))
+signoff_own:
+	$(own_scripts)
