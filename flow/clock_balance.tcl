@@ -13,6 +13,9 @@ proc delay_clock_leaves {name levels leaf_patterns cells margin threshold} {
   set leaves {}
   foreach inst [get_cells -quiet [concat ${name}_* $leaf_patterns]] {
     set full [get_full_name $inst]
+    # An earlier round's delay cells are no leaves: their load is the leaf buffer's input, a stage ahead of the
+    # registers, and counted as leaves they drew a second delay cell each in the second round (eco-trial-2).
+    if {[string match *_delay* $full]} continue
     if {[string match ${name}_* $full] &&
         [llength [lsearch -all [split [string range $full [string length $name] end] ""] _]] < $levels} continue
     set output [get_pins -of_objects $inst -filter "direction==output"]
