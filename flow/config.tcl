@@ -183,6 +183,12 @@ set eco_clock_delay_cells {sky130_fd_sc_hd__clkbuf_2 0.23 sky130_fd_sc_hd__clkdl
 set eco_clock_balance_margin 0.15
 set eco_clock_balance_threshold 0.10
 set eco_clock_extra_leaves {fe_tree {} core_tree {*u_macro.clk*_buffer}}
+# Lift of each tree's target above its own latest sink (ns)
+# In shift both trees run on scan_clk, and the front end's path from the port is 0.29 ns longer than in func, the
+# core's 0.03 ns: the front-end registers came 0.62 ns before the latest core register (eco-trial-2). The lift
+# delays every front-end leaf by about 0.25 ns, so that in shift the front end falls inside the core tree's
+# spread, and clk_fe's insertion in func stays near 3.05 ns.
+set eco_clock_tree_lift {fe_tree 0.40 core_tree 0.0}
 set eco_slew_margin 10
 set eco_cap_margin 10
 # Rounds of slew and load repair; one round left 39 of 801 pins over on signoff-3's routes

@@ -109,7 +109,7 @@ global_route -start_incremental
 source flow/clock_balance.tcl
 dict for {name branching} $clock_tree_branching {
   delay_clock_leaves $name [llength $branching] [dict get $eco_clock_extra_leaves $name] $eco_clock_delay_cells \
-    $eco_clock_balance_margin $eco_clock_balance_threshold
+    $eco_clock_balance_margin $eco_clock_balance_threshold [dict get $eco_clock_tree_lift $name]
 }
 
 puts "eco: [clock format [clock seconds] -format %H:%M:%S] clock balance done"
