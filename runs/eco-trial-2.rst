@@ -44,3 +44,65 @@ the router ripped up where the new cells met their wires. The ECO now takes the 
 net that reaches a RESET_B or SET_B pin as well (691 nets), so that the router computes their
 access from the start. The full reroute of the same round had taken 2,274 s with three antenna
 rounds of 650 to 790 s in cts-trial-6.
+
+The tree of cts-trial-7
+-----------------------
+
+The ECO of commit 62964f0 on cts-trial-7's routed database, at 8 threads (run 1). Its first round:
+setup at ss on the extracted routes +0.152 ns before repair; 841 pins over a slew, load or
+fanout limit, 2 after repair and 64 driver buffers; 512 of 535 core leaves delayed towards
+3.380 ns; 946 cells added, resized or moved. The route took the 1,524 nets of changed cells and
+the 691 reset nets in one attempt: 631 s, 0 violations; 10 antenna nets, none after one round
+(463 s). The round took 32 minutes from extraction to the filled database.
+
+tools/clock_tree_report at ss on the first round's routes, extracted (the second round's input):
+
+.. code-block:: text
+
+                        routed, before the ECO     after the first round
+   clk_fe               2.789 / 0.178 ns           2.804 / 0.156 ns
+   clk_core             3.418 / 0.625 ns           3.516 / 0.366 ns (insertion over)
+   scan_clk in shift    3.449 / 0.625 ns           3.550 / 0.616 ns (both over)
+
+Skew within clk_core fell, but the latest register, u_host_link.u_config_register.copy_a[34]_reg,
+now sat behind a clkdlybuf4s25_1 ahead of leaf core_tree_2_1_6_0: the balance took the delay cell
+nearest the shortfall, which could exceed it. In shift the front-end registers, which the balance
+had left alone (0 of 256 leaves), arrived from 2.934 ns, 0.62 ns before the latest core register.
+The second round then counted the first round's 497 delay cells as leaves, since their names
+carry the tree's prefix, and put a further delay cell ahead of 498 of them. That run was stopped.
+
+Changes (commits 4817ffa and 2544048): the balance skips the delay cells, takes the longest cell
+that does not exceed a leaf's shortfall, and lifts the front-end tree's target by 0.40 ns, so
+that every front-end leaf is delayed by about one cell and the front end falls inside the core
+tree's spread in shift.
+
+The ECO of commit 2544048 on the same routed database (run 2), at 8 threads, from 18:09:
+
+.. code-block:: text
+
+   round 1   841 pins over a limit before repair, 2 after; 256 of 256 front-end and 489 of 535 core
+             leaves delayed; 1,178 cells; 1,812 nets of changed cells and 691 reset nets routed
+             in one attempt, 587 s, 0 violations; 8 antenna nets, none after one round (454 s);
+             25 minutes
+   round 2   6 pins over before repair, 2 after; setup at ss +0.106 ns and hold at ff
+             +0.064 ns after repair; 4 core leaves delayed; 756 nets routed, 456 s,
+             0 violations; no antenna net; 13 minutes
+   check     the last routes extracted: 2 pins over a limit at ss,
+             u_track_range.u_macro.clk1_buffer/A and its antenna diode at 0.57 ns;
+             memory inputs 0.087 to 0.093 ns on six memories, 0.322 and 0.330 ns on the
+             pulse lists' edge pins
+
+.. code-block:: text
+
+                        routed, before the ECO     after two rounds
+   clk_fe               2.789 / 0.178 ns           3.038 / 0.187 ns
+   clk_core             3.418 / 0.625 ns           3.520 / 0.392 ns (insertion over)
+   scan_clk in shift    3.449 / 0.625 ns           3.553 / 0.417 ns (insertion over)
+
+Skew now passes on every clock, and the two rounds took 40 minutes against about 2 hours
+20 minutes with full reroutes. Insertion rose by about 0.1 ns although no latest leaf was
+delayed: the latest pin is u_track_range.u_macro/clk1 (3.413 ns before the ECO, 3.520 ns after),
+whose branch wire of 682 um from beside core_tree_1_3's group runs round the macro to the pin on
+the track gap's side, and the latest registers moved from 3.418 to 3.496 ns in func (3.53 ns in
+shift). The nets above the delayed leaves lose their wires and are routed again, and the router
+also rips up kept nets near the new cells, so the upper tree's routes change with every round.
