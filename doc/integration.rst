@@ -524,17 +524,17 @@ with their figures.
        11,320 and 20,962 against 7,495)
      - signoff/pending, signoff-7
    * - Clock insertion
-     - clk_core 4.570 ns and scan_clk in shift 4.995 ns against 3.5 ns
-     - signoff/pending, signoff-7
+     - clk_core 4.570 ns and scan_clk in shift 4.995 ns against 3.5 ns; with the
+       current flow's trees and ECO on a trial build, 3.520 ns and 3.553 ns
+     - signoff/pending, signoff-7, eco-trial-2
    * - Clock skew
-     - clk_core 0.914 ns and scan_clk in shift 1.621 ns against 0.6 ns; 0.579 ns
-       on both in cts-trial-5, not yet through a clean run
-     - signoff/pending, signoff-7, cts-trial-5
+     - clk_core 0.914 ns and scan_clk in shift 1.621 ns against 0.6 ns; 0.392 ns
+       and 0.417 ns on the trial build
+     - signoff/pending, signoff-7, eco-trial-2
    * - Flow changed after the last clean run
-     - the two-round ECO, the flow's own clock trees (cts-trial-6: clk_core
-       3.253 ns and 0.442 ns at the tree stage) and the buffers at the memory
-       inputs have not been through ``make signoff``; these views will be
-       built again from the release run
+     - the flow's own clock trees, the buffers at the memory inputs and the ECO
+       that balances the clock leaves have been through trial builds only;
+       these views will be built again from the release run
      - README
    * - Memory timing
      - typical-only views under a 10% derate, an estimate

@@ -72,3 +72,25 @@ and 2 endpoints before), clk_fe +0.018 ns; hold at ff +0.057 ns and +0.076 ns. D
 1,587 s, 0 violations; 26 antenna nets, 2 after one round (604 s).
 
 The ECO on these routes is in eco-trial-2.
+
+Two further variants, stopped
+-----------------------------
+
+The ECO of eco-trial-2 left two misses on this tree: u_track_range.u_macro/clk1's branch of
+682 um at 0.57 ns of slew at ss, and 11 register clock pins over 150 ps at tt (sign-off's clocks
+check on the trial build), worst u_tracker.alt_read[29]_reg at 252 ps, on a leaf whose buffer
+stood north of u_track_alt at (1,547, 1,754) um and drove six registers in the track gap 430 um
+away. Two changes were tried on the same placement at 4 and 6 threads and neither was kept:
+
+.. code-block:: text
+
+                                   tree stage               global route
+   this record's tree              3.247 / 0.445 ns         3.387 / 0.517 ns
+   branch buffer half way to a     3.362 / 0.552 ns         3.581 / 0.714 ns (fail); clk1 pins
+   memory pin over 400 um                                   at most 3.306 ns against 3.387 ns
+   and a leaf over 200 um from     3.441 / 0.631 ns (fail)  stopped
+   its registers moved to them
+
+(clk_core insertion and skew, tools/clock_tree_report at ss.) The half-way branch buffers load
+the nets that feed them, and the moved leaves lengthen their parents' nets, so both delayed the
+rest of the tree more than they helped the pins that they were meant for.
