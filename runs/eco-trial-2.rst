@@ -106,3 +106,50 @@ whose branch wire of 682 um from beside core_tree_1_3's group runs round the mac
 the track gap's side, and the latest registers moved from 3.418 to 3.496 ns in func (3.53 ns in
 shift). The nets above the delayed leaves lose their wires and are routed again, and the router
 also rips up kept nets near the new cells, so the upper tree's routes change with every round.
+
+Those figures read the ECO's own extraction (the kit's max-corner OpenRCX rules and via
+resistances, flow/eco_extract.tcl). tools/clock_tree_report extracts with the platform's
+rcx_patterns.rules when it is given no SPEF, as in ``make signoff`` and in cts-trial-6 and
+cts-trial-7, and on the final database of this build it reads less:
+
+.. code-block:: text
+
+                        ECO extraction (max rules)   the script's own extraction
+   clk_fe               3.038 / 0.187 ns             3.000 / 0.185 ns
+   clk_core             3.520 / 0.392 ns             3.398 / 0.337 ns
+   scan_clk in shift    3.553 / 0.417 ns             3.429 / 0.367 ns
+
+So the project's clock check passes on this build, and insertion misses by 0.020 and 0.053 ns
+only on the more pessimistic extraction. That check has always used the platform's rules
+(signoff-7's 4.570 ns too), so the margin against the kit's max-corner extraction is an open
+weakness, not a passed target.
+
+Sign-off on the trial build
+---------------------------
+
+The final database, GDS and views of run 2 (flow/final.tcl, flow/gds.py, ``make views``), then
+``make signoff_run signoff_own`` in the trial clone, without ``--record``, with signoff-7's
+pending rows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL citrine_srp (not signed off): 26 passed; failed: antenna, clocks, rebuilt,
+   record; open: electrical; not applicable: frozen, levels, faults
+   setup_slack_ns=0.10605 hold_slack_ns=0.030774 power_mw=150.57 cell_area_um2=7.2805e+05
+
+   antenna     no net; the failure is signoff-7's row, under which nothing fails any more
+   electrical  2 pins over 0.5 ns at ss in each mode, u_track_range.u_macro.clk1_buffer/A
+               and its diode at 0.5715 ns (signoff-7: 39 pins)
+   clocks      11 of 9,902 register clock pins over 150 ps at tt, worst
+               u_tracker.alt_read[29]_reg/CLK at 252.43 ps (cts-trial-7 gives the cause)
+   rebuilt     handoff/ holds signoff-7's views, so 7 of 8 items differ
+   record      power, exceptions and excepted endpoints differ from runs/signoff.csv, which
+               a run with --record renews
+   drc, lvs    pass (3 of 3, 11 of 11)
+
+The own scripts all passed, each with its self-test: scan shift, four-state reset, controller and
+voter simulations, clock_tree_report, check_floorplan and integration_check. signoff/pending now
+holds this run's clocks and electrical misses, each with its cause, and a row for the views. With
+those rows, ``signoff run --only antenna,electrical,clocks,rebuilt`` on the same build gave
+antenna PASS and clocks, electrical and rebuilt OPEN (SIGNOFF PARTIAL, as ``--only`` gives), so
+that a clean run with the same misses and ``--record`` would end OPEN.

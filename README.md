@@ -21,7 +21,8 @@ nets missed, and the project's clock script failed insertion and skew. The flow 
 since (its own clock trees kept clear of the macros, a buffer at every memory input, an ECO of
 two rounds that balances the clock leaves and routes only the nets it touched, the hand-off
 views), and those changes have been through trial runs on signoff-7's placement only
-(cts-trial-6, cts-trial-7, eco-trial-2). The figures below name the run (its record is in
+(cts-trial-6, cts-trial-7, eco-trial-2). Sign-off of the trial build gave SIGNOFF FAIL with 26
+checks passed, and the project's own scripts all passed on it. The figures below name the run (its record is in
 runs/) and the commit it was built from. The RTL is frozen at commit f79425a (runs/freeze.rst).
 
 | Target | Limit | Measured | Run, commit |
@@ -36,18 +37,18 @@ runs/) and the commit it was built from. The RTL is frozen at commit f79425a (ru
 | Scan chains (clk_fe, clk_core) | at most 300 flops each | 12 of at most 259, 24 of at most 283 | place-8, 783863e |
 | Global-route overflow | 0 | 0 | signoff-7, 4210cec |
 | Detailed-route violations | 0 | 0 | signoff-7, 4210cec |
-| Setup, every mode and corner, extracted | 0 ns | +0.124 ns (func and capture, ss) | signoff-7, 4210cec |
-| Hold, every mode and corner, extracted | 0 ns | +0.031 ns (shift, ff) | signoff-7, 4210cec |
-| Antenna nets | 0 | **3** | signoff-7, 4210cec |
-| Transition at ss | 0.5 ns | **39 pins over** (worst 0.600 ns) | signoff-7, 4210cec |
-| Clock edges at tt, port skew | 150 ps, 0.5 ns | pass (130.7 ps) | signoff-7, 4210cec |
-| Clock insertion with memory pins (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.277, **4.570, 4.995 ns**; current flow after its ECO 3.038, **3.520, 3.553 ns** | signoff-7, 4210cec; eco-trial-2, 2544048 |
-| Clock skew with memory pins (same clocks) | 0.6 ns | 0.262, **0.914, 1.621 ns**; current flow after its ECO 0.187, 0.392, 0.417 ns | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Setup, every mode and corner, extracted | 0 ns | +0.124 ns; trial build +0.106 ns | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Hold, every mode and corner, extracted | 0 ns | +0.031 ns (shift, ff); trial build +0.031 ns | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Antenna nets | 0 | **3**; trial build 0 | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Transition at ss | 0.5 ns | **39 pins over** (worst 0.600 ns); trial build **2 pins** (0.572 ns, a memory clock branch) | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Clock edges at tt, port skew | 150 ps, 0.5 ns | pass (130.7 ps); trial build **11 pins over** (252 ps), port skew passes | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Clock insertion with memory pins (clk_fe, clk_core, scan_clk in shift) | 3.5 ns | 3.277, **4.570, 4.995 ns**; trial build 3.000, 3.398, 3.429 ns (on the kit's max-corner extraction 3.038, **3.520, 3.553 ns**) | signoff-7, 4210cec; eco-trial-2, 2544048 |
+| Clock skew with memory pins (same clocks) | 0.6 ns | 0.262, **0.914, 1.621 ns**; trial build 0.185, 0.337, 0.367 ns | signoff-7, 4210cec; eco-trial-2, 2544048 |
 | Memory input transition at ss | 0.15 ns aimed | 0.087 to 0.093 ns; **0.322 and 0.330 ns** on the pulse lists' edge pins | eco-trial-2, 2544048 |
 | Static IR drop | 3% | 0.166% at 155.1 mW | signoff-7, 4210cec |
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | signoff-7, 4210cec |
-| Own scripts: scan shift, four-state reset, controller and voter simulations, floorplan and scan targets | pass | pass, with their self-tests | signoff-7, 4210cec |
-| `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (26 checks pass) | signoff-7, 4210cec |
+| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | pass, with their self-tests (signoff-7 failed the clock script) | eco-trial-2, 2544048 |
+| `make signoff` from a clean checkout | SIGNOFF PASS | **SIGNOFF FAIL** (26 checks pass); trial build of the current flow: **FAIL**, 26 pass, misses in clocks, electrical and the views | signoff-7, 4210cec; eco-trial-2, 2544048 |
 | CI on a fresh clone | 20 minutes aimed | 19:50 | ci-time-1, 5ae733a |
 
 ### Closed
@@ -70,13 +71,19 @@ runs/) and the commit it was built from. The RTL is frozen at commit f79425a (ru
 
 - **No clean run of the current flow.** A clean run now takes about four hours: to the routed
   database in under two, the ECO's two rounds in 40 minutes (eco-trial-2), the views and an
-  hour of sign-off beside the own scripts.
-- **Clock insertion with the memory pins**: after the ECO, clk_core reaches 3.520 ns and scan_clk
-  in shift 3.553 ns against 3.5 ns (eco-trial-2). The latest pin is u_track_range.u_macro/clk1,
-  whose 682 um branch wire runs round the macro at 0.57 ns of slew, and the ECO's reroutes of the
-  upper tree nets add about 0.08 ns to the latest registers. Skew passes (0.392 and 0.417 ns).
-- **Slew and antennas**: signoff-7's 39 pins and 3 nets stand in signoff/pending. On the trial
-  routes, the ECO left no antenna net and 2 pins over a limit (the clk1 branch above).
+  hour of sign-off beside the own scripts. The trial build of eco-trial-2 (the current flow on
+  signoff-7's placement) gave SIGNOFF FAIL with 26 checks passed; its misses stand in
+  signoff/pending, under which antenna passes and clocks, electrical and rebuilt are open on
+  that build.
+- **Clock edges at tt**: 11 register clock pins over 150 ps (252 ps), on a leaf that drives six
+  registers in the track gap from 430 um away (cts-trial-7).
+- **Slew at ss**: 2 pins at 0.572 ns, the branch of 682 um to u_track_range.u_macro/clk1 and its
+  antenna diode. Two tree variants aimed at this and the edges above made the rest of the tree
+  later and were not kept (cts-trial-7).
+- **Clock insertion margin**: the project's clock script passes on the trial build (clk_core
+  3.398 ns, scan_clk in shift 3.429 ns) with the platform's extraction rules, which it has always
+  used; on the kit's max-corner extraction, which the ECO uses, the same build reads 3.520 and
+  3.553 ns against 3.5 ns.
 - **Memory input transitions**: the pulse lists' four port-1 pins on the faces flush with the
   core edge read 0.32 to 0.33 ns against the 0.15 ns aimed. The memory timing rests on
   extrapolated typical tables and is an estimate (doc/specification.rst, Memories).
