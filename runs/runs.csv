@@ -38,4 +38,4 @@ repeat-1,2026-12-25,785eaf8,CI's placement against the clean run's placement of 
 ci-time-1,2026-12-25,5ae733a,CI on a fresh clone: 44:12 to 19:50,,,,,,,,,runs/ci-time-1.rst
 signoff-8,2026-12-25,785eaf8,make signoff from a clean checkout stopped in the first ECO round (no verdict),-0.061,0.022,-0.091,+0.036 (ff),,"0 router violations, 3 antenna nets in ECO round 1",,,runs/signoff-8.rst
 cts-trial-7,2026-12-25,2db7f55 (trial stages on signoff-7's placement),clock tree buffers kept 30 um clear of the macros: tree stage to detailed route (clk_core 3.418 ns routed),-0.090,0.018,-0.266,+0.057 (ff),,"0 router violations, 2 antenna nets after one round",,,runs/cts-trial-7.rst
-eco-trial-2,2026-12-25,"62964f0, 2544048 (trial ECO on cts-trial-7's routes)",ECO of two rounds routing only the touched nets and the reset nets (40 minutes; clk_core 3.520 / 0.392 ns after it),0.106,0.585,0.000,+0.064 (ff),,"0 router violations, 0 antenna nets",,,runs/eco-trial-2.rst
+eco-trial-2,2026-12-25,"62964f0, 2544048 (trial build on cts-trial-7's routes)","ECO of two rounds routing only the touched nets and the reset nets (40 minutes), final, views and sign-off: FAIL, 26 pass; clocks, electrical, rebuilt, record fail",0.106,0.585,0.000,+0.031 (shift ff),,"0 router violations, 0 antenna nets",728050,,runs/eco-trial-2.rst
