@@ -66,6 +66,9 @@ runs/) and the commit it was built from. The RTL is frozen at commit f79425a (ru
 - Hand-off views built by `make views` and accepted by tools/integration_check.py
   (doc/integration.rst).
 - CI in about 20 minutes, with its placement equal to the clean run's (ci-time-1, repeat-1).
+- An ECO of two rounds in 40 minutes: parasitics extracted per corner, clock leaves balanced
+  with delay cells, slew, load, setup and hold repaired, and only the changed nets and the reset
+  nets routed again (eco-trial-2). On the trial build it left no antenna net.
 
 ### Open
 
