@@ -58,12 +58,14 @@ build (``[[rebuilt]]`` in ``signoff/citrine_srp.toml``, Liberty figures within
      - yes
      - flow/handoff_sdc.tcl
 
-The views in ``handoff/`` were built by ``make views`` inside ``make signoff``
-from the final database of run signoff-10 (commit f1e43bd, runs/signoff-10.rst),
-whose ECO ran on the routed database of signoff-9, a clean checkout of commit
-a6d310d. ``signoff``'s rebuilt check holds them equal to that build's. That
-design is not signed off (see the open items below), and the views will be built
-again from the release run. ``make views`` took 797 s at 4 threads on signoff-7's
+The views in ``handoff/`` were built by ``make views`` from the final database of
+the current flow (commit e4097a8's ECO), whose ECO and final stages were run again
+at 8 threads on the routed database of signoff-9, a clean checkout of commit
+a6d310d; signoff-9 showed that build through detailed routing to equal a clean
+one. ``signoff``'s rebuilt check holds them equal to that build's, 8 of 8. They
+are byte-equal to the views of cts-trial-8's build of the same flow. The figures
+in these notes are signoff-10's (commit f1e43bd) where they name it, until the
+release run renews them. ``make views`` took 797 s at 4 threads on signoff-7's
 build, and a second build from the same database gave byte-identical files.
 
 Reading the views

@@ -85,9 +85,10 @@ commit f79425a (runs/freeze.rst).
   antenna checks pass. The release run, from an empty folder, gives this commit's verdict, and
   signoff-10 itself is not an empty-folder run (its stages through detailed routing are
   signoff-9's).
-- **Views**: handoff/ holds signoff-10's views; e4097a8's ECO changes the timing models and flat
-  constraints beyond the rebuilt check's tolerance (clk_core's tree path 3.143 against 3.215 ns
-  at ss on the trial build), so they stand under a pending row until a run renews them.
+- **Views**: handoff/ holds the views of the current flow (commit e4097a8's ECO), made by
+  `make views` after the ECO and final stages were run again at 8 threads on signoff-9's
+  routes; `signoff run --only rebuilt` passes on that build, 8 of 8, and the rebuilt row left
+  the pending list. The release run from a clean checkout gives them their verdict.
 - **Clock insertion margin**: the project's clock script passes (clk_core 3.401 ns, scan_clk in
   shift 3.433 ns) with the platform's extraction rules, which it has always used; on the kit's
   max-corner extraction, which the ECO uses, trial builds read 3.522 and 3.556 ns (f1e43bd's
