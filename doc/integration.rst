@@ -58,14 +58,11 @@ build (``[[rebuilt]]`` in ``signoff/citrine_srp.toml``, Liberty figures within
      - yes
      - flow/handoff_sdc.tcl
 
-The views in ``handoff/`` were built by ``make views`` from the final database of
-the current flow (commit e4097a8's ECO), whose ECO and final stages were run again
-at 8 threads on the routed database of signoff-9, a clean checkout of commit
-a6d310d; signoff-9 showed that build through detailed routing to equal a clean
-one. ``signoff``'s rebuilt check holds them equal to that build's, 8 of 8. They
-are byte-equal to the views of cts-trial-8's build of the same flow. The figures
-in these notes are signoff-10's (commit f1e43bd) where they name it, until the
-release run renews them. ``make views`` took 797 s at 4 threads on signoff-7's
+The views in ``handoff/`` were built by ``make views`` inside ``make signoff``
+of the release run, release-1.0 (a clean checkout of commit 283d4e9,
+runs/release-1.0.rst), and ``signoff``'s rebuilt check holds the committed files
+equal to that build's. The same flow's clean run signoff-11 (commit 6c91fe4)
+built the same files. ``make views`` took 797 s at 4 threads on signoff-7's
 build, and a second build from the same database gave byte-identical files.
 
 Reading the views
@@ -214,7 +211,7 @@ vssd1 half a pitch later.
 
 Static IR drop is limited to 3% per rail, 48 mV at 1.60 V, as the block's
 share, because the chip grid's drop up to the block's pins adds to the block's
-own. signoff-10 measured 0.165% (2.97 mV) at the workload's 150.5 mW. That run
+own. release-1.0 measured 0.165% (2.97 mV) at the workload's 150.5 mW. That run
 fed every met5 strap at its west end, its middle and its east end (x = 0.8,
 989.692 and 1,978.585 um, signoff/citrine_srp.power.toml), so the figure holds
 for a chip grid that reaches the met5 straps there. The chip's own drop to
@@ -228,7 +225,7 @@ either reset. scan_clk clocks every scan flop in shift only. Each fast clock
 passes its own controller at the port before its tree, and the controller's
 delay counts in the insertion.
 
-.. list-table:: Clocks as built in signoff-10 (tools/clock_tree_report.py, ss, memory pins included)
+.. list-table:: Clocks as built in release-1.0 (tools/clock_tree_report.py, ss, memory pins included)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -250,22 +247,22 @@ delay counts in the insertion.
      - east
      - 12.5
      - 1.191
-     - 3.401
-     - 0.338
+     - 3.402
+     - 0.373
      - 3.5, 0.6
    * - scan_clk in shift
      - east
      - 40
-     - 1.682
+     - 1.680
      - 3.433
-     - 0.371
+     - 0.373
      - 3.5, 0.6
 
-The latest sink of clk_core and of scan_clk is ``u_track_range.u_macro/clk1``.
+The latest sink of clk_core and of scan_clk is ``u_tracker.held_last_alt[9]_reg``.
 These figures use the extraction rules of the project's clock script; on the
-kit's max-corner rules, which the flow's ECO uses, a trial build of the same
-flow read 3.522 ns for clk_core and 3.556 ns for scan_clk at that pin
-(runs/cts-trial-8.rst), over the 3.5 ns limit.
+kit's max-corner rules, which the flow's ECO uses, the same report on signoff-11's
+final database (the same flow and views) reads 3.501 ns for clk_core and 3.535 ns
+for scan_clk at that register, over the 3.5 ns limit (runs/signoff-11.rst).
 
 Balance your tree against these figures, so that the chip's registers that
 exchange data with the block are clocked where the block's port budgets
@@ -275,7 +272,7 @@ their arrivals on the flat block at each corner, late and early, and the
 Liberty models state each clock's latest and earliest sink from the pin,
 without derate or driver.
 
-.. list-table:: Clock arrival in func and capture mode, ns (signoff-10, hand-off parasitics)
+.. list-table:: Clock arrival in func and capture mode, ns (release-1.0, hand-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -283,26 +280,26 @@ without derate or driver.
      - ss
      - tt
      - ff
-   * - clk_fe, ``detected_time[4]_reg/CLK``, late and early
+   * - clk_fe, ``u_bearing.head[44]_reg/CLK``, late and early
      - 2.915, 2.634
      - 1.592, 1.440
      - 1.066, 0.964
-   * - clk_core, ``u_fe_crossing.u_modes_fifo.u_write_pointer_sync.stage[2]_reg/CLK``, late and early
+   * - clk_core, ``u_fe_crossing.u_modes_fifo.u_write_pointer_sync.stage[5]_reg/CLK``, late and early
      - 3.257, 2.943
-     - 1.783, 1.612
+     - 1.783, 1.613
      - 1.186, 1.073
    * - clk_fe ``max_clock_tree_path`` in the model
      - 2.719
      - 1.476
      - 0.986
    * - clk_core ``max_clock_tree_path`` in the model
-     - 3.176
-     - 1.745
-     - 1.139
+     - 3.156
+     - 1.736
+     - 1.137
 
 The earliest sinks in the models (``min_clock_tree_path``, 0.10 to 0.31 ns)
 are the controllers' own flops, which sit ahead of the trees. In shift the reference
-register of scan_clk is ``u_modes_receiver.shift_data[19]_reg/CLK``.
+register of scan_clk is ``u_modes_receiver.shift_data[20]_reg/CLK``.
 
 Modes
 -----
@@ -393,7 +390,7 @@ of a domain runs from ``scan_fe_in[i]`` to ``scan_fe_out[i]`` or from
 ``scan_core_in[i]`` to ``scan_core_out[i]``, and the scan outputs are held low
 while scan_mode is low.
 
-.. list-table:: Scan chains (signoff-10, the same as signoff-7)
+.. list-table:: Scan chains (release-1.0, the same as signoff-7)
    :header-rows: 1
    :widths: 16 12 16 20 36
 
@@ -466,7 +463,7 @@ its self-test. It checks that:
 The tolerance of 0.1 ns is set by what the model leaves out on purpose. The
 flat block is timed behind the specification's buf_4 drivers, while the model
 was taken at sharp edges, so the block's first stage behind each pin is faster
-in the model. On signoff-10's views that makes the model up to 0.070 ns
+in the model. On release-1.0's views that makes the model up to 0.070 ns
 optimistic for setup at the outputs at ss (0.034 at tt, 0.019 at ff), and hold
 is pessimistic in the model by up to 0.091 ns at ss (host_rx_data[3], an input),
 because a Liberty model has one delay for both the early and the late path.
@@ -477,7 +474,7 @@ every input, and a fast model that carries the slow corner's delays
 Keep 0.08 ns of setup margin at the block's outputs at ss beyond what the model
 shows. The hold figure leaves 0.009 ns of the tolerance at ss.
 
-On signoff-10's database, inside ``make signoff``, the check gave, for the 484
+On release-1.0's database, inside ``make signoff``, the check gave, for the 484
 port checks at each corner (model against flat, positive where the model is
 optimistic):
 
@@ -501,16 +498,17 @@ to be seen:
    integration_check: self-test: setup_arc caught: ss_100C_1v60: host_rx_valid setup slack 1.915 ns with the model and 2.410 ns flat differ by 0.495 ns (at most 0.1 ns)
    integration_check: self-test PASS (all 4 faults caught)
 
-Both outputs above are from ``make signoff`` of signoff-10 (signoff-9 gave
-the same PASS on its own views). The check does not
+Both outputs above are from ``make signoff`` of release-1.0 (signoff-11 gave
+the same lines on the same views). The check does not
 place the block in a chip floorplan, run a top-level grid generator or router
 on the LEF, or time shift and capture mode through the model.
 
 Open items
 ----------
 
-The views come from a design that is not signed off. These items stand open
-with their figures.
+The release run gave SIGNOFF PASS with nothing on the pending list. These
+items stand open as weaknesses, with their figures; none of them is a sign-off
+check that failed.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -519,34 +517,17 @@ with their figures.
    * - Item
      - Figure
      - Source
-   * - Sign-off verdict
-     - SIGNOFF OPEN, 28 checks pass; electrical open under its pending rows,
-       and rebuilt open until handoff/ took these views (then 8 of 8 pass)
-     - signoff-10
-   * - Transition limit
-     - 2 pins over 0.5 ns at ss in each mode: the input of the leaf buffer
-       at ``u_track_range.u_macro/clk1`` and its antenna diode, 0.5713 ns;
-       global routing takes that 682 um clock branch off the clock layers to
-       reach the track gap. The flow's ECO now moves that leaf half way to its
-       branch buffer; on a trial build every pin is within the limit, and the
-       clock arrivals in the models and SDC files change (clk_core's tree path
-       3.143 against 3.215 ns at ss), so these views will be built again
-     - signoff-10, cts-trial-8
    * - Clock insertion margin
-     - clk_core 3.401 ns and scan_clk in shift 3.433 ns pass the 3.5 ns limit
-       on the clock script's extraction; on the kit's max-corner extraction a
-       trial build of the same flow read 3.522 and 3.556 ns at the same pin
-     - signoff-10, cts-trial-8
+     - clk_core 3.402 ns and scan_clk in shift 3.433 ns pass the 3.5 ns limit
+       on the clock script's extraction; on the kit's max-corner extraction,
+       which the flow's ECO uses, the same report reads 3.501 and 3.535 ns at
+       ``u_tracker.held_last_alt[9]_reg``
+     - release-1.0, signoff-11
    * - Memory input transitions
      - the pulse lists' port-1 pins on the faces flush with the core edge,
        0.322 and 0.330 ns at ss against the 0.15 ns aimed; the others 0.087
        to 0.093 ns
-     - signoff-10
-   * - Flow between the last two runs
-     - signoff-10's stages through detailed routing are signoff-9's (commit
-       a6d310d, whose flow files for them are unchanged); the release run
-       builds every stage from an empty folder
-     - README
+     - release-1.0
    * - Memory timing
      - typical-only views under a 10% derate, an estimate
      - specification

@@ -43,3 +43,6 @@ cts-trial-8,2026-12-25,"6c4d6f2 (trial ECO on eco-trial-2's routes; a tree varia
 signoff-9,2026-12-25,a6d310d,"make signoff from a clean checkout: SIGNOFF OPEN, 27 pass; clocks (edges at tt), electrical (clk1 branch), rebuilt open under pending rows; own scripts all pass",0.106,,0.000,+0.031 (shift ff),0,"0 router violations, 0 antenna nets",728050,77825 placed cells,runs/signoff-9.rst
 signoff-10,2026-12-26,f1e43bd,"make signoff on signoff-9's routed build (ECO onward redone): SIGNOFF OPEN, 28 pass; electrical (clk1 branch) and rebuilt open; views renewed after it",0.093,,0.000,+0.031 (shift ff),0,"0 router violations, 0 antenna nets",728014,77822 placed cells,runs/signoff-10.rst
 cts-trial-8 (clk1 leaf),2026-12-26,"e4097a8 (trial ECO on signoff-9's routes, 7 threads)","ECO moves the u_track_range clk1 leaf half way to its branch buffer: leaf input 0.568 -> 0.342 ns at ss; sign-off electrical, clocks, slack, antenna pass; rebuilt finds the Liberty and SDC files changed",0.103,,0.000,+0.031 (shift ff),,"0 antenna nets",,,runs/cts-trial-8.rst
+signoff-11,2026-12-26,6c91fe4,"make signoff from a clean checkout: SIGNOFF OPEN, 29 pass; only rebuilt open (handoff/ held signoff-10's views; with 283d4e9's views rebuilt passes 8 of 8); own scripts all pass",0.103,,0.000,+0.031 (shift ff),0,"0 router violations, 0 antenna nets",727938,77819 placed cells,runs/signoff-11.rst
+ci-2,2026-12-26,283d4e9,".ci/run on a fresh clone with an empty HOME: pass in 12:45 (niced, beside the release run)",,,,,,,,,runs/release-1.0.rst
+release-1.0,2026-12-26,283d4e9,"make signoff from a clean checkout of the release commit: SIGNOFF PASS, 30 pass, 4 not applicable; own scripts 15 of 15; signoff run --release on the same build: SIGNOFF PASS, 31 pass",0.103,,0.000,+0.031 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",727938,77819 placed cells,runs/release-1.0.rst
