@@ -13,9 +13,9 @@ sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 8
 The final layout of release 1.0 (commit 283d4e9): met1 blue, met2 red, met3 green, met4
 yellow, the met5 straps gray (flow/routed_picture.py, from the GDS).
 
-## Status
+## Status (v1.0)
 
-**Release 1.0 is commit 283d4e9, and the design is signed off**: `make signoff` from a
+**Release 1.0 (v1.0) is commit 283d4e9, and the design is signed off**: `make signoff` from a
 clean checkout of that commit, with the locked limits beside it (run release-1.0,
 runs/release-1.0.rst), gave SIGNOFF PASS for citrine_srp in func, shift and capture at ss,
 tt and ff, with nothing on the pending list, and all 15 runs of the project's own scripts
