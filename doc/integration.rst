@@ -83,15 +83,19 @@ nets leave it out.
 Each Liberty file models the block in functional mode at one corner. It was
 written by ``write_timing_model`` in an OpenROAD session with only that corner
 loaded, on the parasitics of that corner, from the flat func constraints
-without their driving cells, with clocks propagated. Because no driving cell
-was set, the arcs assume sharp edges at the pins, and your own drivers are timed
-at the top. ``write_timing_model`` sets the SDC's derates aside while it
+without their driving cells, with clocks propagated. A driving cell would put
+its own delay into every arc, so your drivers are timed at the top. Each clock
+pin instead carries the transition that the specification's neighbor, a buf_4,
+gives it at that corner (at ss 0.156 ns rising on clk_core, 0.145 on clk_fe and
+0.187 on scan_clk), measured in a session of its own before the model is
+written. ``write_timing_model`` sets the SDC's derates aside while it
 characterizes, so its setup and hold values would be nominal. The script
 replaces the setup and hold value of every input with a port budget by that
 input's margin with the 5% derates on, measured on the flat block in the same
-session. The clock-to-output tables stay nominal, so your top-level derate
-applies to them as to any cell. vccd1 and vssd1 are ``pg_pin`` groups at the
-corner's voltage.
+session at seven transitions of the input pin (0.01 to 1.5 ns), so that each
+check is a table over the pin's transition. The clock-to-output tables stay
+nominal, so your top-level derate applies to them as to any cell. vccd1 and
+vssd1 are ``pg_pin`` groups at the corner's voltage.
 
 The models leave these out:
 
@@ -103,8 +107,11 @@ The models leave these out:
   func, which are ``set_max_delay`` bounds inside the block; the model gives
   these pins plain setup and hold arcs against their clocks, which are no
   budget,
-* the slew at the pins: constraints are single values, and delays depend on
-  the load only.
+* the transition at the clock pins: the model's arcs hold for the neighbor's
+  transition stated above, and its clock-to-output delays depend on the load
+  only; a clock pin driven much faster or slower than the neighbor moves the
+  block's latency (the dlclkp_4 at the head of each controller is about
+  0.06 ns slower at ss behind 0.156 ns than at a sharp edge).
 
 Each SDC file is one flat file per mode, written by ``write_sdc`` after
 ``constraints/<mode>.sdc`` was read on the final database with the parasitics
@@ -270,7 +277,7 @@ assume. Each budget counts from the mean arrival at the block's registers,
 which the SDC files name by a reference register. The acceptance check reads
 their arrivals on the flat block at each corner, late and early, and the
 Liberty models state each clock's latest and earliest sink from the pin,
-without derate or driver.
+without derate or driver delay, at the neighbor's transition on the pin.
 
 .. list-table:: Clock arrival in func and capture mode, ns (signoff-12, hand-off parasitics)
    :header-rows: 1
@@ -289,15 +296,16 @@ without derate or driver.
      - 1.699, 1.537
      - 1.117, 1.011
    * - clk_fe ``max_clock_tree_path`` in the model
-     - 2.631
-     - 1.451
-     - 0.971
+     - 2.696
+     - 1.483
+     - 0.990
    * - clk_core ``max_clock_tree_path`` in the model
-     - 3.055
-     - 1.698
-     - 1.110
+     - 3.116
+     - 1.726
+     - 1.126
 
-The earliest sinks in the models (``min_clock_tree_path``, 0.10 to 0.31 ns)
+The model figures are from the views of views-1 (signoff-12's final database).
+The earliest sinks in the models (``min_clock_tree_path``, 0.12 to 0.38 ns)
 are the controllers' own flops, which sit ahead of the trees. In shift the reference
 register of scan_clk is ``u_reply_path.u_degarbler.b_slot_amplitude[38]_reg/CLK``.
 
@@ -461,54 +469,63 @@ its self-test. It checks that:
   with its netlist, its SPEF and the same SDC, within 0.1 ns.
 
 The tolerance of 0.1 ns is set by what the model leaves out on purpose. The
-flat block is timed behind the specification's buf_4 drivers, while the model
-was taken at sharp edges, so the block's first stage behind each pin is faster
-in the model. On release-1.0's views that made the model up to 0.070 ns
-optimistic for setup at the outputs at ss (0.034 at tt, 0.019 at ff), and hold
-pessimistic in the model by up to 0.091 ns at ss (host_rx_data[3], an input),
-because a Liberty model has one delay for both the early and the late path.
-On signoff-12's views, which handoff/ now holds, the check fails: the model is
-0.110 ns optimistic for host_rx_valid's setup and 0.102 ns pessimistic for
-host_rx_data[21]'s hold at ss, both inputs. Until the cause is found, allow
-0.11 ns beyond what the model shows at the block's inputs at ss.
-signoff-7's views read 0.078 ns and 0.070 ns. The tolerance still fails the nominal setup and hold values that
-``write_timing_model`` writes, which were 0.13 to 0.38 ns optimistic at ss on
-every input, and a fast model that carries the slow corner's delays
+flat block is timed behind the specification's buf_4 drivers, whose delay over
+the pin's net the test top computes on a lumped load, and the model's input
+tables are interpolated between measured transitions. On signoff-12's views the
+check failed at ss: the model was 0.110 ns optimistic for host_rx_valid's setup
+and 0.102 ns pessimistic for host_rx_data[21]'s hold. Those views had been taken
+at sharp edges on every pin. Behind the neighbor's buf_4, host_rx_valid's input
+buffer sees 0.42 ns at ss and its path to the register is about 0.1 ns longer
+than at a sharp edge, which the single setup value left out; and clk_core's
+0.156 ns edge makes the controllers' dlclkp_4 about 0.06 ns slower, which the
+model's clock arcs left out. views-1 takes both into the models, as described
+above. On release-1.0's views the model had been up to 0.070 ns optimistic at
+the outputs at ss. The tolerance still fails the nominal setup and hold values
+that ``write_timing_model`` writes, which were 0.13 to 0.38 ns optimistic at ss
+on every input, and a fast model that carries the slow corner's delays
 (xmtr_trigger's clock-to-output at 24 fF is 2.43 ns at ff and 6.95 ns at ss).
 
-On signoff-12's database, inside ``make signoff``, the check gave, for the 484
-port checks at each corner (model against flat, positive where the model is
-optimistic):
+On the views of views-1 (the models written again by the current flow from
+signoff-12's final database and hand-off parasitics; every other view is
+unchanged), the check gave, for the 484 port checks at each corner (model
+against flat, positive where the model is optimistic):
 
 .. code-block:: text
 
-   integration_check: ss_100C_1v60: 484 port checks compared, model against flat worst setup +0.110 ns (host_rx_valid), hold -0.102 ns (host_rx_data[21])
-   integration_check: tt_025C_1v80: 484 port checks compared, model against flat worst setup +0.046 ns (host_rx_valid), hold -0.044 ns (host_rx_data[21])
-   integration_check: ff_n40C_1v95: 484 port checks compared, model against flat worst setup +0.020 ns (host_rx_data[21]), hold -0.016 ns (bus_out[13])
-   integration_check: FAIL (2 errors)
+   integration_check: ss_100C_1v60: 484 port checks compared, model against flat worst setup -0.030 ns (host_rx_data[16]), hold +0.027 ns (host_rx_data[16])
+   integration_check: tt_025C_1v80: 484 port checks compared, model against flat worst setup -0.020 ns (host_rx_data[16]), hold +0.018 ns (host_rx_data[16])
+   integration_check: ff_n40C_1v95: 484 port checks compared, model against flat worst setup -0.013 ns (host_rx_data[16]), hold +0.005 ns (host_rx_data[16])
+   integration_check: PASS
+
+The worst port is now an input whose pin net is long: the model reads its
+hold up to 0.027 ns optimistic at ss. The flat session and the model's own
+session compute the slew along that net from a ramp slightly differently
+(0.186 ns at the input buffer for 0.2 ns at the pin from the netlist, more
+from the database); this is not traced further and stays inside the
+tolerance.
 
 Its self-test plants four faults in a copy of the views (bus_in[5] moved to
 met3 in the LEF, one vccd1 met5 strap moved half a pitch, the LEF one site
-wider, 0.5 ns added to host_rx_valid's setup in the ss model) and requires each
-to be seen:
+wider, 0.5 ns added to every entry of host_rx_valid's setup tables in the ss
+model) and requires each to be seen:
 
 .. code-block:: text
 
    integration_check: self-test: pin_layer caught: bus_in[5]: LEF pin on met3, pin order gives met2
    integration_check: self-test: supply_offset caught: vccd1: met5 pin at (0.0, 91.68, 1982.915, 93.28) off the chip grid's vccd1 lines (1.6 um every 54.4 um from 10.88 um)
    integration_check: self-test: size caught: GDS citrine_srp is 1982.915 x 2571.790 um, LEF SIZE 1983.375 x 2571.790 um
-   integration_check: self-test: setup_arc caught: ss_100C_1v60: host_rx_valid setup slack 2.015 ns with the model and 2.405 ns flat differ by 0.390 ns (at most 0.1 ns)
+   integration_check: self-test: setup_arc caught: ss_100C_1v60: host_rx_valid setup slack 1.884 ns with the model and 2.405 ns flat differ by 0.521 ns (at most 0.1 ns)
    integration_check: self-test PASS (all 4 faults caught)
 
-Both outputs above are from ``make signoff`` of signoff-12. The check does not
-place the block in a chip floorplan, run a top-level grid generator or router
-on the LEF, or time shift and capture mode through the model.
+Both outputs above are from ``tools/integration_check.py`` on the views of
+views-1. The check does not place the block in a chip floorplan, run a
+top-level grid generator or router on the LEF, or time shift and capture mode
+through the model.
 
 Open items
 ----------
 
-These items stand open with their figures. The first is a failed check of the
-project's own, listed in signoff/pending.
+These items stand open with their figures.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -517,10 +534,6 @@ project's own, listed in signoff/pending.
    * - Item
      - Figure
      - Source
-   * - Integration check, failed
-     - model against flat at ss: host_rx_valid setup +0.110 ns and
-       host_rx_data[21] hold -0.102 ns, against 0.1 ns
-     - signoff-12
    * - Memory timing
      - typical-only views under a 10% derate, an estimate
      - specification
@@ -530,8 +543,9 @@ project's own, listed in signoff/pending.
        ``set_max_delay`` only
      - constraints/
    * - Timing models
-     - functional mode only; input setup up to 0.110 ns optimistic and
-       input hold up to 0.102 ns pessimistic at ss; crossings and
+     - functional mode only; at ss input setup up to 0.030 ns pessimistic
+       and input hold up to 0.027 ns optimistic (views-1); clock arcs hold
+       for the neighbor's transition on the clock pins; crossings and
        ``set_max_delay`` bounds not modeled
      - this document
    * - Antenna data in the LEF

@@ -39,7 +39,9 @@ $(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF_SPEF) flow/h
 	HANDOFF_MODE=$* $(HANDOFF_OPENROAD) -log $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl
 
 # Timing models, one corner a session
-$(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF)/$(DESIGN).func.sdc flow/handoff_timing.tcl
+# The clock pins' transitions behind the neighbor's driver come from a session of their own
+$(HANDOFF)/$(DESIGN).%.lib: $(HANDOFF_FROM)/$(DESIGN).odb $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF)/$(DESIGN).func.sdc flow/handoff_timing.tcl flow/handoff_clock_slew.tcl
+	HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) -log $(HANDOFF)/clock_slew_$*.log flow/handoff_clock_slew.tcl
 	HANDOFF_CORNER=$* $(HANDOFF_OPENROAD) -log $(HANDOFF)/timing_$*.log flow/handoff_timing.tcl
 
 # Copy the built views into handoff/ for a commit

@@ -511,10 +511,11 @@ def plant_faults(source, target):
     # Add half a nanosecond to one input's setup arc in the slow model, rising and falling
     path = broken["lib_ss_100C_1v60"]
     text = path.read_text()
-    pattern = (r'(pin\("host_rx_valid"\)\s*\{(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")'
-               r'([-\d.]+)("\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
-    later = lambda found: (f"{found.group(1)}{float(found.group(2)) + 0.5:.5f}{found.group(3)}"
-                           f"{float(found.group(4)) + 0.5:.5f}")
+    # The arcs are tables over the input pin's transition: every entry of both tables moves
+    pattern = (r'(pin\("host_rx_valid"\)\s*\{(?:(?!pin\().)*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\(")'
+               r'([-\d., ]+)("\);\s*\}\s*fall_constraint\(\w+\) \{\s*values\(")([-\d., ]+)')
+    shift = lambda values: ", ".join(f"{float(value) + 0.5:.5f}" for value in values.split(","))
+    later = lambda found: f"{found.group(1)}{shift(found.group(2))}{found.group(3)}{shift(found.group(4))}"
     text, count = re.subn(pattern, later, text, count=1, flags=re.S)
     if count != 1:
         raise tools.CheckError("self-test: no setup arc of host_rx_valid in the slow model")

@@ -31,12 +31,17 @@ kit's rules. Sign-off passed 29 checks and failed only rebuilt, because handoff/
 v1.0's views. handoff/ now holds signoff-12's views, and rebuilt passes 8 of 8 on that build
 with them.
 
-Two items stay open. tools/integration_check.py fails on signoff-12's views by 10 ps beyond
-its 0.1 ns tolerance at ss (signoff/pending row integration_check), and release 1.0.1 has not
-been run: it needs a clean `make signoff` of a commit with the renewed views, `signoff run
---release` on its build, and the tag. The figures below name the run and its commit; the
-commits after 1cf32a4 add only records, notes and the renewed views. The RTL is frozen at
-commit f79425a (runs/freeze.rst).
+tools/integration_check.py failed on signoff-12's views by 10 ps beyond its 0.1 ns tolerance
+at ss. The cause was read: the timing models had been taken at sharp edges on every pin, while
+the neighbor's buf_4 gives host_rx_valid's pin 0.42 ns and clk_core's 0.156 ns at ss. The
+models now carry each input's setup and hold as a table over the pin's transition and take the
+clock pins at the neighbor's transition; on views-1 (those models written from signoff-12's
+final database, runs/views-1.rst) the check passes with the model within 0.030 ns of flat
+timing at every corner, and handoff/ holds them. Release 1.0.1 (a clean `make signoff` of the
+commit with these views, `signoff run --release` on its build, and the tag) has not yet been
+run. The figures below name the run and its commit; the commits after 1cf32a4 change only the
+hand-off models' generation, records, notes and the views. The RTL is frozen at commit f79425a
+(runs/freeze.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -62,7 +67,7 @@ commit f79425a (runs/freeze.rst).
 | Static IR drop | 3% | 0.165% at 150.5 mW | signoff-12, 1cf32a4 |
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | signoff-12, 1cf32a4 |
 | Hand-off views equal to the rebuilt ones | Liberty within 1% | 8 of 8 with the renewed views | signoff-12, 1cf32a4 |
-| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 13 of 15 runs pass; **integration_check fails** (setup +0.110, hold -0.102 ns against 0.1 ns), and the signoff run fails on rebuilt | signoff-12, 1cf32a4 |
+| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 13 of 15 runs pass; integration_check failed (setup +0.110, hold -0.102 ns against 0.1 ns; it passes on views-1's models, worst 0.030 ns), and the signoff run failed on rebuilt | signoff-12, 1cf32a4 |
 | CI on a fresh clone, empty HOME | 20 minutes aimed | 12:09 | ci-3, 1cf32a4 |
 
 ### Closed
@@ -88,13 +93,13 @@ commit f79425a (runs/freeze.rst).
 
 ### Open
 
-The first two items are open; the others are weaknesses, not failed checks:
+The first item is open; the others are weaknesses, not failed checks:
 
 - **Release 1.0.1 not yet run**: v1.0 misses the insertion target; the fix has its layout
   run (signoff-12) but no release run, `--release` check or tag.
-- **integration_check fails** on signoff-12's views at ss: the model reads host_rx_valid's
-  setup 0.110 ns and host_rx_data[21]'s hold 0.102 ns away from flat timing, against 0.1 ns
-  (signoff/pending). The cause has not been read.
+- The timing models read an input's hold up to 0.027 ns optimistic at ss (host_rx_data[16],
+  a long pin net; views-1), inside the integration check's 0.1 ns; their clock arcs hold for
+  the neighbor's transition on the clock pins only (doc/integration.rst).
 - scan_clk in shift reaches 3.430 ns, 30 ps over the 3.40 ns aimed (the limit is 3.5 ns), and
   the clock tree after the controller takes 2.2 ns against its 1.6 ns budget.
 - The ECO's leaf moves (flow/clock_balance.tcl) still take the nearest edge of one macro box
