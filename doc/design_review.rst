@@ -290,7 +290,10 @@ updated as they run.
      - the tree stage's log, which names every moved point
      - fixed in the tree stage; the ECO's leaf moves (flow/clock_balance.tcl)
        still use the one-box rule without a row check, and in signoff-12 one
-       leaf asked for (1,923, 1,461) um and was legalized 134 um away: open
+       leaf asked for (1,923, 1,461) um and was legalized 134 um away: open.
+       The same rule in the ECO (eco-trial-1) put that leaf where it was sent,
+       but the layout failed sign-off's clock edges at tt by 0.69 ps on five
+       pins of a leaf it did not move, so the change was not taken
    * - R4-3
      - A point chosen by the shortest paths from the driver to the child
        groups ignores congestion. It put core_tree_1_3's children at the
