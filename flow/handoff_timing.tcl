@@ -2,6 +2,9 @@
 
 source flow/config.tcl
 set handoff_dir $build_dir/handoff
+# Working files stay out of the hand-off folder, whose view files sign-off compares with the committed ones
+set work_dir $build_dir/handoff_work
+file mkdir $work_dir
 set corner $::env(HANDOFF_CORNER)
 set sram_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
 read_db $build_dir/final/$design.odb
@@ -40,7 +43,7 @@ foreach line [split [read $source] \n] {
   lappend kept $line
 }
 close $source
-set model_sdc $handoff_dir/func.$corner.model.sdc
+set model_sdc $work_dir/func.$corner.model.sdc
 set handle [open $model_sdc w]
 puts -nonewline $handle [join $kept \n]
 close $handle
@@ -50,13 +53,13 @@ puts "handoff_timing: $corner, func constraints without $dropped set_driving_cel
 # Give the clock pins the transitions that the neighbor's driver gives them
 # The dlclkp_4 at the head of each controller is about 0.06 ns slower at ss behind clk_core's 0.156 ns than at a
 # sharp edge, and the model would clock the block that much early (signoff-12's views).
-set clock_slew $handoff_dir/clock_slew.$corner.sdc
+set clock_slew $work_dir/clock_slew.$corner.sdc
 if {![file exists $clock_slew]} { error "handoff_timing: no clock pin transitions in $clock_slew" }
 read_sdc $clock_slew
 
 # Write the model
 # Write it ahead of any timing update in the session, or each input's capacitance takes its set_load as well.
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/$corner.written.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $work_dir/$corner.written.lib
 
 # Measure each input's setup and hold margin with the derates on, over the input's transition
 # write_timing_model sets the SDC's derates aside while it characterizes, so its setup and hold values are nominal
@@ -95,7 +98,7 @@ foreach transition $transitions {
 # Give the supplies pg_pin groups
 # write_timing_model lists the block's supply ports as plain inputs with no timing, which a top level would have to
 # leave unconnected; as pg_pins at the corner's voltage they are supplies, as in the kit's own cells.
-set written [open $handoff_dir/$corner.written.lib]
+set written [open $work_dir/$corner.written.lib]
 set body [read $written]
 close $written
 if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $body -> volts]} { error "handoff_timing: no nom_voltage in the model" }
@@ -147,5 +150,5 @@ puts $handle "   hold values of the inputs with port delays are their margins wi
 puts $handle "   input pin's transition; the delays are nominal and take the top level's derate. */"
 puts -nonewline $handle $body
 close $handle
-file delete $handoff_dir/$corner.written.lib $model_sdc
+file delete $work_dir/$corner.written.lib $model_sdc
 puts "handoff_timing: model in $handoff_dir/$design.$corner.lib"
