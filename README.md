@@ -28,24 +28,30 @@ the nearest free point on a row. Its layout run, signoff-12 (`make signoff SIGNO
 from a clean checkout of commit 1cf32a4 with the locked limits beside it, runs/signoff-12.rst),
 reads 2.944, 3.394 and 3.430 ns of insertion and 0.150, 0.425 and 0.425 ns of skew on the
 kit's rules. Sign-off passed 29 checks and failed only rebuilt, because handoff/ still held
-v1.0's views. handoff/ now holds signoff-12's views, and rebuilt passes 8 of 8 on that build
-with them.
+v1.0's views. handoff/ now holds signoff-12's views with the timing models of views-1
+(below).
 
 tools/integration_check.py failed on signoff-12's views by 10 ps beyond its 0.1 ns tolerance
 at ss. The cause was read: the timing models had been taken at sharp edges on every pin, while
 the neighbor's buf_4 gives host_rx_valid's pin 0.42 ns and clk_core's 0.156 ns at ss. The
 models now carry each input's setup and hold as a table over the pin's transition and take the
-clock pins at the neighbor's transition; on views-1 (those models written from signoff-12's
-final database, runs/views-1.rst) the check passes with the model within 0.030 ns of flat
-timing at every corner, and handoff/ holds them. Release 1.0.1 (a clean `make signoff` of the
-commit with these views, `signoff run --release` on its build, and the tag) has not yet been
-run. The figures below name the run and its commit; the commits after 1cf32a4 change only the
-hand-off models' generation, records, notes and the views. The RTL is frozen at commit f79425a
-(runs/freeze.rst).
+clock pins at the neighbor's transition (runs/views-1.rst); the check passes with the model
+within 0.030 ns of flat timing at every corner, and handoff/ holds these models.
+
+**Release 1.0.1 is not done.** Its run, signoff-13 (a clean `make signoff
+SIGNOFF_ARGS=--record` of commit 333b7ba, runs/signoff-13.rst), built signoff-12's layout and
+views byte for byte and passed 29 sign-off checks and 14 of 15 own scripts, integration_check
+included, but sign-off's rebuilt check failed: the new model step had left three working SDC
+files in the hand-off folder. Commit f8a3094 moves them out; with the three files moved out of
+signoff-13's build, `signoff run --release` on it gives SIGNOFF PASS (31 passed, rebuilt 8 of
+8, record 16 of 16), which is no release run, since that build is not f8a3094's own. The
+release run of a commit with that fix, `signoff run --release` on its build and the tag v1.0.1
+are still to be made. The figures below name their run and commit; signoff-13 repeats signoff-12's figures. The RTL is
+frozen at commit f79425a (runs/freeze.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `make signoff` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass, 4 not applicable, rebuilt failed on v1.0's committed views (8 of 8 with the renewed ones) | signoff-12, 1cf32a4 |
+| `make signoff` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass, 4 not applicable, rebuilt failed on three working files left in the hand-off folder (8 of 8 with them moved out) | signoff-13, 333b7ba |
 | Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 | signoff-12, 1cf32a4 |
 | Line and branch coverage | 90% | 98.5%, 96.8% | signoff-12, 1cf32a4 |
 | Mutants caught (all modules, control logic) | 85%, 70% | 27 of 30 (90%; two more proved equivalent, one set aside), 17 of 20 (85%) | signoff-12, 1cf32a4 |
@@ -66,9 +72,9 @@ hand-off models' generation, records, notes and the views. The RTL is frozen at 
 | Memory input transition at ss, pins that switch | 0.15 ns aimed | at most 0.095 ns (the tied-off read ports' pins reach 0.331 ns and carry no timing) | signoff-12, 1cf32a4 |
 | Static IR drop | 3% | 0.165% at 150.5 mW | signoff-12, 1cf32a4 |
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | signoff-12, 1cf32a4 |
-| Hand-off views equal to the rebuilt ones | Liberty within 1% | 8 of 8 with the renewed views | signoff-12, 1cf32a4 |
-| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 13 of 15 runs pass; integration_check failed (setup +0.110, hold -0.102 ns against 0.1 ns; it passes on views-1's models, worst 0.030 ns), and the signoff run failed on rebuilt | signoff-12, 1cf32a4 |
-| CI on a fresh clone, empty HOME | 20 minutes aimed | 12:09 | ci-3, 1cf32a4 |
+| Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal; the check failed on three extra working files, and passes 8 of 8 with them moved out | signoff-13, 333b7ba |
+| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 14 of 15 runs pass (integration_check: model within 0.030 ns of flat); the signoff run failed on rebuilt | signoff-13, 333b7ba |
+| CI on a fresh clone, empty HOME | 20 minutes aimed | 12:29 (niced, beside release-check-1) | ci-5, f8a3094 |
 
 ### Closed
 
@@ -95,15 +101,19 @@ hand-off models' generation, records, notes and the views. The RTL is frozen at 
 
 The first item is open; the others are weaknesses, not failed checks:
 
-- **Release 1.0.1 not yet run**: v1.0 misses the insertion target; the fix has its layout
-  run (signoff-12) but no release run, `--release` check or tag.
+- **Release 1.0.1 not done**: v1.0 misses the insertion target; the fix has two clean layout
+  runs (signoff-12, signoff-13) that build the same layout, but no run of a commit with
+  f8a3094's fix has passed sign-off, and there is no tag v1.0.1.
 - The timing models read an input's hold up to 0.027 ns optimistic at ss (host_rx_data[16],
   a long pin net; views-1), inside the integration check's 0.1 ns; their clock arcs hold for
   the neighbor's transition on the clock pins only (doc/integration.rst).
 - scan_clk in shift reaches 3.430 ns, 30 ps over the 3.40 ns aimed (the limit is 3.5 ns), and
   the clock tree after the controller takes 2.2 ns against its 1.6 ns budget.
 - The ECO's leaf moves (flow/clock_balance.tcl) still take the nearest edge of one macro box
-  without a row check; in signoff-12 legalization moved one leaf 134 um (review row R4-2).
+  without a row check; in signoff-12 legalization moved one leaf 134 um (review row R4-2). With
+  the row check (eco-trial-1) that leaf landed where it was sent, but the layout failed
+  sign-off's clock edges at tt by 0.69 ps on an unmoved leaf, whose margin at tt is 3 ps in
+  signoff-12; the change was not taken.
 - The memory timing rests on extrapolated typical tables and is an estimate
   (doc/specification.rst, Memories).
 - Review findings R3-4 (the functional clock gate's enable takes scan_mode untimed) and R3-5
