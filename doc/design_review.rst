@@ -291,7 +291,7 @@ updated as they run.
      - fixed in the tree stage; the ECO's leaf moves (flow/clock_balance.tcl)
        still use the one-box rule without a row check, and in signoff-12 one
        leaf asked for (1,923, 1,461) um and was legalized 134 um away: open.
-       The same rule in the ECO (eco-trial-1) put that leaf where it was sent,
+       The same rule in the ECO (eco-trial-3) put that leaf where it was sent,
        but the layout failed sign-off's clock edges at tt by 0.69 ps on five
        pins of a leaf it did not move, so the change was not taken
    * - R4-3

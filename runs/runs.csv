@@ -50,8 +50,8 @@ cts-trial-9,2026-12-26,"41c9ece and trials on release-1.0's placement, 8 threads
 ci-3,2026-12-26,1cf32a4,".ci/run on a fresh clone with an empty HOME: pass in 12:09 (niced, beside signoff-12)",,,,,,,,,runs/signoff-12.rst
 signoff-12,2026-12-26,1cf32a4,"make signoff from a clean checkout: SIGNOFF FAIL, 29 pass, rebuilt failed (release-1.0's views committed; with this build's views 8 of 8); clock insertion 2.944/3.394/3.430 ns on the kit's rules; own scripts 13 of 15 (integration_check over its tolerance by 10 ps)",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/signoff-12.rst
 views-1,2026-12-26,"333b7ba, on signoff-12's final database","timing models written again (inputs as tables over the pin's transition, clock pins at the neighbor's transition); integration_check PASS, model within 0.030 ns of flat at every corner, self-test PASS",,,,,,,,,runs/views-1.rst
-eco-trial-1,2026-12-26,"1cf32a4 with the ECO's leaf moves on rows (not committed), on signoff-12's routed database, 8 threads","ECO and final: moved leaf legalized 0.2 um from its target (134 um in signoff-12); signoff --only timing FAIL on clock edges at tt 150.69 ps (5 pins, limit 150); clk_core 3.392/0.460, scan_clk shift 3.427/0.460 ns",0.193,,,+0.030,,,,,runs/eco-trial-1.rst
-ci-4,2026-12-26,333b7ba,".ci/run on a fresh clone with an empty HOME: pass in 14:51 (niced, beside signoff-13 and eco-trial-1)",,,,,,,,,runs/signoff-13.rst
+eco-trial-3,2026-12-26,"1cf32a4 with the ECO's leaf moves on rows (not committed), on signoff-12's routed database, 8 threads","ECO and final: moved leaf legalized 0.2 um from its target (134 um in signoff-12); signoff --only timing FAIL on clock edges at tt 150.69 ps (5 pins, limit 150); clk_core 3.392/0.460, scan_clk shift 3.427/0.460 ns",0.193,,,+0.030,,,,,runs/eco-trial-3.rst
+ci-4,2026-12-26,333b7ba,".ci/run on a fresh clone with an empty HOME: pass in 14:51 (niced, beside signoff-13 and eco-trial-3)",,,,,,,,,runs/signoff-13.rst
 signoff-13,2026-12-26,333b7ba,"make signoff from a clean checkout (release 1.0.1 attempted): SIGNOFF FAIL, 29 pass, rebuilt failed on three working SDC files in the hand-off folder (every view byte-equal to handoff/); layout byte-equal to signoff-12; own scripts 14 of 15, integration_check PASS",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/signoff-13.rst
 release-check-1,2026-12-26,"333b7ba's build (signoff-13), working files moved out as f8a3094 writes them","signoff run --release: SIGNOFF PASS, 31 passed, rebuilt 8 of 8, record 16 of 16; not a release run (the build is not f8a3094's own)",0.191,,,+0.030,,,,,runs/signoff-13.rst
 ci-5,2026-12-26,f8a3094,".ci/run on a fresh clone with an empty HOME: pass in 12:29 (niced, beside release-check-1)",,,,,,,,,runs/signoff-13.rst

@@ -8,7 +8,7 @@ Commit 333b7ba is signoff-12's flow (1cf32a4) with the timing models' new genera
 (runs/views-1.rst), handoff/ holding views-1's views, and an empty pending list. A fresh clone
 with the locked limits beside it, an empty build folder, and ``make signoff
 SIGNOFF_ARGS=--record`` at 8 threads, started at 14:49 (UTC) and done at 18:23 (3 h 34 min).
-It shared the machine with eco-trial-1 (15:00 to 16:20, niced), CI on a fresh clone of
+It shared the machine with eco-trial-3 (15:00 to 16:20, niced), CI on a fresh clone of
 333b7ba (ci-4, 14:50 to 15:05, niced) and, from 17:28, the ``--release`` run below.
 
 The run

@@ -111,7 +111,7 @@ The first item is open; the others are weaknesses, not failed checks:
   the clock tree after the controller takes 2.2 ns against its 1.6 ns budget.
 - The ECO's leaf moves (flow/clock_balance.tcl) still take the nearest edge of one macro box
   without a row check; in signoff-12 legalization moved one leaf 134 um (review row R4-2). With
-  the row check (eco-trial-1) that leaf landed where it was sent, but the layout failed
+  the row check (eco-trial-3) that leaf landed where it was sent, but the layout failed
   sign-off's clock edges at tt by 0.69 ps on an unmoved leaf, whose margin at tt is 3 ps in
   signoff-12; the change was not taken.
 - The memory timing rests on extrapolated typical tables and is an estimate
