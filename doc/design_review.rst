@@ -212,9 +212,11 @@ updated as they run.
        Buffers at the leaves' own centroids were tried and not kept: the
        wires moved to the nets above, and skew rose to 0.595 ns.
      - the sign-off clocks check at tt, tools/clock_tree_report
-     - closed: on release-1.0's routes sign-off's clocks check passes at tt,
-       every register clock pin within 131.4 ps of edge (the 26-register
-       leaves of an earlier trial had 960 pins over, up to 319 ps)
+     - closed: on release-1.0.1's routes (release run release-1.0.1)
+       sign-off's clocks check passes at tt, every register clock pin within
+       147.27 ps of edge against 150 ps (release-1.0: 131.4 ps; the
+       26-register leaves of an earlier trial had 960 pins over, up to
+       319 ps)
    * - R3-2
      - A split into groups of equal count puts registers that stand apart
        into one leaf with a distant cluster (sweep address registers with
@@ -227,9 +229,9 @@ updated as they run.
        above them (350 fF), which set clk_core's routed insertion at 3.757 ns.
      - tools/clock_tree_report on the routed database, the sign-off clocks
        and electrical checks
-     - closed: on release-1.0's routes clk_core's skew with the memory pins
-       is 0.390 ns at ss on the kit's maximum extraction (0.373 ns on the
-       platform's rules), against 0.6 ns
+     - closed: on release-1.0.1's routes clk_core's skew with the memory
+       pins is 0.425 ns at ss on the kit's maximum extraction, against 0.6 ns
+       (release-1.0: 0.390 ns)
    * - R3-3
      - Each memory clock pin's leaf buffer stood at the nearest group and
        drove up to 951 um of wire alone to the pin, so the clk1 pins saw
@@ -240,9 +242,10 @@ updated as they run.
        eight clk1 pins belong to read ports that nothing uses and stay on the
        tree, since the macros need a clock on every port.
      - the sign-off electrical check, tools/clock_tree_report
-     - closed: on release-1.0's routes sign-off's electrical check finds no
-       pin over 0.5 ns at ss, the clk1 branches included, and the memory
-       clock pins arrive inside clk_core's skew of 0.390 ns
+     - closed: on release-1.0.1's routes sign-off's electrical check finds
+       no pin over 0.5 ns at ss, the clk1 branches included, and the memory
+       clock pins arrive inside clk_core's skew of 0.425 ns on the kit's
+       maximum extraction
    * - R3-4
      - The functional clock gate takes scan_mode from the pin, and case
        analysis in every mode leaves that path untimed, so a scan_mode change
@@ -278,8 +281,8 @@ updated as they run.
        controllers' output buffers take buf_16, about 55 ps faster than
        clkbuf_16 at ss.
      - tools/clock_tree_report on the final database
-     - closed in signoff-12: 3.394 ns for clk_core and 3.430 ns for scan_clk
-       in shift, skew 0.425 ns
+     - closed in signoff-12 and release-1.0.1: 3.394 ns for clk_core and
+       3.430 ns for scan_clk in shift, skew 0.425 ns
    * - R4-2
      - Moving a tree point out of the one macro box that held it could
        leave it inside an overlapping box (u_track_range, the track gap and

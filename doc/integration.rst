@@ -58,10 +58,12 @@ build (``[[rebuilt]]`` in ``signoff/citrine_srp.toml``, Liberty figures within
      - yes
      - flow/handoff_sdc.tcl
 
-The views in ``handoff/`` were built by ``make views`` inside ``make signoff``
-of signoff-12 (a clean checkout of commit 1cf32a4, runs/signoff-12.rst), the
-layout run of the clock trees that replace release 1.0's, and ``signoff``'s
-rebuilt check holds the committed files equal to that build's. ``make views``
+The views in ``handoff/`` are release 1.0.1's: ``make views`` inside ``make
+signoff`` of the release run (a clean checkout of commit 77a28f2,
+runs/release-1.0.1.rst) built every one of them byte for byte, from the same
+layout as signoff-12 (commit 1cf32a4), the layout run of the clock trees that
+replace release 1.0's, and ``signoff``'s rebuilt check holds the committed files
+equal to that build's. ``make views``
 took 797 s at 4 threads on signoff-7's build, and a second build from the same
 database gave byte-identical files.
 
@@ -218,7 +220,7 @@ vssd1 half a pitch later.
 
 Static IR drop is limited to 3% per rail, 48 mV at 1.60 V, as the block's
 share, because the chip grid's drop up to the block's pins adds to the block's
-own. signoff-12 measured 0.165% (2.97 mV) at the workload's 150.5 mW. That run
+own. signoff-12 and release-1.0.1 measured 0.165% (2.97 mV) at the workload's 150.5 mW. Each
 fed every met5 strap at its west end, its middle and its east end (x = 0.8,
 989.692 and 1,978.585 um, signoff/citrine_srp.power.toml), so the figure holds
 for a chip grid that reaches the met5 straps there. The chip's own drop to
@@ -232,7 +234,7 @@ either reset. scan_clk clocks every scan flop in shift only. Each fast clock
 passes its own controller at the port before its tree, and the controller's
 delay counts in the insertion.
 
-.. list-table:: Clocks as built in signoff-12 (tools/clock_tree_report.py, ss, the kit's maximum extraction, memory pins included)
+.. list-table:: Clocks as built in signoff-12 and again in release-1.0.1 (tools/clock_tree_report.py, ss, the kit's maximum extraction, memory pins included)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 

@@ -55,3 +55,5 @@ ci-4,2026-12-26,333b7ba,".ci/run on a fresh clone with an empty HOME: pass in 14
 signoff-13,2026-12-26,333b7ba,"make signoff from a clean checkout (release 1.0.1 attempted): SIGNOFF FAIL, 29 pass, rebuilt failed on three working SDC files in the hand-off folder (every view byte-equal to handoff/); layout byte-equal to signoff-12; own scripts 14 of 15, integration_check PASS",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/signoff-13.rst
 release-check-1,2026-12-26,"333b7ba's build (signoff-13), working files moved out as f8a3094 writes them","signoff run --release: SIGNOFF PASS, 31 passed, rebuilt 8 of 8, record 16 of 16; not a release run (the build is not f8a3094's own)",0.191,,,+0.030,,,,,runs/signoff-13.rst
 ci-5,2026-12-26,f8a3094,".ci/run on a fresh clone with an empty HOME: pass in 12:29 (niced, beside release-check-1)",,,,,,,,,runs/signoff-13.rst
+eco-trial-4,2026-12-26,"2e5b31e with a second leaf for the ECO's slow leaves whose sinks span over 400 um (not committed), on signoff-13's routed database, 8 threads","ECO round 1 stopped with EST-0104 after the split (network edits outside the resizer); dropped, the cause of the two-sided leaves lies in the tree stage's leaf split",,,,,,,,,runs/eco-trial-4.rst
+release-1.0.1,2026-12-26,77a28f2,"make signoff from a clean checkout: SIGNOFF PASS, 30 pass, 4 not applicable; own scripts 15 of 15; --release on the build: SIGNOFF PASS, 31 pass, record 16 of 16; clock insertion 2.944/3.394/3.430 ns, skew 0.150/0.425/0.425 ns on the kit's rules; layout and views byte-equal to signoff-12; tag v1.0.1",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/release-1.0.1.rst

@@ -8,118 +8,117 @@ and raises traffic and resolution advisories for the host. It is one flat block 
 sky130_fd_sc_hd with eight OpenRAM SRAM macros, clocked at 96 MHz (clk_fe) and 80 MHz
 (clk_core), with a 25 MHz scan clock, and is timed in three modes (func, shift, capture).
 
-![Final layout of signoff-12](runs/routed.png)
+![Final layout of release 1.0.1](runs/routed.png)
 
-The final layout of signoff-12 (commit 1cf32a4): met1 blue, met2 red, met3 green, met4
-yellow, the met5 straps gray (flow/routed_picture.py, from the GDS).
+The final layout of release 1.0.1: drawn from signoff-12's GDS (commit 1cf32a4), which the
+release run release-1.0.1 (commit 77a28f2) built again byte for byte; met1 blue, met2 red,
+met3 green, met4 yellow, the met5 straps gray (flow/routed_picture.py, from the GDS).
 
 ## Status
 
-**Release 1.0 (v1.0, commit 283d4e9) passed the `signoff` command but is not signed off on the
-clock insertion target.** On sign-off's own extraction at ss (the kit's maximum rules and
-sign-off's cut resistances) tools/clock_tree_report.py reads clk_core 3.513 ns and scan_clk in
-shift 3.547 ns on v1.0's final database, against 3.5 ns. The report had used the flow
-platform's rcx_patterns.rules, which read 0.1 ns earlier; it now extracts with the kit's rules
-of the corner that it reports (runs/cts-trial-9.rst).
+**Release 1.0.1 (v1.0.1, commit 77a28f2) is signed off.** Its release run, release-1.0.1 (`make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of 77a28f2 with the locked limits beside
+it, runs/release-1.0.1.rst), gave SIGNOFF PASS with 30 checks passed and all 15 own-script
+runs passing, and `signoff run signoff/citrine_srp.toml --release` on its build gave SIGNOFF
+PASS with 31 checks passed (rebuilt 8 of 8, record 16 of 16). The views it built are
+byte-equal to handoff/.
 
-The current flow meets the target. Its clock trees take buf_16 at the levels above the leaves,
-on the memory branches and at each controller's output, and a tree point on a macro moves to
-the nearest free point on a row. Its layout run, signoff-12 (`make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit 1cf32a4 with the locked limits beside it, runs/signoff-12.rst),
-reads 2.944, 3.394 and 3.430 ns of insertion and 0.150, 0.425 and 0.425 ns of skew on the
-kit's rules. Sign-off passed 29 checks and failed only rebuilt, because handoff/ still held
-v1.0's views. handoff/ now holds signoff-12's views with the timing models of views-1
-(below).
+Release 1.0 (v1.0, commit 283d4e9) passed the `signoff` command but is not signed off on the
+clock insertion target: on sign-off's own extraction at ss (the kit's maximum rules) the
+project's clock report reads clk_core 3.513 ns and scan_clk in shift 3.547 ns on v1.0's final
+database, against 3.5 ns. The report had used the flow platform's rcx_patterns.rules, which
+read 0.1 ns earlier; it now extracts with the kit's rules of the corner that it reports
+(runs/cts-trial-9.rst). Release 1.0.1's clock trees take buf_16 at the levels above the
+leaves, on the memory branches and at each controller's output, and a tree point on a macro
+moves to the nearest free point on a row; they read 2.944, 3.394 and 3.430 ns of insertion
+and 0.150, 0.425 and 0.425 ns of skew on the kit's rules. scan_clk stays 30 ps over the
+3.40 ns aimed.
 
-tools/integration_check.py failed on signoff-12's views by 10 ps beyond its 0.1 ns tolerance
-at ss. The cause was read: the timing models had been taken at sharp edges on every pin, while
-the neighbor's buf_4 gives host_rx_valid's pin 0.42 ns and clk_core's 0.156 ns at ss. The
-models now carry each input's setup and hold as a table over the pin's transition and take the
-clock pins at the neighbor's transition (runs/views-1.rst); the check passes with the model
-within 0.030 ns of flat timing at every corner, and handoff/ holds these models.
+The timing models carry each input's setup and hold as a table over the pin's transition and
+take the clock pins at the neighbor's transition (runs/views-1.rst); the integration check
+passes with the model within 0.030 ns of flat timing at every corner.
 
-**Release 1.0.1 is not done.** Its run, signoff-13 (a clean `make signoff
-SIGNOFF_ARGS=--record` of commit 333b7ba, runs/signoff-13.rst), built signoff-12's layout and
-views byte for byte and passed 29 sign-off checks and 14 of 15 own scripts, integration_check
-included, but sign-off's rebuilt check failed: the new model step had left three working SDC
-files in the hand-off folder. Commit f8a3094 moves them out; with the three files moved out of
-signoff-13's build, `signoff run --release` on it gives SIGNOFF PASS (31 passed, rebuilt 8 of
-8, record 16 of 16), which is no release run, since that build is not f8a3094's own. The
-release run of a commit with that fix, `signoff run --release` on its build and the tag v1.0.1
-are still to be made. The figures below name their run and commit; signoff-13 repeats signoff-12's figures. The RTL is
-frozen at commit f79425a (runs/freeze.rst).
+The figures below come from release-1.0.1 (commit 77a28f2), except where a row names another
+run. The RTL is frozen at commit f79425a (runs/freeze.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `make signoff` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass, 4 not applicable, rebuilt failed on three working files left in the hand-off folder (8 of 8 with them moved out) | signoff-13, 333b7ba |
-| Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 | signoff-12, 1cf32a4 |
-| Line and branch coverage | 90% | 98.5%, 96.8% | signoff-12, 1cf32a4 |
-| Mutants caught (all modules, control logic) | 85%, 70% | 27 of 30 (90%; two more proved equivalent, one set aside), 17 of 20 (85%) | signoff-12, 1cf32a4 |
-| Association cycles per reply | at most 8.0 | 4.609 | signoff-12, 1cf32a4 |
-| Cells after synthesis | at most 74,000 | 58,588 | signoff-12, 1cf32a4 |
-| Starting utilization; outline aspect | 45%; 1.3 | 45.1%; 1.299 | signoff-12, 1cf32a4 |
-| Die area | at most 5,100,000 um2 | 5,099,641 um2 | signoff-12, 1cf32a4 |
-| Scan chains (clk_fe, clk_core) | at most 300 flops each | 12 of at most 259, 24 of at most 283 | signoff-12, 1cf32a4 |
-| Global-route overflow | 0 | 0 | signoff-12, 1cf32a4 |
-| Detailed-route violations | 0 | 0 | signoff-12, 1cf32a4 |
-| Setup, every mode and corner, extracted | 0 ns | +0.191 ns (func and capture, ss) | signoff-12, 1cf32a4 |
-| Hold, every mode and corner, extracted | 0 ns | +0.030 ns (shift, ff) | signoff-12, 1cf32a4 |
-| Antenna nets | 0 | 0 | signoff-12, 1cf32a4 |
-| Transition at ss | 0.5 ns | 0 pins over; worst 0.331 ns (u_pulse_list_1.u_macro/addr1[0], a tied-off read port) | signoff-12, 1cf32a4 |
-| Clock edges at tt, port skew | 150 ps, 0.5 ns | 147.3 ps; port skew at most 0.182 ns | signoff-12, 1cf32a4 |
-| Clock insertion with memory pins (clk_fe, clk_core, scan_clk in shift), kit's maximum extraction at ss | 3.5 ns (3.40 aimed) | 2.944, 3.394, 3.430 ns (v1.0: 3.039, **3.513**, **3.547**) | signoff-12, 1cf32a4 |
-| Clock skew with memory pins (same clocks and extraction) | 0.6 ns | 0.150, 0.425, 0.425 ns | signoff-12, 1cf32a4 |
-| Memory input transition at ss, pins that switch | 0.15 ns aimed | at most 0.095 ns (the tied-off read ports' pins reach 0.331 ns and carry no timing) | signoff-12, 1cf32a4 |
-| Static IR drop | 3% | 0.165% at 150.5 mW | signoff-12, 1cf32a4 |
-| DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | signoff-12, 1cf32a4 |
-| Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal; the check failed on three extra working files, and passes 8 of 8 with them moved out | signoff-13, 333b7ba |
-| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 14 of 15 runs pass (integration_check: model within 0.030 ns of flat); the signoff run failed on rebuilt | signoff-13, 333b7ba |
+| `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable; `--release` on the same build: SIGNOFF PASS, 31 pass | release-1.0.1, 77a28f2 |
+| Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 | release-1.0.1, 77a28f2 |
+| Line and branch coverage | 90% | 98.5%, 96.8% | release-1.0.1, 77a28f2 |
+| Mutants caught (all modules, control logic) | 85%, 70% | 26 of 30 (86.7%; one proved equivalent, one set aside), 17 of 20 (85%); the `--release` run on the same build 27 of 30 (two proved equivalent), 17 of 20: one equivalence proof went undecided under load | release-1.0.1, 77a28f2 |
+| Association cycles per reply | at most 8.0 | 4.609 | release-1.0.1, 77a28f2 |
+| Cells after synthesis | at most 74,000 | 58,588 | release-1.0.1, 77a28f2 |
+| Starting utilization; outline aspect | 45%; 1.3 | 45.1%; 1.299 | release-1.0.1, 77a28f2 |
+| Die area | at most 5,100,000 um2 | 5,099,641 um2 | release-1.0.1, 77a28f2 |
+| Scan chains (clk_fe, clk_core) | at most 300 flops each | 12 of at most 259, 24 of at most 283 | release-1.0.1, 77a28f2 |
+| Global-route overflow | 0 | 0 | release-1.0.1, 77a28f2 |
+| Detailed-route violations | 0 | 0 | release-1.0.1, 77a28f2 |
+| Setup, every mode and corner, extracted | 0 ns | +0.191 ns (func and capture, ss) | release-1.0.1, 77a28f2 |
+| Hold, every mode and corner, extracted | 0 ns | +0.030 ns (shift, ff) | release-1.0.1, 77a28f2 |
+| Antenna nets | 0 | 0 | release-1.0.1, 77a28f2 |
+| Transition at ss | 0.5 ns | 0 pins over; worst 0.331 ns (u_pulse_list_1.u_macro/addr1[0], a tied-off read port) | release-1.0.1, 77a28f2 |
+| Clock edges at tt, port skew | 150 ps, 0.5 ns | 147.3 ps; port skew at most 0.182 ns | release-1.0.1, 77a28f2 |
+| Clock insertion with memory pins (clk_fe, clk_core, scan_clk in shift), kit's maximum extraction at ss | 3.5 ns (3.40 aimed) | 2.944, 3.394, 3.430 ns (v1.0: 3.039, **3.513**, **3.547**) | release-1.0.1, 77a28f2 |
+| Clock skew with memory pins (same clocks and extraction) | 0.6 ns | 0.150, 0.425, 0.425 ns | release-1.0.1, 77a28f2 |
+| Memory input transition at ss, pins that switch | 0.15 ns aimed | at most 0.095 ns (the tied-off read ports' pins reach 0.331 ns and carry no timing) | release-1.0.1, 77a28f2 |
+| Static IR drop | 3% | 0.165% at 150.5 mW | release-1.0.1, 77a28f2 |
+| DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | release-1.0.1, 77a28f2 |
+| Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal, 8 of 8 | release-1.0.1, 77a28f2 |
+| Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 15 of 15 runs pass (integration_check: model within 0.030 ns of flat) | release-1.0.1, 77a28f2 |
 | CI on a fresh clone, empty HOME | 20 minutes aimed | 12:29 (niced, beside release-check-1) | ci-5, f8a3094 |
 
 ### Closed
 
+- Release 1.0.1 (v1.0.1, commit 77a28f2): SIGNOFF PASS in its clean run and under the release
+  bars, all own scripts passing, clock insertion within 3.5 ns and skew within 0.6 ns on every
+  clock on the kit's maximum extraction at ss (runs/release-1.0.1.rst).
 - Specification, interface and review (doc/), the reference model, the RTL at full size and a
   testbench of twelve runs that passes under `signoff`.
 - Constraints for func, shift and capture; the frozen outline and floorplan (macros in three
   rows, the track halves in the east column with a kept gap).
 - `make signoff` builds the GDS from the RTL, runs `signoff` in every mode at ss, tt and ff,
   the hand-off views and the project's own scripts, each with a self-test that must see its
-  planted fault; from a clean checkout it takes about 3 h 20 min at 8 threads.
-- The flow's own clock trees (runs/cts-trial-8.rst, runs/cts-trial-9.rst): in signoff-12
-  insertion and skew within 3.5 ns and 0.6 ns on every clock with the memory pins on the
-  kit's maximum extraction, clock edges at tt within 150 ps, no pin over the slew limit.
+  planted fault; from a clean checkout it takes about 3 h 25 min at 8 threads.
+- The flow's own clock trees (runs/cts-trial-8.rst, runs/cts-trial-9.rst): insertion and skew
+  within 3.5 ns and 0.6 ns on every clock with the memory pins on the kit's maximum
+  extraction, clock edges at tt within 150 ps, no pin over the slew limit.
 - Setup and hold met in every mode and corner on extracted parasitics; no antenna net; DRC,
   LVS, IR drop, power, placement, routing and the netlist checks pass.
-- Hand-off views (doc/integration.rst) built by `make views`, committed in handoff/ from
-  signoff-12's build and equal to it.
-- Repeatability: at 8 threads, signoff-11's routed database is byte-equal to signoff-9's;
-  release-1.0 and signoff-11 built the same layout, GDS, DEF and netlist byte for byte, and
-  their databases differ only in the order of a few stored ids (runs/repeat-2.rst); CI's
-  placement equals the clean run's (repeat-1).
+- Hand-off views (doc/integration.rst) built by `make views`, committed in handoff/ and
+  byte-equal to the release run's.
+- Repeatability: at 8 threads, signoff-12, signoff-13 and release-1.0.1 built the same
+  synthesis netlist, DEF, GDS, final netlist and views byte for byte; release-1.0.1's
+  databases differ from signoff-13's in 50 bytes of stored object ids from placement on, with
+  byte-equal DEF written from the placed databases, as repeat-2 found for release-1.0 and
+  signoff-11 (runs/repeat-2.rst); CI's placement equals the clean run's (repeat-1).
 
 ### Open
 
-The first item is open; the others are weaknesses, not failed checks:
+These are weaknesses, not failed checks:
 
-- **Release 1.0.1 not done**: v1.0 misses the insertion target; the fix has two clean layout
-  runs (signoff-12, signoff-13) that build the same layout, but no run of a commit with
-  f8a3094's fix has passed sign-off, and there is no tag v1.0.1.
-- The timing models read an input's hold up to 0.027 ns optimistic at ss (host_rx_data[16],
-  a long pin net; views-1), inside the integration check's 0.1 ns; their clock arcs hold for
-  the neighbor's transition on the clock pins only (doc/integration.rst).
 - scan_clk in shift reaches 3.430 ns, 30 ps over the 3.40 ns aimed (the limit is 3.5 ns), and
   the clock tree after the controller takes 2.2 ns against its 1.6 ns budget.
 - The ECO's leaf moves (flow/clock_balance.tcl) still take the nearest edge of one macro box
-  without a row check; in signoff-12 legalization moved one leaf 134 um (review row R4-2). With
-  the row check (eco-trial-3) that leaf landed where it was sent, but the layout failed
-  sign-off's clock edges at tt by 0.69 ps on an unmoved leaf, whose margin at tt is 3 ps in
-  signoff-12; the change was not taken.
+  without a row check; in signoff-12's layout, which the release keeps, legalization moved
+  one leaf 134 um (review row R4-2), and clock edges at tt have 2.7 ps of margin (147.27 ps
+  against 150). The row check alone (eco-trial-3) failed sign-off's clock edges at tt by
+  0.69 ps on a leaf whose registers lie on both sides of u_track_alt; a second leaf made by
+  the ECO (eco-trial-4) stopped the ECO and loads the tree; a tree-stage cut at the gap with
+  a lower ECO edge threshold is being tried (cts-trial-10). None is in the flow.
+- The timing models read an input's hold up to 0.027 ns optimistic at ss (host_rx_data[16],
+  a long pin net; views-1), inside the integration check's 0.1 ns; their clock arcs hold for
+  the neighbor's transition on the clock pins only (doc/integration.rst).
 - The memory timing rests on extrapolated typical tables and is an estimate
   (doc/specification.rst, Memories).
 - Review findings R3-4 (the functional clock gate's enable takes scan_mode untimed) and R3-5
   (scan_en's spread is bounded by tester rules in doc/interface.rst), both minor.
-- Mutants: 27 of 30 caught, 17 of 20 in control logic; runs/mutants-3.rst gives the reason
-  for each survivor.
+- Mutants: 27 of 30 caught, 17 of 20 in control logic, as signoff-12 and the release run's
+  `--release` pass; runs/mutants-3.rst gives the reason for each survivor. The equivalence
+  proof of one mutant (the degarbler's r_index without reset) takes about 22 s of the 25 s of
+  CPU time that sign-off allows it: under a load of up to 30 on 15 cores, release-1.0.1's own
+  sign-off run ran out of that time (an empty proof log) and counted the mutant as survived
+  (26 of 30, still over the 85% limit).
 - The comparator count is 8, so the cell count exceeds the 37,000 estimate; 4 would break
   the throughput goal (runs/synth-1.rst).
 
@@ -135,7 +134,7 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, delay cells ahead of early clock leaves, the changed nets and the reset nets routed again with the others kept, antennas and fill), and the final database, netlist, DEF and GDS |
-| `make signoff` | the GDS, a full `signoff run` and the project's own scripts on the final results (`make signoff_scripts` runs the scripts alone; `SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable; `--release` on the same build: SIGNOFF PASS, 31 pass | release-1.0.1, 77a28f2 |
 | `signoff run signoff/citrine_srp.toml --release --out DIR` | the release bars on a finished build: every check, nothing open |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make views`, `make views_commit`, `make integration_check` | the hand-off views from the final database, the copy of the committed ones into handoff/, and the integration check with its self-test |
