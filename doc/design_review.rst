@@ -296,7 +296,11 @@ updated as they run.
        leaf asked for (1,923, 1,461) um and was legalized 134 um away: open.
        The same rule in the ECO (eco-trial-3) put that leaf where it was sent,
        but the layout failed sign-off's clock edges at tt by 0.69 ps on five
-       pins of a leaf it did not move, so the change was not taken
+       pins of a leaf it did not move, so the change was not taken. With the
+       tree stage's leaf split cut where its wider half is narrowest and an
+       ECO edge threshold of 0.205 ns (cts-trial-10), every moved leaf landed
+       within 3 um of its target and the edges at tt read 130.16 ps, but
+       clk_core's insertion rose 19 ps to 3.413 ns; not taken, still open
    * - R4-3
      - A point chosen by the shortest paths from the driver to the child
        groups ignores congestion. It put core_tree_1_3's children at the

@@ -21,7 +21,7 @@ views-1's views, and an empty pending list; it differs from f8a3094 only in run 
 the README. A fresh clone with the locked limits beside it, an empty build folder, and ``make
 signoff SIGNOFF_ARGS=--record`` at 8 threads, started at 19:40 (UTC) and done at 23:04
 (3 h 24 min). Beside it, niced: two trials on copies of signoff-13's build (eco-trial-4 and
-cts-trial-10, 19:44 to 23:30) and, from 21:57, the ``--release`` run below; with both
+cts-trial-10, 19:44 to 23:21) and, from 21:57, the ``--release`` run below; with both
 sign-off runs at once the load reached 30 on 15 cores between 22:00 and 22:30.
 
 .. code-block:: text

@@ -104,8 +104,11 @@ These are weaknesses, not failed checks:
   one leaf 134 um (review row R4-2), and clock edges at tt have 2.7 ps of margin (147.27 ps
   against 150). The row check alone (eco-trial-3) failed sign-off's clock edges at tt by
   0.69 ps on a leaf whose registers lie on both sides of u_track_alt; a second leaf made by
-  the ECO (eco-trial-4) stopped the ECO and loads the tree; a tree-stage cut at the gap with
-  a lower ECO edge threshold is being tried (cts-trial-10). None is in the flow.
+  the ECO (eco-trial-4) stopped the ECO. cts-trial-10 (a leaf split cut where its wider half
+  is narrowest, the row check and an ECO edge threshold of 0.205 ns) put every moved leaf
+  within 3 um of its target and the clock edges at tt at 130.16 ps, but raised clk_core's
+  insertion to 3.413 ns and scan_clk's to 3.447 ns, and had only sign-off's timing checks
+  run on it; it is not in the flow (runs/cts-trial-10.rst).
 - The timing models read an input's hold up to 0.027 ns optimistic at ss (host_rx_data[16],
   a long pin net; views-1), inside the integration check's 0.1 ns; their clock arcs hold for
   the neighbor's transition on the clock pins only (doc/integration.rst).
