@@ -144,6 +144,10 @@ checkout, from 21:57 (once the views were built) to 23:04:
 Nothing was open under the release bars, and record compared the 16 figures of
 runs/signoff.csv as committed in 77a28f2 with the build's, 16 of 16 within their tolerances.
 
+CI (ci-6): ``.ci/run`` on a fresh clone of d32cabe (this record's commit) with an empty HOME
+passed in 15 min 31 s (``ci: function checks exit 0, flow exit 0, early sign-off exit 0``),
+niced beside cts-trial-10's timing checks.
+
 What was not run
 ----------------
 

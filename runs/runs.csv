@@ -58,3 +58,4 @@ ci-5,2026-12-26,f8a3094,".ci/run on a fresh clone with an empty HOME: pass in 12
 eco-trial-4,2026-12-26,"2e5b31e with a second leaf for the ECO's slow leaves whose sinks span over 400 um (not committed), on signoff-13's routed database, 8 threads","ECO round 1 stopped with EST-0104 after the split (network edits outside the resizer); dropped, the cause of the two-sided leaves lies in the tree stage's leaf split",,,,,,,,,runs/eco-trial-4.rst
 release-1.0.1,2026-12-26,77a28f2,"make signoff from a clean checkout: SIGNOFF PASS, 30 pass, 4 not applicable; own scripts 15 of 15; --release on the build: SIGNOFF PASS, 31 pass, record 16 of 16; clock insertion 2.944/3.394/3.430 ns, skew 0.150/0.425/0.425 ns on the kit's rules; layout and views byte-equal to signoff-12; tag v1.0.1",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/release-1.0.1.rst
 cts-trial-10,2026-12-26,"2e5b31e with the leaf split cut where its wider half is narrowest, the ECO's row check and an ECO edge threshold of 0.205 ns (not committed; runs/cts-trial-10.diff), on signoff-13's placement, 8 threads","tree stage to final; signoff --only timing: 8 checks pass, clock edges at tt 130.16 ps, port skew 0.111 ns; every moved leaf within 3 um of its target; clk_core 3.413/0.413, scan_clk shift 3.447/0.413 ns on the kit's rules (19 and 17 ps later than release-1.0.1)",0.228,,,+0.030,0,,,,runs/cts-trial-10.rst
+ci-6,2026-12-26,d32cabe,".ci/run on a fresh clone with an empty HOME: pass in 15:31 (niced, beside cts-trial-10's timing checks)",,,,,,,,,runs/release-1.0.1.rst

@@ -66,7 +66,7 @@ run. The RTL is frozen at commit f79425a (runs/freeze.rst).
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass | release-1.0.1, 77a28f2 |
 | Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal, 8 of 8 | release-1.0.1, 77a28f2 |
 | Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 15 of 15 runs pass (integration_check: model within 0.030 ns of flat) | release-1.0.1, 77a28f2 |
-| CI on a fresh clone, empty HOME | 20 minutes aimed | 12:29 (niced, beside release-check-1) | ci-5, f8a3094 |
+| CI on a fresh clone, empty HOME | 20 minutes aimed | 15:31 (niced, beside cts-trial-10's timing checks) | ci-6, d32cabe |
 
 ### Closed
 
