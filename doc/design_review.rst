@@ -13,7 +13,10 @@ the fixed design. A third review read the flow's own clock trees (runs/cts-trial
 before they were committed, with timing runs and the project's scripts on the
 trial's databases, and found five cases, rows R3. A fourth review read the
 change to the clock trees after release 1.0 (runs/cts-trial-9.rst) before its
-layout run, rows R4.
+layout run, rows R4. A fifth review read the release 1.1 change, its patch and
+the ECO plan (doc/eco.rst) before the first ECO run, ran the patch script and
+the ECO's placement into scratch folders and simulated the patched
+threat_detector alone, rows R5.
 
 Rows R1 are from the first review and rows R2 from the second. Bench runs are
 named by their plusargs. All twelve bench runs pass on the RTL, which is not
@@ -320,6 +323,75 @@ updated as they run.
      - None needed: 49.0% duty at 96 MHz, and sign-off times both edges.
      - the sign-off timing and pulse-width checks
      - closed: sign-off's slack check passes in signoff-12
+
+   * - R5-1
+     - The ECO's removal of unloaded gates counted loads in the released
+       database before the edit, so a released gate that the new logic reuses
+       was removed when its old loads went. 15 such gates were removed and 23
+       inputs of new cells were left open. At level 7, OWN_ALT 1,681 and a
+       relative altitude of 31, the edited database gave no advisory where the
+       patched netlist gives RA.
+     - serious
+     - The removal keeps every net that the edit connects, and the patch script
+       stops if it would destroy one. The ECO stage stops if the edit leaves
+       more inputs open than the release had. 247 gates are removed.
+     - the ECO stage's open-input count; sign-off's equiv on the ECO
+     - fixed before the first ECO run
+   * - R5-2
+     - The ECO's hold repair took its endpoints from every net that new cells
+       read, which includes 120 released scan inputs, so a delay cell could
+       land on a released net.
+     - minor
+     - The endpoints are the new registers' inputs and the register inputs on
+       nets that new cells drive.
+     - the ECO stage's log, which counts the endpoints and the delay cells
+     - fixed before the first ECO run
+   * - R5-3
+     - Where several released cells matched a cone cell, the reuse took the
+       last, so the new thresholds read the OWN_ALT voter of copy C while the
+       relative altitude reads copy A's. A fault in one voter cell could then
+       mix two own altitudes in one record.
+     - minor
+     - Among equal cells the reuse takes the one whose output carries the
+       patched netlist's name (vote_a).
+     - the edit script, which names no vote_b or vote_c net
+     - fixed before the first ECO run
+   * - R5-4
+     - No test wrote OWN_ALT during a threat pass, so the rule that a write
+       applies from the record after it was never checked. A simulation of
+       the patched threat_detector alone showed a write up to the cycle that
+       takes a record giving the new row and a later one the old row, as
+       specified.
+     - minor
+     - A directed case lands an OWN_ALT write crossing 1,680 inside a pass.
+     - test=advisories of release 1.1
+     - see runs/eco1-1.rst
+   * - R5-5
+     - The host can't tell release 1.0.1 from 1.1, since ID reads 0x53520001
+       in both, yet at level 7 and OWN_ALT 1,700 an intruder 40 above inside
+       DMOD_TA gets no advisory from 1.0.1 and a TA from 1.1.
+     - minor
+     - None in the block: the change keeps every register. The integration
+       notes tell the chip to carry the release in its own identification.
+     - doc/integration.rst
+     - open
+   * - R5-6
+     - The specification's first wording gave two rules for a write during a
+       pass, one cycle apart, and the interface notes said that only ADVISORY
+       reports differ, though TRACK reports carry the level too.
+     - minor
+     - One rule, tied to the voted register in the cycle after the record is
+       taken, and both report types named.
+     - doc/specification.rst, doc/interface.rst
+     - fixed
+   * - R5-7
+     - The width of the relative altitude a is not given. With OWN_ALT -32768
+       and an intruder at 2,000, a is 34,768, which does not fit the signed
+       16-bit field of the ADVISORY report. This is so in release 1.0.1 too.
+     - minor
+     - None in this release: the reported field is the low 16 bits.
+     - none
+     - open
 
 The other bench runs check normal operation rather than a finding:
 test=workload (sustained traffic, FIGURE assoc_cycles_per_reply and the

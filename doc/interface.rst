@@ -311,6 +311,19 @@ Their ratio is the mean wait of a reply for its comparator slot, as the
 specification defines it, and not a flood rate. The host must keep
 STEP_INTERVAL at least 3.34 x (WINDOW_LEN + 520) + 9700.
 
+Release 1.1
+~~~~~~~~~~~
+
+This document describes release 1.1, whose ports, registers, packets and
+report formats are those of release 1.0.1. Only the advisory levels can
+differ, in ADVISORY reports and in the level field of TRACK reports. With SENSITIVITY at 7 and OWN_ALT above 1,680 (FL420), an intruder is
+vertically inside the TA window within 48 (1,200 ft) of own altitude and inside
+the RA window within 32 (800 ft), in place of 34 and 28. An OWN_ALT of exactly
+1,680 or below, negative values included, keeps the thresholds of 1.0.1. The
+specification's threat detection gives the cycle from which an OWN_ALT write
+applies. ID reads 0x53520001 in both releases, so the host can't tell them
+apart by a register.
+
 Resets
 ------
 

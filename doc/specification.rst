@@ -14,6 +14,17 @@ You will find the ports, registers, packets and reports in the interface
 document. This document gives the units, the algorithms that the reference
 model and the testbench check, and the physical plan with its budgets.
 
+Releases
+--------
+
+This document describes release 1.1. It differs from release 1.0.1 in one
+function only. At sensitivity level 7 the vertical thresholds ZTHR_TA and
+ZTHR_RA take a second row above FL420 (row 7+ in the table of thresholds by
+sensitivity level). Ports, registers, packets and report formats are the same.
+The RTL of release 1.1 is that of 1.0.1 with the patch in eco/, and its layout
+is an ECO of the routed database of 1.0.1, with the same placement, clock trees
+and pins.
+
 Units and pipeline
 ------------------
 
@@ -492,7 +503,20 @@ prediction, and the TRACK and ADVISORY reports carry the same values.
    5   40      25      222      163      34       24
    6   45      30      296      237      34       24
    7   48      35      385      326      34       28
+   7+  48      35      385      326      48       32
    ==  ======  ======  =======  =======  =======  =======
+
+Level 7 has two rows, as in Introduction to TCAS II Version 7.1 (the table of
+sensitivity levels and alarm thresholds). Row 7 holds while own altitude is at
+most 1,680 (42,000 ft), which includes exactly 1,680 and every negative own
+altitude, and row 7+ above it (FL420). TAU and DMOD are taken at the
+sensitivity level when the detector takes a track's record. ZTHR is chosen in
+the next cycle from the record's level and the voted own altitude of that
+cycle, the same value that a is formed from, so a record never mixes two own
+altitudes. A write to OWN_ALT, by an OWN_ALT packet or a WRITE, applies to a
+record when the voted register holds the new value in the cycle after the
+record is taken. A write between two threat passes therefore applies to the
+whole next pass, and a write during a pass to the records that follow it.
 
 The level is RA when both RA tests pass, else TA when both TA tests pass, else
 none. Level 1 gives no advisories and level 2 gives TA only. The advisory state

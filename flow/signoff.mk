@@ -6,6 +6,10 @@ FINAL_DB := $(FINAL)/$(DESIGN).odb
 FINAL_SPEF := $(FINAL)/$(DESIGN).spef
 SCAN_CHAINS := $(BUILD)/reports/scan_chains.txt
 OWN := $(BUILD)/reports/own
+# The floorplan and the placement before the tree, which an ECO takes over from the release
+BASE_BUILD ?= $(BUILD)
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 .PHONY: signoff signoff_scripts
 
@@ -29,9 +33,9 @@ $(call own_run,controller_sim_self_test,python3 tools/controller_sim.py $(FINAL_
 $(call own_run,voter_upset_sim,python3 tools/voter_upset_sim.py $(FINAL_NETLIST) --work $(OWN)/voter_upset_sim)
 $(call own_run,voter_upset_sim_self_test,python3 tools/voter_upset_sim.py $(FINAL_NETLIST) --self-test --work $(OWN)/voter_upset_sim_self_test)
 $(call own_run,clock_tree_report,python3 tools/clock_tree_report.py $(FINAL_DB) $$(test -f $(FINAL_SPEF) && echo --spef $(FINAL_SPEF)) --work $(OWN)/clock_tree_report)
-$(call own_run,clock_tree_report_self_test,python3 tools/clock_tree_report.py $(FINAL_DB) $$(test -f $(FINAL_SPEF) && echo --spef $(FINAL_SPEF)) --before-tree $(BUILD)/place/placed.odb --self-test --work $(OWN)/clock_tree_report_self_test)
-$(call own_run,check_floorplan,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BUILD)/floorplan/$(DESIGN).odb)
-$(call own_run,check_floorplan_self_test,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BUILD)/floorplan/$(DESIGN).odb --self-test)
+$(call own_run,clock_tree_report_self_test,python3 tools/clock_tree_report.py $(FINAL_DB) $$(test -f $(FINAL_SPEF) && echo --spef $(FINAL_SPEF)) --before-tree $(BASE_BUILD)/place/placed.odb --self-test --work $(OWN)/clock_tree_report_self_test)
+$(call own_run,check_floorplan,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BASE_BUILD)/floorplan/$(DESIGN).odb)
+$(call own_run,check_floorplan_self_test,openroad -python -exit tools/check_floorplan.py $(FINAL_DB) --floorplan $(BASE_BUILD)/floorplan/$(DESIGN).odb --self-test)
 $(call own_run,integration_check,python3 tools/integration_check.py --views $(HANDOFF) --work $(OWN)/integration_check)
 $(call own_run,integration_check_self_test,python3 tools/integration_check.py --views $(HANDOFF) --self-test --work $(OWN)/integration_check_self_test)
 endef
@@ -56,12 +60,18 @@ signoff_scripts: views
 # The two read the same final results and write apart, so a sub-make runs them side by side: sign-off takes about
 # an hour, most of it in its DRC deck, and the own scripts about twenty minutes, which no longer follow it.
 # SIGNOFF OPEN exits 0, so open items on the pending list do not fail the target.
-.PHONY: signoff_run signoff_own
+.PHONY: signoff_run signoff_own signoff_after_eco
 signoff: $(FINAL)/$(DESIGN).gds views
 	@rm -rf $(OWN) && mkdir -p $(OWN)
 	@$(MAKE) --no-print-directory -j2 signoff_run signoff_own
 	$(own_summary)
 signoff_run:
-	$(call own_run,signoff,signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS))
+	$(call own_run,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+# The same on a final database that the caller has built, such as the ECO's (flow/eco1.mk)
+signoff_after_eco: views
+	@rm -rf $(OWN) && mkdir -p $(OWN)
+	@$(MAKE) --no-print-directory -j2 signoff_run signoff_own
+	$(own_summary)
 signoff_own:
 	$(own_scripts)
