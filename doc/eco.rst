@@ -38,21 +38,26 @@ Method
    register outputs, ports and macro outputs. A cone cell whose function and
    input nets equal those of a cell of the released database (buffers looked
    through) reuses that cell's output, so voters and unchanged arithmetic are
-   not copied. The rest is created in the database, the changed register pins
-   are connected to the new cone, and every gate that then drives nothing is
-   removed.
+   not copied. Among equal cells the one whose output has the patched
+   netlist's name is taken. The rest is created in the database, and the
+   changed register pins are connected to the new cone. A gate that then drives
+   nothing is removed, and a net that the edit connects is never taken for
+   unloaded. The stage stops if the edit leaves an input open.
 4. New registers get the scan twin of their synthesized flop, the clock, reset
    and scan enable nets of the register next to them in the RTL, and are
    stitched into that register's chain right after it. The chain list of the
    ECO records the longer chain.
 5. Fill and decap cells are taken out only around the new cells. The new cells
-   are placed near their pins, every other cell locked, and legalised. Hold on
-   the new paths is repaired with delay cells on new nets only.
+   start at the middle of the placed cells on their nets and are legalised with
+   every other cell locked. The stage stops if a released cell moves. Hold at
+   the fast corner, in functional and shift mode, is checked on the new
+   registers' inputs and on register inputs that new cells drive, and repaired
+   with delay cells on those nets.
 6. The nets whose pins changed are routed again on incremental global-route
    guides with flow/eco_route.tcl, the release's ECO route script, with antenna
    repair and fill as in the release.
-7. flow/final.tcl writes the ECO's database, DEF, netlist and GDS into
-   ``build/citrine_srp_eco1/final/``.
+7. flow/final.tcl writes the ECO's database, DEF and netlist, and flow/gds.py
+   its GDS, into ``build/citrine_srp_eco1/final/``.
 
 Sign-off
 --------

@@ -15,12 +15,13 @@ $(ECO1)/src/inputs.sha: $(ECO1_PATCH) $(RELEASE_FILES) flow/eco1_sources.py FORC
 $(ECO1)/src/design.json: $(ECO1)/src/inputs.sha
 	python3 flow/eco1_sources.py --patch $(ECO1_PATCH) --out $(ECO1)/src
 eco1_sources: $(ECO1)/src/design.json
+$(addprefix $(ECO1)/src/,$(SOURCES)): $(ECO1)/src/design.json
 
 # Synthesis of the patched RTL with the release's script
 $(ECO1)/views/%: $(BUILD)/views/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(ECO1)/synth/inputs.sha: $(ECO1)/src/design.json flow/synth.tcl flow/abc_delay.script flow/alias_buffers.py $(subst $(BUILD),$(ECO1),$(VIEWS)) FORCE
+$(ECO1)/synth/inputs.sha: $(ECO1)/src/design.json $(addprefix $(ECO1)/src/,$(SOURCES)) flow/synth.tcl flow/abc_delay.script flow/alias_buffers.py $(subst $(BUILD),$(ECO1),$(VIEWS)) FORCE
 	$(call hash,Synthesis)
 $(ECO1)/synth/$(DESIGN).v: $(ECO1)/synth/inputs.sha
 	BUILD_DIR=$(ECO1) DESIGN_JSON=$(ECO1)/src/design.json $(YOSYS) -c flow/synth.tcl -l $(ECO1)/synth/synth.log

@@ -43,7 +43,12 @@ run. The RTL is frozen at commit f79425a (runs/freeze.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable; `--release` on the same build: SIGNOFF PASS, 31 pass | release-1.0.1, 77a28f2 |
+| `make signoff` | rebuilds release 1.0.1 from the RTL to the GDS, builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; from a clean checkout it takes about 3 h 25 min at 8 threads |
+| `make eco1_sources`, `make eco1_synth` | the patched copy of the sources for release 1.1 under build/citrine_srp_eco1/src, and its synthesis with the release's script |
+| `make eco1`, `make eco1_final` | the release 1.1 ECO on release 1.0.1's final database (changed pins by a miter, the cone mapped onto the database, new registers stitched, placement with the released cells locked, hold on the new paths, the release's ECO route), and its final database, netlist, DEF and GDS (doc/eco.rst) |
+| `make signoff_eco1` | the ECO's hand-off views, `signoff run signoff/citrine_srp_eco1.toml` and the project's own scripts on the ECO's results |
+| `make release_1.1` | `make signoff`, then `make signoff_eco1`, one after the other |
+| `make eco1_views_commit` | copies the ECO's views into handoff/release-1.1/ |
 | Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 | release-1.0.1, 77a28f2 |
 | Line and branch coverage | 90% | 98.5%, 96.8% | release-1.0.1, 77a28f2 |
 | Mutants caught (all modules, control logic) | 85%, 70% | 26 of 30 (86.7%; one proved equivalent, one set aside), 17 of 20 (85%); the `--release` run on the same build 27 of 30 (two proved equivalent), 17 of 20: one equivalence proof went undecided under load | release-1.0.1, 77a28f2 |
@@ -134,10 +139,15 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
+| `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the release 1.1 model self-test and `signoff run signoff/citrine_srp_eco1.toml --only lock,design,bench` on the patched copy, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, delay cells ahead of early clock leaves, the changed nets and the reset nets routed again with the others kept, antennas and fill), and the final database, netlist, DEF and GDS |
-| `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, 4 not applicable; `--release` on the same build: SIGNOFF PASS, 31 pass | release-1.0.1, 77a28f2 |
+| `make signoff` | rebuilds release 1.0.1 from the RTL to the GDS, builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; from a clean checkout it takes about 3 h 25 min at 8 threads |
+| `make eco1_sources`, `make eco1_synth` | the patched copy of the sources for release 1.1 under build/citrine_srp_eco1/src, and its synthesis with the release's script |
+| `make eco1`, `make eco1_final` | the release 1.1 ECO on release 1.0.1's final database (changed pins by a miter, the cone mapped onto the database, new registers stitched, placement with the released cells locked, hold on the new paths, the release's ECO route), and its final database, netlist, DEF and GDS (doc/eco.rst) |
+| `make signoff_eco1` | the ECO's hand-off views, `signoff run signoff/citrine_srp_eco1.toml` and the project's own scripts on the ECO's results |
+| `make release_1.1` | `make signoff`, then `make signoff_eco1`, one after the other |
+| `make eco1_views_commit` | copies the ECO's views into handoff/release-1.1/ |
 | `signoff run signoff/citrine_srp.toml --release --out DIR` | the release bars on a finished build: every check, nothing open |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make views`, `make views_commit`, `make integration_check` | the hand-off views from the final database, the copy of the committed ones into handoff/, and the integration check with its self-test |
