@@ -524,6 +524,52 @@ views-1. The check does not place the block in a chip floorplan, run a
 top-level grid generator or router on the LEF, or time shift and capture mode
 through the model.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the function only: at sensitivity level 7 the vertical
+thresholds take a second row above FL420 (doc/eco.rst and the specification's
+threat detection). Its layout is an ECO of release 1.0.1's routed database, so
+you keep the same outline, pins, pin order, supply pins, placement of every
+released cell, clock trees and power grid. Its views are in
+``handoff/release-1.1/``, built by ``make eco1_views`` and copied by ``make
+eco1_views_commit``, and ``signoff/citrine_srp_eco1.toml`` holds them equal to a
+fresh build. The LEF and the pin order are byte-equal to release 1.0.1's.
+
+The ECO added 259 cells (three of them registers, stitched into clk_core chain
+10, which grows from 283 to 286 flops) and removed 247, in the threat detector
+near the east memory column. The timing models moved as follows, compared
+table by table with ``flow/handoff_compare.py`` (1,126 tables a corner).
+
+.. list-table:: Timing model changes from release 1.0.1
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Corner
+     - Tables changed
+     - Largest change, scan inputs
+     - Largest change, other arcs
+   * - ss_100C_1v60
+     - 295
+     - 0.0105 ns, scan_core_in[8] against clk_core
+     - 0.0074 ns, clk_core's clock tree path
+   * - tt_025C_1v80
+     - 250
+     - 0.0055 ns, scan_core_in[8]
+     - 0.0034 ns, clk_core's clock tree path
+   * - ff_n40C_1v95
+     - 247
+     - 0.0028 ns, scan_core_in[8]
+     - 0.0019 ns, clk_core's clock tree path
+
+The clock tree path is the clock insertion that the model gives, so clk_core's
+insertion in the model differs from release 1.0.1's by up to 7.4 ps at ss. The
+SDC files name another reference register for the port budgets, since the new
+registers moved the mean clock arrival at the block's registers by a few
+picoseconds. Take the reference pin from the release's own SDC. ID reads
+0x53520001 in both releases, so the host can't tell them apart by a register.
+Carry the release in the chip's own identification.
+
 Open items
 ----------
 

@@ -8,11 +8,16 @@ LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 
 .PHONY: eco1_sources eco1_synth eco1 eco1_final eco1_views eco1_views_commit signoff_eco1 release_1.1
 
+# The views and sign-off of the ECO run in a sub-make whose BUILD is the ECO's folder, where the rules below would
+# stand on the same files as the release's stage rules.
+ifneq ($(BUILD),$(ECO1))
+
 # Patched copy of the sources
 # The copied design.json names the copy's files, so that synthesis and sign-off read the patched design.
-$(ECO1)/src/inputs.sha: $(ECO1_PATCH) $(RELEASE_FILES) flow/eco1_sources.py FORCE
+# The hash stands beside the copy, since each copy starts from an empty folder.
+$(ECO1)/src.sha: $(ECO1_PATCH) $(RELEASE_FILES) flow/eco1_sources.py FORCE
 	$(call hash,Functional ECO)
-$(ECO1)/src/design.json: $(ECO1)/src/inputs.sha
+$(ECO1)/src/design.json: $(ECO1)/src.sha
 	python3 flow/eco1_sources.py --patch $(ECO1_PATCH) --out $(ECO1)/src
 eco1_sources: $(ECO1)/src/design.json
 $(addprefix $(ECO1)/src/,$(SOURCES)): $(ECO1)/src/design.json
@@ -70,3 +75,4 @@ signoff_eco1: eco1_final
 release_1.1:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory signoff_eco1
+endif
