@@ -49,10 +49,14 @@ Method
    ECO records the longer chain.
 5. Fill and decap cells are taken out only around the new cells. The new cells
    start at the middle of the placed cells on their nets and are legalised with
-   every other cell locked. The stage stops if a released cell moves. Hold at
-   the fast corner, in functional and shift mode, is checked on the new
-   registers' inputs and on register inputs that new cells drive, and repaired
-   with delay cells on those nets.
+   every other cell locked. The stage stops if a released cell moves. On the
+   released extraction, with placement estimates for the new nets,
+   repair_design sizes and buffers the nets that new cells drive while every
+   released cell and net is held, and a released net that its new loads push
+   over a slew or load limit gets a buffer ahead of those loads. Hold at the
+   fast corner, in functional and shift mode, is checked on the new registers'
+   inputs and on register inputs that new cells drive, and repaired with delay
+   cells on those nets.
 6. The nets whose pins changed are routed again on incremental global-route
    guides with flow/eco_route.tcl, the release's ECO route script, with antenna
    repair and fill as in the release.

@@ -55,9 +55,11 @@ if {$open_after > $open_before} { error "eco1: the edit left [expr {$open_after 
 # no cell is pulled toward the unplaced ones at the origin.
 set new_cells {}
 set started {}
+set new_set {}
 foreach name $eco1_new_cells {
   set inst [$block findInst $name]
   lappend new_cells $inst
+  dict set new_set $inst 1
   if {[string match *_reg $name]} { dict set started $inst 1 }
 }
 for {set pass 0} {$pass < 20 && [dict size $started] < [llength $new_cells]} {incr pass} {
@@ -73,7 +75,7 @@ for {set pass 0} {$pass < 20 && [dict size $started] < [llength $new_cells]} {in
       foreach other [$net getITerms] {
         set cell [$other getInst]
         if {$cell eq $inst} continue
-        if {[lsearch -exact $new_cells $cell] >= 0 && ![dict exists $started $cell]} continue
+        if {[dict exists $new_set $cell] && ![dict exists $started $cell]} continue
         lassign [$cell getLocation] x y
         incr sum_x $x
         incr sum_y $y
@@ -123,7 +125,7 @@ foreach inst $new_cells {
 }
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells $inst] >= 0} continue
+  if {[dict exists $new_set $inst]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -153,16 +155,129 @@ puts [format "eco1: new cells legalised within %.1f um of their start, %.1f um o
   [ord::dbu_to_microns $largest] [ord::dbu_to_microns [expr {$total / [llength $new_cells]}]]]
 if {$moved > 0} { error "eco1: legalisation moved released cells" }
 
-# Repair hold on the new paths with delay cells on new nets
-# Every net is estimated from placement first, so that the new nets have parasitics, and the released wires'
-# extraction then replaces the estimates of the nets that it holds. Sign-off extracts the routed result.
+# Repair slew and load on the nets that new cells drive
+# Every released cell and net is held with the database's do-not-touch flag, so that repair_design can only size
+# new cells and buffer their nets; it refuses to buffer a net with a held load (RSZ-3006). Its buffers join the new
+# cells and are legalised like them.
 proc read_parasitics {} {
   estimate_parasitics -placement
   foreach corner $::view_corners {
     read_spef -corner $corner $::eco_dir/release_$corner.spef
   }
 }
+set new_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { dict set new_nets [[$iterm getNet] getName] 1 }
+  }
+}
+set held_cells {}
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+proc adopt_new_cells {names_before} {
+  # Take the cells that a repair created into the new cells, whatever names the tool gave them
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend ::eco1_new_cells [$inst getName]
+      lappend ::new_cells $inst
+      dict set ::new_set $inst 1
+      incr count
+    }
+  }
+  return $count
+}
+proc cell_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+  return $names
+}
+set names_before [cell_names]
 read_parasitics
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+set repair_cells [adopt_new_cells $names_before]
+puts "eco1: repair_design added $repair_cells cells on the new nets"
+foreach inst [$block getInsts] {
+  if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+read_parasitics
+# Put a buffer ahead of the new loads of a released net that they push over a limit
+# Such a net keeps its released loads on its released driver, and the buffer takes the new ones.
+proc new_cell_violations {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set nets {}
+  foreach line [split [exec cat $file] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[dict exists $::new_set [sta::sta_to_db_inst [get_cells -of_objects $load]]]} { lappend loads $load }
+    }
+    if {[llength $loads]} { dict set nets [get_full_name $net] [list $net $loads] }
+  }
+  return $nets
+}
+set isolated 0
+set names_before [cell_names]
+dict for {name item} [new_cell_violations $build_dir/reports/eco1_electrical.txt] {
+  lassign $item net loads
+  if {[dict exists $new_nets $name]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  incr isolated
+  insert_buffer -buffer_cell $eco1_isolation_buffer -net $net -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]] \
+    -buffer_name eco1_isolation_$isolated -net_name eco1_isolation_net_$isolated
+}
+adopt_new_cells $names_before
+puts "eco1: $isolated released nets over a limit get a buffer ahead of their new loads"
+if {$isolated > 0} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  read_parasitics
+}
+set over [dict size [new_cell_violations $build_dir/reports/eco1_electrical_repaired.txt]]
+puts "eco1: $over nets with new loads over a slew or load limit after the repair"
+
+# Repair hold on the new paths with delay cells on new nets
+# Every net is estimated from placement first, so that the new nets have parasitics, and the released wires'
+# extraction then replaces the estimates of the nets that it holds. Sign-off extracts the routed result.
 source flow/timing_report.tcl
 timing_report $build_dir/reports/eco1_timing_placed.txt
 proc new_endpoints {} {
@@ -204,18 +319,17 @@ foreach corner_mode {func shift} {
     }
     puts "eco1: $corner_mode hold pass $pass, [llength [new_endpoints]] new endpoints, [llength $short] under [expr {$hold_margin * 1000}] ps: $short"
     if {![llength $short]} break
+    set names_before [cell_names]
     foreach item $short {
       set pin [get_pins [lindex $item 0]]
       set net [get_nets -of_objects $pin]
       incr delay_cells
       insert_buffer -buffer_cell $eco1_hold_cell -net $net -load_pins $pin \
         -buffer_name eco1_hold_$delay_cells -net_name eco1_hold_net_$delay_cells
-      set inst [$block findInst eco1_hold_$delay_cells]
-      lappend eco1_new_cells eco1_hold_$delay_cells
-      lappend new_cells $inst
     }
+    adopt_new_cells $names_before
     foreach inst [$block getInsts] {
-      if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      if {![dict exists $new_set $inst] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
       }
     }
