@@ -365,7 +365,8 @@ updated as they run.
      - minor
      - A directed case lands an OWN_ALT write crossing 1,680 inside a pass.
      - test=advisories of release 1.1
-     - see runs/eco1-1.rst
+     - closed: the run passes on the patched RTL (eco1-1, eco1-2) and fails
+       with release 1.0.1's RTL
    * - R5-5
      - The host can't tell release 1.0.1 from 1.1, since ID reads 0x53520001
        in both, yet at level 7 and OWN_ALT 1,700 an intruder 40 above inside

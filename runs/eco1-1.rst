@@ -99,10 +99,14 @@ on clk_fe and +0.089 ns on clk_core.
 Sign-off
 --------
 
-``signoff run signoff/citrine_srp_eco1.toml`` failed on two checks. Frozen (ports, pins, pin
-order, outline, placement, clock tree, every except name used), equiv (the ECO's netlist
-against the patched synthesized netlist), the bench, gatesim, mutants, coverage, crossings,
-antennas, routing, LVS, IR and the others passed:
+``signoff run signoff/citrine_srp_eco1.toml --record`` (inside ``make signoff_eco1``, 03:37 to
+04:55) gave SIGNOFF FAIL: 29 checks passed, slack and electrical failed, and levels, faults
+and record were not applicable (no record is written from a failed run). Frozen (ports, pins,
+pin order, outline, placement, clock tree, every except name used), equiv (the ECO's netlist
+against the patched synthesized netlist), rtl, the bench, gatesim, mutants (27 of 30 caught,
+17 of 20 in control logic, no survivor in threat_detector), coverage (98.5% of lines, 96.8% of
+branches), crossings, antennas, routing, DRC (76 minutes), LVS, IR drop (0.165%) and rebuilt
+(9 of 9, the views of this database and the frozen table) passed:
 
 .. code-block:: text
 

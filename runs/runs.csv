@@ -59,4 +59,6 @@ eco-trial-4,2026-12-26,"2e5b31e with a second leaf for the ECO's slow leaves who
 release-1.0.1,2026-12-26,77a28f2,"make signoff from a clean checkout: SIGNOFF PASS, 30 pass, 4 not applicable; own scripts 15 of 15; --release on the build: SIGNOFF PASS, 31 pass, record 16 of 16; clock insertion 2.944/3.394/3.430 ns, skew 0.150/0.425/0.425 ns on the kit's rules; layout and views byte-equal to signoff-12; tag v1.0.1",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets, DRC 0",725625,77758 placed cells,runs/release-1.0.1.rst
 cts-trial-10,2026-12-26,"2e5b31e with the leaf split cut where its wider half is narrowest, the ECO's row check and an ECO edge threshold of 0.205 ns (not committed; runs/cts-trial-10.diff), on signoff-13's placement, 8 threads","tree stage to final; signoff --only timing: 8 checks pass, clock edges at tt 130.16 ps, port skew 0.111 ns; every moved leaf within 3 um of its target; clk_core 3.413/0.413, scan_clk shift 3.447/0.413 ns on the kit's rules (19 and 17 ps later than release-1.0.1)",0.228,,,+0.030,0,,,,runs/cts-trial-10.rst
 ci-6,2026-12-26,d32cabe,".ci/run on a fresh clone with an empty HOME: pass in 15:31 (niced, beside cts-trial-10's timing checks)",,,,,,,,,runs/release-1.0.1.rst
-eco1-1,2026-12-27,"646db6b's ECO scripts without the new nets' slew repair, on release-1.0.1's final database, 8 threads","ECO to final and sign-off: SIGNOFF FAIL (electrical: 243 pins over the slew limit and 8 over the load limit on new cells' nets at ss; slack: -2.727 ns setup at ss on u_threat_detector.level_change_reg); frozen and equiv pass; 259 cells added, 247 removed, 0 moved, 1,069 nets rerouted; own scripts 14 of 14",-2.727,,-4.888,+0.030 (shift ff),0,"0 router violations, 0 antenna nets",,,runs/eco1-1.rst
+eco1-1,2026-12-27,"e63186d's ECO scripts without the new nets' slew repair, on release-1.0.1's final database, 8 threads","ECO to final and sign-off: SIGNOFF FAIL (electrical: 243 pins over the slew limit and 8 over the load limit on new cells' nets at ss; slack: -2.727 ns setup at ss on u_threat_detector.level_change_reg); frozen and equiv pass; 259 cells added, 247 removed, 0 moved, 1,069 nets rerouted; own scripts 14 of 14",-2.727,,-4.888,+0.030 (shift ff),0,"0 router violations, 0 antenna nets",,,runs/eco1-1.rst
+eco1-2,2026-12-27,"3ed4ab8 (slew and load repair of the new nets before routing), on release-1.0.1's final database, 8 threads","ECO to final; signoff --only without coverage, mutants, rtl, drc, rebuilt and record: SIGNOFF FAIL, 25 pass, electrical fails (143 pins over the slew limit at ss on released nets that new cells load, worst 0.739 ns); frozen, equiv, slack, LVS, gatesim and goals pass; 299 cells added, 247 removed, 0 moved, 1,070 nets rerouted",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets",726360,,runs/eco1-2.rst
+ci-7,2026-12-27,646db6b,".ci/run on a fresh clone with an empty HOME: pass in 16:15 (beside the ECO's route and sign-off)",,,,,,,,,runs/eco1-1.rst

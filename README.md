@@ -23,6 +23,18 @@ runs passing, and `signoff run signoff/citrine_srp.toml --release` on its build 
 PASS with 31 checks passed (rebuilt 8 of 8, record 16 of 16). The views it built are
 byte-equal to handoff/.
 
+**Release 1.1 (an ECO of release 1.0.1: level 7's second vertical threshold row above FL420)
+is not signed off.** Its latest ECO run, eco1-2 (commit 3ed4ab8's scripts on release-1.0.1's
+final database, runs/eco1-2.rst), passes frozen, equiv, setup and hold in every mode and corner,
+LVS and gatesim, and fails sign-off's electrical check on 143 pins over the 0.5 ns slew limit at
+ss (worst 0.739 ns), on released nets that the new cells load; that item stands in
+signoff/pending. DRC, rtl, coverage and mutants passed on eco1-1's database (runs/eco1-1.rst),
+not yet on eco1-2's, and no clean `make release_1.1` run has been made. The change is made on release 1.0.1's routed database by the scripted ECO of
+doc/eco.rst (patch in eco/, sign-off configuration signoff/citrine_srp_eco1.toml), which keeps
+every released cell in place, the clock trees, the pins and the outline. Its figures are in the
+second table below; release 1.0.1's figures stay as they were, and `make signoff` still
+rebuilds release 1.0.1.
+
 Release 1.0 (v1.0, commit 283d4e9) passed the `signoff` command but is not signed off on the
 clock insertion target: on sign-off's own extraction at ss (the kit's maximum rules) the
 project's clock report reads clk_core 3.513 ns and scan_clk in shift 3.547 ns on v1.0's final
@@ -73,6 +85,26 @@ run. The RTL is frozen at commit f79425a (runs/freeze.rst).
 | Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 15 of 15 runs pass (integration_check: model within 0.030 ns of flat) | release-1.0.1, 77a28f2 |
 | CI on a fresh clone, empty HOME | 20 minutes aimed | 15:31 (niced, beside cts-trial-10's timing checks) | ci-6, d32cabe |
 
+Release 1.1's figures come from eco1-2 (the ECO stage of commit 3ed4ab8 on release-1.0.1's final
+database, runs/eco1-2.rst), except where a row names another run.
+
+| Release 1.1 target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| `signoff run signoff/citrine_srp_eco1.toml` | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, electrical fails (143 pins over the slew limit at ss, worst 0.739 ns); coverage, mutants, rtl, drc, rebuilt and record not run on this database | eco1-2, 3ed4ab8 |
+| frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed cells | pass, 7 of 7 (247 removed gates and 3 new registers listed) | eco1-2, 3ed4ab8 |
+| equiv against the patched synthesized netlist | pass | pass, 6 of 6 | eco1-2, 3ed4ab8 |
+| Changed pins and cone | found by a miter | 5 register inputs and 3 new registers; 366 cone cells, 110 of them reusing released cells | eco1-2, 3ed4ab8 |
+| cells_added, cells_moved, nets_rerouted | at most 732, 0, 1,114 | 299, 0, 1,070 | eco1-2, 3ed4ab8 |
+| Setup and hold, every mode and corner, extracted | 0 ns | +0.191 ns (release 1.0.1's worst path), +0.030 ns (shift, ff) | eco1-2, 3ed4ab8 |
+| Transition at ss | 0.5 ns | **143 pins over, worst 0.739 ns** (released nets that new cells load) | eco1-2, 3ed4ab8 |
+| LVS, gatesim, antennas, routing, IR drop | pass | pass; IR 0.165% | eco1-2, 3ed4ab8 |
+| DRC, rtl, coverage, mutants | pass | pass on eco1-1's database (mutants 27 of 30, 17 of 20; coverage 98.5%, 96.8%) | eco1-1, e63186d |
+| Testbench on the patched RTL | twelve runs, under 40 s | 12 of 12, 30 s | eco1-2, 3ed4ab8 |
+| Longest clk_core scan chain | at most 300 | 286 | eco1-2, 3ed4ab8 |
+| Own scripts | pass | 14 of 14 on eco1-1's database (clk_core insertion 3.402 ns, scan_clk 3.437 ns, skew 0.429 ns); not finished on eco1-2's | eco1-1, e63186d |
+| Views against release 1.0.1 | function only | LEF and pin order byte-equal; timing models within 0.0105 ns at ss | eco1-1, e63186d |
+| CI on a fresh clone, empty HOME | 20 minutes aimed | pass in 16:15, beside the ECO's route | ci-7, 646db6b |
+
 ### Closed
 
 - Release 1.0.1 (v1.0.1, commit 77a28f2): SIGNOFF PASS in its clean run and under the release
@@ -99,6 +131,10 @@ run. The RTL is frozen at commit f79425a (runs/freeze.rst).
   signoff-11 (runs/repeat-2.rst); CI's placement equals the clean run's (repeat-1).
 
 ### Open
+
+Release 1.1 is not signed off: the slew item above stands in signoff/pending, the ECO's second
+round (extract the routed ECO and buffer the new loads of each released net over a limit) is
+still to be written, and its clean release run and `--release` runs are to come.
 
 These are weaknesses, not failed checks:
 
