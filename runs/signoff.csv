@@ -13,17 +13,3 @@ citrine_srp,setup_slack_ns,0.191327
 citrine_srp,synth_cells,58588
 citrine_srp,timed_endpoints,83668
 citrine_srp,wire_length_um,3.54663e+06
-citrine_srp_eco1,bench_assoc_cycles_per_reply,4.609
-citrine_srp_eco1,cell_area_um2,725226
-citrine_srp_eco1,core_area_um2,5.00135e+06
-citrine_srp_eco1,die_area_um2,5.09964e+06
-citrine_srp_eco1,excepted_endpoints,32978
-citrine_srp_eco1,exceptions,18
-citrine_srp_eco1,hold_slack_ns,0.02971
-citrine_srp_eco1,max_delays_ns,40.416
-citrine_srp_eco1,period_ns,12.5
-citrine_srp_eco1,power_mw,150.535
-citrine_srp_eco1,setup_slack_ns,-2.72717
-citrine_srp_eco1,synth_cells,58616
-citrine_srp_eco1,timed_endpoints,83695
-citrine_srp_eco1,wire_length_um,3.56094e+06
