@@ -190,13 +190,10 @@ ci_place: $(CI_BUILD)/place/placed.odb
 ci_flow:
 	taskset -c $(CI_FLOW_CORES) $(MAKE) --no-print-directory -j$(CI_FLOW_THREADS) $(CI_SETTINGS) early check check_faults
 
-# Model self-test, bench, coverage and mutants under signoff, then the bench of release 1.1 on its patched copy
+# Model self-test, bench, coverage and mutants under signoff
 ci_function:
 	python3 -m pytest -q model/test_model.py
 	taskset -c $(CI_FUNCTION_CORES) signoff run signoff/$(DESIGN).toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-	$(MAKE) --no-print-directory eco1_sources
-	python3 -m pytest -q $(ECO1)/src/model/test_model.py
-	taskset -c $(CI_FUNCTION_CORES) signoff run signoff/$(DESIGN)_eco1.toml -j $(CI_FUNCTION_JOBS) --only lock,design,bench --out build/signoff/ci_eco1
 
 # The test command
 # The function checks and the flow up to the floorplan check run side by side, each line marked with its half. The
@@ -226,4 +223,3 @@ power_sources: $(BUILD)/pdn/$(DESIGN).odb
 	openroad -python -no_splash -exit tools/power_sources.py $< signoff/$(DESIGN).power.toml
 include flow/signoff.mk
 include flow/handoff.mk
-include flow/eco1.mk

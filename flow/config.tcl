@@ -31,8 +31,8 @@ set dont_use {
 # Synthesis
 # delay: ABC maps for delay with a Kogge-Stone carry map; noabc: -noabc fine mapping, adders left as gates
 set synth_mode delay
-# ABC's delay target in ps. ABC sees neither the flop's clock-to-output and setup, the scan mux, nor wires,
-# so the target stands below the fastest period (10.416 ns).
+# ABC's delay target in ps, equal to the fastest period (10.416 ns). ABC sees neither the flop's clock-to-output
+# and setup, the scan mux, nor wires.
 set abc_delay_ps 10416
 set abc_separate_modules {bearing modes_receiver cordic pulse_detector association tracker}
 

@@ -20,6 +20,10 @@ TA_TABLE = {2: (20, 89, 34), 3: (25, 98, 34), 4: (30, 142, 34), 5: (40, 222, 34)
 RA_TABLE = {3: (15, 59, 24), 4: (20, 104, 24), 5: (25, 163, 24), 6: (30, 237, 24),
             7: (35, 326, 28)}
 
+# Level 7 vertical thresholds above FL420 (row 7+)
+FL420 = 1680
+ZTHR_ABOVE_FL420 = {7: (48, 32)}
+
 REPORT_TRACK = 0x81
 REPORT_ADVISORY = 0x82
 REPORT_CONFIG = 0x83
@@ -583,8 +587,12 @@ class Tracker:
         self.dropped_for_room += 1
         return "dropped", None
 
-    def scan_end(self):
-        """Returns (advisory changes, track snapshots) in id order."""
+    def scan_end(self, altitude_write=None):
+        """Returns (advisory changes, track snapshots) in id order.
+
+        altitude_write, (ident, own altitude), is an OWN_ALT write that the threat pass meets
+        just before it takes track ident. That track and every later one see the new value.
+        """
         dropped = []
         for ident in sorted(self.tracks):
             track = self.tracks[ident]
@@ -606,11 +614,15 @@ class Tracker:
                 track.confirmed = True
         advisories = dropped
         for ident in sorted(self.tracks):
+            if altitude_write is not None and ident >= altitude_write[0]:
+                self.own_altitude = altitude_write[1]
             track = self.tracks[ident]
-            level = self.threat_level(track) if track.confirmed else 0
+            level = self.threat_level(track, self.own_altitude) if track.confirmed else 0
             if level != track.level:
                 track.level = level
                 advisories.append(self.snapshot(track))
+        if altitude_write is not None:
+            self.own_altitude = altitude_write[1]
         snapshots = [self.snapshot(self.tracks[ident]) for ident in sorted(self.tracks)]
         for track in self.tracks.values():
             track.r_pred = track.r + track.v
@@ -627,16 +639,27 @@ class Tracker:
                 "bearing": track.bearing, "range_rate": track.v, "alt_rate": track.ad,
                 "address": track.address, "rel_altitude": (track.a >> 4) - self.own_altitude}
 
-    def threat_level(self, track):
+    def threat_level(self, track, own_altitude):
         level = 0
         r = track.r >> 4
-        a = (track.a >> 4) - self.own_altitude
-        sl = max(self.sensitivity, 1)
-        if sl in TA_TABLE and threat_test(r, track.v, a, track.ad, track.alt_valid, *TA_TABLE[sl]):
+        a = (track.a >> 4) - own_altitude
+        ta_row, ra_row = threat_rows(max(self.sensitivity, 1), own_altitude)
+        if ta_row is not None and threat_test(r, track.v, a, track.ad, track.alt_valid, *ta_row):
             level = 1
-        if sl in RA_TABLE and threat_test(r, track.v, a, track.ad, track.alt_valid, *RA_TABLE[sl]):
+        if ra_row is not None and threat_test(r, track.v, a, track.ad, track.alt_valid, *ra_row):
             level = 2
         return level
+
+
+def threat_rows(level, own_altitude):
+    """TA and RA rows (TAU, DMOD, ZTHR) at a level and own altitude, None where there is none."""
+    ta_row = TA_TABLE.get(level)
+    ra_row = RA_TABLE.get(level)
+    if own_altitude > FL420 and level in ZTHR_ABOVE_FL420:
+        zthr_ta, zthr_ra = ZTHR_ABOVE_FL420[level]
+        ta_row = ta_row[:2] + (zthr_ta,)
+        ra_row = ra_row[:2] + (zthr_ra,)
+    return ta_row, ra_row
 
 
 def range_test(r, rd, tau, dmod):

@@ -234,13 +234,14 @@ def combine(snapshots, field):
     return min(values), max(values)
 
 
-def expect_track(variants, true_bearing):
+def expect_track(variants, true_bearing, levels=None):
     first = variants[0]
     expected = Expected(model.REPORT_TRACK, first["id"])
     for field in ("id", "level", "modes", "confirmed", "altitude", "alt_rate", "address",
                   "bearing_valid"):
         assert all(v[field] == first[field] for v in variants), (field, variants)
-    expected.exact(1, 24, 8, first["id"]).exact(1, 22, 2, first["level"])
+    low, high = levels or (first["level"], first["level"])
+    expected.exact(1, 24, 8, first["id"]).interval(1, 22, 2, low, high)
     expected.exact(1, 21, 1, int(first["modes"])).exact(1, 20, 1, int(first["confirmed"]))
     low, high = combine(variants, "range")
     expected.interval(1, 0, 16, low - 2, high + 2)
@@ -304,6 +305,7 @@ class Case:
         self.variants = []
         self.scan_count = 0
         self.true_bearings = {}
+        self.passes = []
         # entries written to the pulse FIFO since a reset cleared its pointers, None if unknown
         self.pulse_writes = 0
 
@@ -381,7 +383,12 @@ def run_radar(case, epoch_spec):
     """Plays one epoch through the model and records its stimulus and expected reports.
 
     epoch_spec keys: pairs, control, own_alt, scans, steps, schedule ((scan, step) -> [(Reply,
-    bearing)]), actions (list of dicts), end, abort_at ((scan, step) of a core reset, or None).
+    bearing)]), actions (list of dicts), end, abort_at ((scan, step) of a core reset, or None),
+    reset_core (a core reset ahead of the start packets).
+
+    A SEND action with own_alt and meets_track is an OWN_ALT write that lands in its scan's
+    threat pass. The model applies it from track meets_track on, and the TRACK reports of the
+    tracks listed in near may show the level at either own altitude.
     """
     epoch_index = len(case.epochs)
     pairs = epoch_spec["pairs"]
@@ -396,6 +403,12 @@ def run_radar(case, epoch_spec):
             packets.append(model.host_packet(model.PACKET_OWN_ALT, [epoch_spec["own_alt"] & 0xFFFF]))
         packets += model.write_packets([(0x01, control)])
         start_stream = case.packets_stream(packets)
+    if epoch_spec.get("reset_core"):
+        # The lone word ahead of the packets is dropped by the parser, and the reset that
+        # follows it clears that error count with everything else.
+        case.streams[start_stream].insert(0, (STREAM_WAIT | STREAM_RESET_CORE, 0))
+        case.core_fresh = True
+        case.pulse_writes = None
     case.host.reset()
     case.host_apply(start_stream)
     stop_stream = case.packets_stream(model.write_packets([(0x01, control & ~1)]))
@@ -423,11 +436,20 @@ def run_radar(case, epoch_spec):
 
     voided_steps = set()
     writes = {}
+    pass_writes = {}
     for action in epoch_spec.get("actions", []):
         key = action["scan"] * steps + action["step"]
         delay = action.get("delay", 0)
         if action["kind"] == ACTION_SEND:
-            entries = [(0, word) for packet in model.write_packets(action["pairs"]) for word in packet]
+            packets = model.write_packets(action["pairs"])
+            if "own_alt" in action:
+                own_alt = action["own_alt"] & 0xFFFF
+                packets.append(model.host_packet(model.PACKET_OWN_ALT, [own_alt]))
+                if "meets_track" in action:
+                    pass_writes[action["scan"]] = action
+                else:
+                    action = dict(action, pairs=action["pairs"] + [(0x0D, own_alt)])
+            entries = [(0, word) for packet in packets for word in packet]
             if "reset_fe_cycles" in action:
                 case.pulse_writes = None
                 flags, word = entries[-1]
@@ -524,9 +546,27 @@ def run_radar(case, epoch_spec):
                         true_bearings[ident] = reply["true_bearing"]
         if aborted:
             break
-        results = [tracker.scan_end() for tracker in variants]
+
+        # apply an OWN_ALT write that lands in the threat pass
+        altitude_write = None
+        if scan in pass_writes:
+            write = pass_writes[scan]
+            case.host.write(0x0D, write["own_alt"] & 0xFFFF)
+            altitudes = (variants[0].own_altitude, model.signed(case.host.registers[0x0D], 16))
+            altitude_write = (write["meets_track"], altitudes[1])
+        results = [tracker.scan_end(altitude_write) for tracker in variants]
         advisories = [r[0] for r in results]
         snapshots = [r[1] for r in results]
+        case.passes.append(snapshots[0])
+
+        # allow the level at either own altitude near the write
+        near = {}
+        if altitude_write is not None:
+            for ident in pass_writes[scan]["near"]:
+                track = variants[0].tracks[ident]
+                levels = [variants[0].threat_level(track, altitude) for altitude in altitudes]
+                near[ident] = (min(levels), max(levels))
+
         for n in range(len(advisories[0])):
             group = [a[n] for a in advisories]
             assert all(len(a) == len(advisories[0]) for a in advisories), "advisory differs by jitter"
@@ -535,7 +575,8 @@ def run_radar(case, epoch_spec):
         if control & 4:
             for n in range(len(snapshots[0])):
                 group = [s[n] for s in snapshots]
-                case.expected.append(expect_track(group, true_bearings.get(group[0]["id"])))
+                ident = group[0]["id"]
+                case.expected.append(expect_track(group, true_bearings.get(ident), near.get(ident)))
         case.scan_count += 1
         case.expected.append(expect_status(case.scan_count, voided, len(snapshots[0]),
                                            replies_filed))
@@ -816,6 +857,113 @@ def case_advisories():
         schedule[(scan, 0)] = replies
     run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 400, "scans": 5,
                      "schedule": schedule})
+
+    # Level 7 takes row 7+ of the thresholds only while own altitude is above 1,680. Ten
+    # stationary targets inside DMOD_TA (step, range, altitude in 100 ft, bearing) are seen
+    # in six passes at the levels and own altitudes below, and the TRACK reports give every
+    # target's level in every pass. Mode C altitudes come in steps of 4, so the relative
+    # altitudes of interest need several own altitudes. 1,720 is 40 above 1,680, 1,712 is
+    # 30 above 1,682 and -8 is 30 above -38. 1,632 and 1,648 are 49 and 33 below 1,681, and
+    # 2,032 to 2,048 are 32 to 48 above 2,000. A core reset first clears the tracks and
+    # gates left by the epoch above, and one hit confirms a track.
+    targets = [(0, 160, 428, 10.0), (0, 177, 412, 45.0), (1, 200, -2, 80.0), (1, 217, 0, 115.0),
+               (2, 180, 508, 150.0), (2, 197, 510, 185.0), (3, 250, 512, 220.0),
+               (3, 267, 427, 255.0), (4, 340, 430, 290.0), (4, 357, 408, 325.0)]
+    # Level, own altitude, and the targets (altitude in 25 ft) with a TA (1) or RA (2)
+    passes = [
+        (7, 1680, {1712: 1, 1648: 1, 1708: 2}),
+        (7, 1681, {1712: 2, 1648: 1, 1708: 2, 1720: 1}),
+        (7, 1682, {1712: 2, 1648: 1, 1708: 2, 1720: 1}),
+        (7, -38, {-8: 1}),
+        (7, 2000, {2032: 2, 2040: 1, 2048: 1}),
+        (6, 2000, {2032: 1}),
+    ]
+    pairs, _ = radar_config(400, 5, sensitivity=7, limits=(1 << 4) | 3)
+    schedule = {}
+    for scan in range(len(passes)):
+        for step, start, altitude, bearing in targets:
+            schedule.setdefault((scan, step), []).append(target_reply(case, start, altitude, bearing))
+
+    # Send each change in the third window of its scan, about 34,000 cycles after the
+    # previous pass and 29,000 before the next, so it holds for the whole next pass.
+    # The second change comes as an OWN_ALT packet and the others as WRITEs.
+    actions = []
+    for scan in range(1, len(passes)):
+        level, own_altitude, _ = passes[scan]
+        action = {"kind": ACTION_SEND, "scan": scan, "step": 2, "delay": 400, "pairs": []}
+        if level != passes[scan - 1][0]:
+            action["pairs"].append((0x0A, level))
+        if own_altitude != passes[scan - 1][1]:
+            if scan == 2:
+                action["own_alt"] = own_altitude
+            else:
+                action["pairs"].append((0x0D, own_altitude & 0xFFFF))
+        actions.append(action)
+    run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": passes[0][1],
+                     "scans": len(passes), "schedule": schedule, "actions": actions,
+                     "reset_core": True})
+
+    # Check each pass against its table, and against the thresholds of release 1.0.1,
+    # which must differ exactly where level 7 is above 1,680.
+    names = ["none", "TA", "RA"]
+    for (level, own_altitude, raised), snapshots in zip(passes, case.passes[-len(passes):]):
+        found = {s["altitude"]: s["level"] for s in snapshots}
+        assert sorted(found) == sorted(4 * t[2] for t in targets), found
+        assert found == {a: raised.get(a, 0) for a in found}, (level, own_altitude, found)
+        old_rows = model.threat_rows(level, model.FL420)
+        changed = []
+        for s in snapshots:
+            old_level = 0
+            for number, row in enumerate(old_rows):
+                if row is not None and model.threat_test(s["range"], s["range_rate"], s["rel_altitude"],
+                                                         s["alt_rate"], s["alt_valid"], *row):
+                    old_level = number + 1
+            if old_level != s["level"]:
+                changed.append("%d %s in 1.0.1" % (s["altitude"], names[old_level]))
+        assert bool(changed) == (level == 7 and own_altitude > model.FL420), changed
+        shown = ", ".join("%d %s" % (a, names[v]) for a, v in sorted(found.items()) if v)
+        print("  level %d at own altitude %d: %s; %s" % (level, own_altitude, shown or "none",
+                                                        ", ".join(changed) or "as in 1.0.1"),
+              flush=True)
+
+    # An OWN_ALT packet from 1,680 to 1,681 lands in the middle of the second of three
+    # threat passes. Eight stationary targets (step, range, altitude in 100 ft, bearing)
+    # confirm in the first pass and have their track numbers in this order. Each has one
+    # level in row 7 and another in row 7+ (last two fields).
+    targets = [(0, 160, 428, 10.0, 1, 2), (0, 177, 410, 55.0, 0, 1),
+               (1, 200, 429, 100.0, 0, 1), (1, 217, 428, 145.0, 1, 2),
+               (2, 180, 428, 190.0, 1, 2), (2, 197, 411, 235.0, 0, 1),
+               (3, 340, 431, 280.0, 0, 1), (3, 357, 430, 325.0, 0, 1)]
+    pairs, _ = radar_config(400, 4, sensitivity=7, limits=(1 << 4) | 3)
+    schedule = {}
+    for scan in range(3):
+        for step, start, altitude, bearing, _, _ in targets:
+            schedule.setdefault((scan, step), []).append(target_reply(case, start, altitude, bearing))
+
+    # The pass takes its first record about 3,980 cycles after the trigger of the scan's
+    # last step, and one record every 11 cycles while it sends no report. Sent 4,821 clk_fe
+    # cycles after that trigger, the packet ends about 4,023 cycles after it, between the
+    # records of tracks 3 and 4. The bench can't time it to the record, so those two may
+    # take either level, and every other record is more than 12 cycles away. The third pass
+    # gives every track its new level, so tracks 3 and 4 send their ADVISORY in the second
+    # pass or the third.
+    write = {"kind": ACTION_SEND, "scan": 1, "step": 3, "delay": 4821, "pairs": [],
+             "own_alt": 1681, "meets_track": 4, "near": [3, 4]}
+    run_radar(case, {"pairs": pairs, "control": 0x7, "own_alt": 1680, "scans": 3,
+                     "schedule": schedule, "actions": [write], "reset_core": True})
+
+    # Check the levels of each pass, and that the write splits the second
+    first, second, third = case.passes[-3:]
+    for number, (_, _, altitude, _, before, after) in enumerate(targets):
+        assert first[number]["altitude"] == 4 * altitude and before != after, targets[number]
+        assert (first[number]["level"], third[number]["level"]) == (before, after), number
+        if number < min(write["near"]):
+            assert second[number]["level"] == before, number
+        elif number > max(write["near"]):
+            assert second[number]["level"] == after, number
+    print("  OWN_ALT 1,680 to 1,681 inside a pass: levels %s before, %s after, tracks %s either"
+          % ("".join(str(t[4]) for t in targets), "".join(str(t[5]) for t in targets),
+             " and ".join(str(n) for n in write["near"])), flush=True)
     final_reads(case, [0x0A, 0x0D, 0x0B])
     return case
 

@@ -188,6 +188,88 @@ def test_threat_tables():
     assert model.threat_test(400, -320, 100, -80, True, 25, 98, 34)
 
 
+def test_level_7_rows_by_own_altitude():
+    row_7 = ((48, 385, 34), (35, 326, 28))
+    assert model.threat_rows(7, 1680) == row_7
+    assert model.threat_rows(7, 0) == row_7
+    assert model.threat_rows(7, -38) == row_7
+    assert model.threat_rows(7, -32768) == row_7
+    assert model.threat_rows(7, 1681) == ((48, 385, 48), (35, 326, 32))
+    assert model.threat_rows(7, 32767) == ((48, 385, 48), (35, 326, 32))
+    assert model.threat_rows(6, 2000) == ((45, 296, 34), (30, 237, 24))
+    assert model.threat_rows(2, 2000) == ((20, 89, 34), None)
+    assert model.threat_rows(1, 2000) == (None, None)
+
+
+def level_after_one_scan(sensitivity, own_altitude, range_ticks, altitude):
+    tracker = model.Tracker(limits=(3, 1), sensitivity=sensitivity, own_altitude=own_altitude)
+    tracker.file_reply({"kind": 0, "range": range_ticks, "alt_valid": True, "altitude": altitude,
+                        "bearing_valid": True, "bearing": 20, "address": 0})
+    _, snapshots = tracker.scan_end()
+    return snapshots[0]["level"]
+
+
+def test_level_7_thresholds_follow_own_altitude():
+    # 1,000 ft above, inside DMOD_TA but beyond DMOD_RA
+    assert level_after_one_scan(7, 1680, 350, 1720) == 0
+    assert level_after_one_scan(7, 1681, 350, 1721) == 1
+    # 750 ft above, inside DMOD_RA
+    assert level_after_one_scan(7, 1680, 200, 1710) == 1
+    assert level_after_one_scan(7, 1681, 200, 1711) == 2
+    assert level_after_one_scan(7, -38, 200, -8) == 1
+    # edges of row 7+
+    assert level_after_one_scan(7, 1681, 350, 1729) == 1
+    assert level_after_one_scan(7, 1681, 350, 1730) == 0
+    assert level_after_one_scan(7, 1681, 200, 1713) == 2
+    assert level_after_one_scan(7, 1681, 200, 1648) == 1
+    # level 6 keeps its row at any altitude
+    assert level_after_one_scan(6, 2000, 200, 2032) == 1
+    assert level_after_one_scan(6, 2000, 200, 2040) == 0
+
+
+def test_own_altitude_change_applies_at_next_pass():
+    tracker = model.Tracker(limits=(3, 1), sensitivity=7, own_altitude=1680)
+    reply = {"kind": 0, "range": 200, "alt_valid": True, "altitude": 1712,
+             "bearing_valid": True, "bearing": 20, "address": 0}
+    tracker.file_reply(reply)
+    advisories, _ = tracker.scan_end()
+    assert [(a["level"], a["rel_altitude"]) for a in advisories] == [(1, 32)]
+    tracker.own_altitude = 1681
+    tracker.file_reply(reply)
+    advisories, _ = tracker.scan_end()
+    assert [(a["level"], a["rel_altitude"]) for a in advisories] == [(2, 31)]
+    tracker.own_altitude = 1680
+    tracker.file_reply(reply)
+    advisories, _ = tracker.scan_end()
+    assert [(a["level"], a["rel_altitude"]) for a in advisories] == [(1, 32)]
+
+
+def test_own_altitude_write_inside_a_pass():
+    tracker = model.Tracker(limits=(3, 1), sensitivity=7, own_altitude=1680)
+    replies = [{"kind": 0, "range": 100 + 20 * n, "alt_valid": True, "altitude": 1712,
+                "bearing_valid": True, "bearing": 30 * n, "address": 0} for n in range(4)]
+    for reply in replies:
+        tracker.file_reply(reply)
+
+    # tracks 2 and 3 see 1,681 and take row 7+
+    advisories, _ = tracker.scan_end((2, 1681))
+    assert [(a["id"], a["level"], a["rel_altitude"]) for a in advisories] == \
+        [(0, 1, 32), (1, 1, 32), (2, 2, 31), (3, 2, 31)]
+    assert tracker.own_altitude == 1681
+
+    # the next pass brings tracks 0 and 1 to RA
+    for reply in replies:
+        tracker.file_reply(reply)
+    advisories, _ = tracker.scan_end()
+    assert [(a["id"], a["level"], a["rel_altitude"]) for a in advisories] == [(0, 2, 31), (1, 2, 31)]
+
+    # a write after the last track applies from the next pass
+    for reply in replies:
+        tracker.file_reply(reply)
+    advisories, _ = tracker.scan_end((4, 1680))
+    assert advisories == [] and tracker.own_altitude == 1680
+
+
 def test_interface_crc_examples():
     examples = [([0xA5030000], 0x29FA85AC), ([0xA5020001, 0x00000064], 0x169109FA),
                 ([0xA5010002, 0x00000007, 0x00000258], 0x05BDC317),

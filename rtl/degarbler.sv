@@ -486,7 +486,7 @@ module degarbler
             result_amplitude <= r_amplitude;
             result_phantom <= coincide & ~within_three(r_amplitude, r_f2_amplitude);
             for (int s = 0; s < SLOTS; s++) begin
-              result_mask[CODE_BIT[s]] <= garbled[s];
+              result_mask[CODE_BIT[s]] <= garbled[s] & ~claimed[s];
               result_code[CODE_BIT[s]] <= r_present[s] & ~claimed[s];
             end
           end

@@ -114,6 +114,11 @@ module interrogation_sequencer
         step_expired <= step_countdown == 20'd1;
       end
 
+      // Steps that clearing run stopped never resume
+      if (!cfg.run) begin
+        steps_left <= '0;
+      end
+
       // Wait two cycles after a step so that list_writer shows the new window
       if (fire) begin
         end_holdoff <= 2'd2;

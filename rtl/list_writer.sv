@@ -99,9 +99,10 @@ module list_writer (
     endcase
   end
 
-  // Void the open window on a front-end reset
+  // Void the open window on a front-end reset, and the window of a step fired while the front end is in reset
+  // fe_crossing drops a marker of such a cycle, so no window opens for it.
   assign window_exists = window_open | pulse_closed | modes_closed | (pulse_count != 10'd0) | (message_count != 6'd0) | (word_phase != 3'd0);
-  assign void_window = fe_in_reset & window_exists;
+  assign void_window = fe_in_reset & (window_exists | marker_send);
 
   // Hand the window over when both end entries are in
   assign both_closed = pulse_closed & modes_closed & ~fe_in_reset;
@@ -127,7 +128,7 @@ module list_writer (
       word_address <= '0;
       pulse_closed <= 1'b0;
       modes_closed <= 1'b0;
-      window_open <= marker_send;
+      window_open <= marker_send & ~fe_in_reset;
       if (both_closed && bank_free) begin
         write_bank <= ~write_bank;
       end

@@ -36,20 +36,18 @@ module threat_detector (
   logic [5:0] tau_ra;
   logic [8:0] dmod_ta;
   logic [8:0] dmod_ra;
-  logic [5:0] zthr_ta;
-  logic [5:0] zthr_ra;
 
   assign level_setting = (cfg.sensitivity == 3'd0) ? 3'd1 : cfg.sensitivity;
 
   always_comb begin
     case (level_setting)
-      3'd2: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd20, 6'd0, 9'd89, 9'd0, 6'd34, 6'd0};
-      3'd3: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd25, 6'd15, 9'd98, 9'd59, 6'd34, 6'd24};
-      3'd4: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd30, 6'd20, 9'd142, 9'd104, 6'd34, 6'd24};
-      3'd5: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd40, 6'd25, 9'd222, 9'd163, 6'd34, 6'd24};
-      3'd6: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd45, 6'd30, 9'd296, 9'd237, 6'd34, 6'd24};
-      3'd7: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = {6'd48, 6'd35, 9'd385, 9'd326, 6'd34, 6'd28};
-      default: {tau_ta, tau_ra, dmod_ta, dmod_ra, zthr_ta, zthr_ra} = '0;
+      3'd2: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd20, 6'd0, 9'd89, 9'd0};
+      3'd3: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd25, 6'd15, 9'd98, 9'd59};
+      3'd4: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd30, 6'd20, 9'd142, 9'd104};
+      3'd5: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd40, 6'd25, 9'd222, 9'd163};
+      3'd6: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd45, 6'd30, 9'd296, 9'd237};
+      3'd7: {tau_ta, tau_ra, dmod_ta, dmod_ra} = {6'd48, 6'd35, 9'd385, 9'd326};
+      default: {tau_ta, tau_ra, dmod_ta, dmod_ra} = '0;
     endcase
   end
 
@@ -79,6 +77,24 @@ module threat_detector (
   logic [8:0]  dmod_ra_held;
   logic [5:0]  zthr_ta_held;
   logic [5:0]  zthr_ra_held;
+
+  // Vertical thresholds of the record's level
+  // ZTHR is chosen in the cycle that forms the relative altitude, so that both read the same own altitude. Level 7
+  // has a second row above FL420 (1,680 in 25 ft).
+  logic       above_fl420;
+  logic [5:0] zthr_ta;
+  logic [5:0] zthr_ra;
+
+  assign above_fl420 = cfg.own_altitude > 16'sd1680;
+
+  always_comb begin
+    case (level_held)
+      3'd2: {zthr_ta, zthr_ra} = {6'd34, 6'd0};
+      3'd3, 3'd4, 3'd5, 3'd6: {zthr_ta, zthr_ra} = {6'd34, 6'd24};
+      3'd7: {zthr_ta, zthr_ra} = above_fl420 ? {6'd48, 6'd32} : {6'd34, 6'd28};
+      default: {zthr_ta, zthr_ra} = '0;
+    endcase
+  end
 
   // Magnitudes
   logic signed [16:0] relative;
@@ -189,8 +205,6 @@ module threat_detector (
             tau_ra_held <= tau_ra;
             dmod_ta_held <= dmod_ta;
             dmod_ra_held <= dmod_ra;
-            zthr_ta_held <= zthr_ta;
-            zthr_ra_held <= zthr_ra;
             state <= ST_PREPARE;
           end
         end
@@ -198,6 +212,8 @@ module threat_detector (
         // Form magnitudes and signs
         ST_PREPARE: begin
           relative <= relative_next;
+          zthr_ta_held <= zthr_ta;
+          zthr_ra_held <= zthr_ra;
           level_held_old <= level_old;
           relative_magnitude <= relative_next[16] ? 17'(-relative_next) : 17'(relative_next);
           closing <= range_rate[15];

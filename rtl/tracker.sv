@@ -513,7 +513,9 @@ module tracker (
   assign scan_hit = track_updated[work_track];
   assign scan_hits_next = !scan_hit ? held_hits : ((held_hits == 4'd15) ? 4'd15 : held_hits + 4'd1);
   assign scan_misses_next = scan_hit ? 4'd0 : ((held_misses == 4'd15) ? 4'd15 : held_misses + 4'd1);
-  assign scan_drop_next = scan_misses_next > cfg.drop_misses;
+  // Drop on the scan that takes the misses above the limit; the count saturates at 15, so the test reads the held
+  // count, and a limit of 15 drops at the 16th scan without an update
+  assign scan_drop_next = ~scan_hit & (held_misses >= cfg.drop_misses);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -75,7 +75,7 @@ reason = "FIFO words are read only after the synchronized write pointer has pass
 [[crossing]]
 scheme = "reset"
 from = ["u_reset_sync_core.release_stage[1]_reg", "u_reset_sync_fe.release_stage[1]_reg"]
-reason = "each domain's synchronized reset is taken into the other domain by a two-flop reset synchronizer"
+reason = "each domain's synchronized reset is taken into the other domain by a three-flop peer-reset synchronizer (fe_crossing, PEER_STAGES = 3)"
 
 [[crossing]]
 scheme = "other"

@@ -65,7 +65,10 @@ modes = ["func", "shift", "capture"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# IR analysis: 5 mW per active macro
+# IR analysis at the slow corner of every target, 5 mW per active macro
+[power]
+corner = "ss_100C_1v60"
+
 [power.macro_mw]
 sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
