@@ -433,7 +433,11 @@ A capture pattern runs as follows:
    gives exactly two pulses at the functional rate. A trigger that comes
    earlier waits, and a trigger during a burst is ignored. The other domain's
    clock stays stopped, so no crossing is captured.
-3. With scan_clk held low, raise scan_en and shift the result out.
+3. Wait at least 125 ns after the later of the scan_en fall and the trigger's
+   rise, then, with scan_clk held low, raise scan_en and shift the result out.
+   An earlier rise can cut or remove a capture pulse, or leave the trigger
+   pending so that the next pattern gets four pulses. The interface document's
+   Clocks and test derives the wait.
 
 Memory timing
 -------------

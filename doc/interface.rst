@@ -191,7 +191,8 @@ times are ticks from the window start.
 |          |      +---------+----------------------------------------------------+
 |          |      | [7]     | bearing valid                                      |
 |          |      +---------+----------------------------------------------------+
-|          |      | [6:0]   | bearing, 128 per turn, 0 north, 32 east            |
+|          |      | [6:0]   | bearing, 128 per turn, 0 north, 32 east, 0 while   |
+|          |      |         | bearing valid is 0                                 |
 |          +------+---------+----------------------------------------------------+
 |          | 3    | [31:16] | range rate                                         |
 |          |      +---------+----------------------------------------------------+
@@ -205,9 +206,10 @@ times are ticks from the window start.
 |          |      +---------+----------------------------------------------------+
 |          |      | [15:0]  | range                                              |
 |          +------+---------+----------------------------------------------------+
-|          | 2    | [31:16] | altitude relative to own altitude                  |
+|          | 2    | [31:16] | altitude relative to own altitude (0 - OWN_ALT     |
+|          |      |         | while the track has no altitude)                   |
 |          |      +---------+----------------------------------------------------+
-|          |      | [15:0]  | altitude rate                                      |
+|          |      | [15:0]  | altitude rate (0 while the track has no altitude)  |
 +----------+------+---------+----------------------------------------------------+
 | CONFIG   | 1    | [31:0]  | address word as received                           |
 |          +------+---------+----------------------------------------------------+
@@ -248,7 +250,7 @@ times are ticks from the window start.
 |          |      +---------+----------------------------------------------------+
 |          |      | [15]    | bearing valid                                      |
 |          |      +---------+----------------------------------------------------+
-|          |      | [14:8]  | bearing                                            |
+|          |      | [14:8]  | bearing, 0 while bearing valid is 0                |
 |          +------+---------+----------------------------------------------------+
 |          | 2    | [31:0]  | data[111:80]                                       |
 |          +------+---------+----------------------------------------------------+
@@ -292,7 +294,7 @@ Addr  Name               Access  Bits                                  Reset
                                  stores 1
 0x0B  GATES              RW      [7:0] range ticks, [15:8] altitude    0x081410
                                  25 ft, [22:16] bearing
-0x0C  TRACK_LIMITS       RW      [3:0] misses to drop, [7:4] hits to   0x23
+0x0C  TRACK_LIMITS       RW      [3:0] misses allowed, [7:4] hits to   0x23
                                  confirm
 0x0D  OWN_ALT            RW      [15:0] signed, 25 ft, read back       0
                                  without sign extension
@@ -353,8 +355,8 @@ edge. In the table, that edge is the release.
      - as for rst_core_n
    * - host_tx_valid, host_tx_data
      - unchanged, a STATUS at the next scan end counts the voided window
-     - valid 0 and data 0 until reports start again, no report in progress is
-       finished
+     - valid 0 and data 0 during the reset, and no report in progress is
+       finished. host_tx_data carries no word while host_tx_valid is 0.
      - as for rst_core_n
    * - host_alarm
      - unchanged, a pending front-end disagreement is dropped
@@ -362,7 +364,7 @@ edge. In the table, that edge is the release.
      - 0
    * - xmtr_step, xmtr_trigger
      - unchanged, steps go on, a step fired while the core sees the front end
-       in reset gets a voided window
+       in reset gets no window and is counted as a voided window
      - 0, and no step until the host sets CONTROL.run
      - as for rst_core_n
    * - bus_out
@@ -479,9 +481,22 @@ edge. scan_en reaches the clock muxes up to 14.8 ns and the last scan flop up to
 20.6 ns after its pin at ss, and a scan_en change that follows a scan_mode
 change within half a functional period can shorten a functional clock pulse. A
 capture pattern raises one of scan_trigger_fe and scan_trigger_core, and the
-chosen domain gets exactly two functional pulses. The flops hold test data
-after a test, so both resets must be asserted after scan_mode falls and before
-functional operation.
+chosen domain gets exactly two functional pulses.
+
+After a capture trigger, scan_en must stay low for at least 125 ns from the
+later of its fall and the trigger's rise. scan_en selects the shift clock at
+the mux through logic alone, so an earlier rise cuts or removes a capture
+pulse. A rise before the burst starts also leaves the trigger pending through
+the shift, and the next pattern then gets four pulses. The trigger reaches its
+controller up to 10.4 ns after the pin, passes the two-flop synchronizer within
+2 periods of clk_core (the slower functional clock), sets the pending flag
+through the edge detector at the next edge and the burst flop at the edge
+after, and the second pulse ends 2.5 periods later, 91.65 ns in all. scan_en
+reaches the mux up to 14.8 ns after its pin. The rule adds that spread and one
+more clk_core period as margin (118.95 ns) and rounds up to 125 ns.
+
+The flops hold test data after a test, so both resets must be asserted after
+scan_mode falls and before functional operation.
 During shift, bus_out and the host outputs toggle with the chain data.
 
 Constraints by mode

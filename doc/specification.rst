@@ -121,10 +121,12 @@ A marker from clk_core means that the transmitter fired. If no window is open,
 the marker opens one and the front end stamps it with the tick counter. The
 counter counts the sets completed at the input pins, and every set keeps that
 index through the CORDIC, so times do not depend on the CORDIC latency. The
-relative time of a tick is ``rel = tick - stamp`` modulo 2^16. A marker that
-arrives while a window is open is ignored and counted. Because the window is
-counted from the front end's own stamp, pulse times, window starts and window
-ends share one time base and range never depends on a crossing latency.
+relative time of a tick is ``rel = tick - stamp`` modulo 2^16, and the first
+set completed at the pins in or after the cycle in which the front end takes the
+marker has rel = 0. A marker that arrives while a window is open is ignored and
+counted. Because the window is counted from the front end's own stamp, pulse
+times, window starts and window ends share one time base and range never
+depends on a crossing latency.
 
 A window is longer than WINDOW_LEN by WINDOW_EXT = 520 ticks (21.7 us). The
 extension holds the F2 pulse, 20.3 us after F1, of a reply whose F1 lies at the
@@ -151,9 +153,11 @@ the bearing unit and an entry dropped at a full FIFO on internal strobes only,
 and none of them reaches a register or a STATUS count.
 
 WINDOW_LEN is at most 15,863, so ``WINDOW_LEN + WINDOW_EXT`` fits in 14 bits,
-the width of every time field. A core reset seen in clk_fe aborts the open
-window and any pulse, bearing or message in progress, and nothing is pushed
-until the next marker.
+the width of every time field. A new WINDOW_LEN applies to the open window as
+soon as the front end holds it. If the window has already passed its new end,
+the end-of-window entry is pushed at the next tick. A core reset seen in clk_fe
+aborts the open window and any pulse, bearing or message in progress, and
+nothing is pushed until the next marker.
 
 Front-end algorithms
 --------------------
@@ -212,8 +216,9 @@ above with x = ns_acc and y = ew_acc, both sign-extended to 20 bits, z 14-bit,
 the same pre-rotation, and iterations i = 0 to 11 with the table extended by
 A[10] = 3 and A[11] = 1. The bearing is (z + 64)[13:7], 7 bits with 128 counts
 to one turn, where 0 is north and 32 is east. If ew_acc and ns_acc are both 0
-the bearing is 0. The testbench allows +-1 LSB against the model's
-floating-point atan2.
+the bearing is 0. The bearing is this CORDIC's, bit for bit. It lies within +-1
+LSB of atan2 rounded to the nearest count where the magnitude of ew_acc or
+ns_acc is 38 or more, and can differ by more for smaller sums.
 
 Each iteration takes two cycles, a shift cycle and an add cycle, because the
 variable shift and the 20-bit add do not fit one clk_fe cycle at ss. A pulse
@@ -249,7 +254,8 @@ The pushed entry holds the length flag, data[111:0] (a 56-bit message sits in
 data[111:56] with data[55:0] zero), the syndrome, the time t0 relative to the
 window (14 bits), and the bearing. The bearing is that of the accepted pulse
 whose leading edge equals t0, looked up among the last 8 pulses pushed in the
-window, and is marked invalid if there is no such pulse.
+window when the preamble is detected, and is marked invalid if there is no such
+pulse.
 Stimulus places every edge on a tick boundary.
 
 Interrogation sequencer
@@ -269,9 +275,11 @@ it. A scan_end token then follows that window's Mode S replies into
 association. If a scan is still running when its period expires, the next scan
 starts in the cycle after it ends. A step fired while the core sees the front
 end in reset gets no window, and its window counts as voided. Clearing run
-stops further steps, but a scan already started still ends with its token. A
-core reset returns CONTROL to its reset value, so the sequencer stays stopped
-until the host sets run again.
+stops further steps, but a scan already started still ends with its token, and
+the steps that it stopped never resume. Setting run again starts a new scan 16
+cycles after the sequencer reads run as 1, or in the cycle after the stopped
+scan ends if that is later. A core reset returns CONTROL to its reset value, so
+the sequencer stays stopped until the host sets run again.
 
 You must keep the step interval long enough for the window, a 112-bit Mode S
 message begun at its end, and margin:
@@ -330,9 +338,9 @@ Degarbling and phantoms
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Two framed replies R and S overlap when ``|tR - tS| <= 489``. A pulse position
-of a reply is its F1, its F2 or a present code slot. A present code slot of R
-that lies within +-2 ticks of a pulse position of S is garbled, with two
-exceptions:
+of a reply is its F1, its F2 or a present code slot, placed at the leading edge
+of the pulse that it holds. A present code slot of R that lies within +-2
+ticks of a pulse position of S is garbled, with two exceptions:
 
 * If the slot pulse's amplitude is within +-3 of R's F1 amplitude and differs
   by more than 3 from S's F1 amplitude, it belongs to R (bit 1, not garbled).
@@ -342,10 +350,15 @@ exceptions:
 A framed pair whose F1 or F2 lies within +-2 ticks of a pulse position of
 another framed reply, and whose F1 and F2 amplitudes differ by more than 3, is
 a phantom. A phantom is reported with phantom set (when reply reports are on)
-and is not passed to association. A garbled slot reports its code bit as present (1), with its bit set in the garble mask. A phantom still counts as a framed reply S in
-the degarbling of the others, since its pulses are real pulses of the list.
-A slot claimed by one reply's amplitude reads 0 for R even where a third reply
-would garble it.
+and is not passed to association. A garbled slot reports its code bit as
+present (1), with its bit set in the garble mask. A phantom still counts as a
+framed reply S in the degarbling of the others, since its pulses are real
+pulses of the list.
+
+A slot that another reply's amplitude claims reads 0 for R and is not garbled,
+even where a third reply would garble it. A slot that R's own amplitude claims
+against one reply is still garbled (bit 1, mask bit set) where a third reply
+garbles it.
 
 Mode C altitude
 ~~~~~~~~~~~~~~~
@@ -402,6 +415,8 @@ Sweep and comparators
 The sweep runs freely from reset. Each clk_core cycle it advances one track,
 cycling through 0 to 63, and reads word 0 (address track x 4) of both track
 halves on port 1. Each half has its own sweep address register at its pins.
+The tracker writes word 0 only after reset, when a track starts and in the
+scan-end pass, so the sweep sees a reply's update from the next scan on.
 Comparator c is loaded with a waiting reply when the sweep is at track
 (c x 64/N) mod 64. One comparator therefore retires every 64/N cycles, and a
 loaded reply meets all 64 tracks in 64 consecutive cycles.
@@ -453,7 +468,8 @@ The tracker takes each reply in retire order:
    scan.
 2. Otherwise it updates the second candidate under the same condition.
 3. Otherwise, if the reply duplicates the reply that updated its best
-   candidate (``|dr| <= 2`` and the same altitude), it is dropped.
+   candidate (``|dr| <= 2`` and the same altitude, where two replies without
+   altitude count as the same), it is dropped.
 4. Otherwise it starts a new track in the lowest free slot. With no free slot
    the reply is dropped and counted in the STATUS overflows (track_overflow).
 
@@ -467,12 +483,14 @@ of 25 ft and runs only on replies with alt_valid.
 At every scan end, a valid track that no reply updated in that scan coasts
 first, taking ``r = r_pred16``. Then each valid track computes
 ``r_pred16 = r + v`` and stores ``r_pred16 >> 4`` in word 0 as whole ticks, so
-a missed track keeps moving at its rate. The altitude filter coasts alike. A
-track's hit count is the number of scans in which it was started or updated,
-saturating at 15. Its miss count is the number of scans since its last update,
-cleared by an update. The track is
-dropped once misses exceed TRACK_LIMITS.misses and is confirmed while hits are
-at least TRACK_LIMITS.hits. A dropped track's advisory level becomes none.
+a missed track keeps moving at its rate. The altitude filter coasts alike in
+every scan in which no reply with alt_valid updated it. A track's hit count is
+the number of scans in which it was started or updated, saturating at 15. Its
+miss count is the number of scans since its last update, cleared by an update.
+The track is dropped at the scan end at which misses exceed
+TRACK_LIMITS.misses, so a limit of 15 drops it at the 16th scan without an
+update. It is confirmed while hits are at least TRACK_LIMITS.hits. A dropped
+track's advisory level becomes none.
 
 A track takes the bearing of every reply that updates it and has one. A track
 without altitude starts its altitude filter, as a new track does, from the
@@ -630,7 +648,9 @@ scanned.
   scan_mode and scan_en. Its latch is open while scan_clk is low, and the
   tester holds scan_clk low while scan_en changes, so the switch in either
   direction completes without scan_clk edges. Both gated clocks are low while
-  the select changes, so no pulse is cut.
+  the select changes, so no pulse is cut, provided that scan_en rises no sooner
+  after a capture trigger than the interface document's Clocks and test
+  allows.
 * Capture (scan_mode = 1, scan_en = 0): the functional gate opens only for
   bursts. scan_mode and scan_en are synchronized by two flops in the
   functional clock, and the burst logic arms only when the synchronized
@@ -642,7 +662,8 @@ scanned.
 A trigger that arrives before the controller is armed waits in the pending
 flag. A trigger during a burst is ignored, so every burst is exactly two
 pulses. Because the gates latch their enable while their clock is low, no pulse
-is narrower than half a functional period across mode changes.
+is narrower than half a functional period across mode changes, under the same
+rule for scan_en.
 
 The two triggers are separate ports, so a capture pattern pulses one domain
 while the other clock stays stopped. No inter-domain path is then launched and
