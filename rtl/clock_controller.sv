@@ -101,7 +101,7 @@ module clock_controller (
   );
 
   // Select the scan clock in shift
-  // Both gated clocks are low whenever scan_en changes, so the select never cuts a pulse.
+  // Both gated clocks are low whenever scan_en changes under the tester's wait after a trigger, so no pulse is cut.
   sky130_fd_sc_hd__mux2_4 u_clock_mux (
     .A0 (clk_func_gated),
     .A1 (scan_clk_gated),
