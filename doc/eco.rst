@@ -2,11 +2,15 @@
 Citrine-SRP release 1.1 ECO
 ================================
 
-Release 1.1 is release 1.0.1 with a second row of vertical thresholds at
-sensitivity level 7 (the specification's threat detection). The change is made
-on the routed database of 1.0.1, so that its placement, clock trees, pins and
-power grid stay as they are. The RTL, the flow scripts and the hand-off views of
-1.0.1 are unchanged, and ``make signoff`` still rebuilds the 1.0.1 database.
+These scripts make a functional change on release 1.0.1's routed database,
+keeping its placement, clock trees, pins and power grid. They were written for
+release 1.1's level 7 thresholds and run at commit 3bed5d2, where the RTL, flow
+and views of 1.0.1 are unchanged, ``make signoff`` rebuilds the 1.0.1 database
+and flow/eco1.mk is part of the Makefile. Release 1.1 is no longer built this
+way. It is laid out anew from its RTL, so make and CI do not call these
+scripts, and at later commits the patch no longer applies, since rtl/ already
+holds the change. Their last run, eco1-2, missed the slew limit at ss on
+released nets that new cells load (runs/eco1-2.rst).
 
 Sources
 -------

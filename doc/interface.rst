@@ -317,14 +317,20 @@ Release 1.1
 ~~~~~~~~~~~
 
 This document describes release 1.1, whose ports, registers, packets and
-report formats are those of release 1.0.1. Only the advisory levels can
-differ, in ADVISORY reports and in the level field of TRACK reports. With SENSITIVITY at 7 and OWN_ALT above 1,680 (FL420), an intruder is
+report formats are those of release 1.0.1. The advisory levels can differ, in
+ADVISORY reports and in the level field of TRACK reports. With SENSITIVITY at
+7 and OWN_ALT above 1,680 (FL420), an intruder is
 vertically inside the TA window within 48 (1,200 ft) of own altitude and inside
 the RA window within 32 (800 ft), in place of 34 and 28. An OWN_ALT of exactly
 1,680 or below, negative values included, keeps the thresholds of 1.0.1. The
 specification's threat detection gives the cycle from which an OWN_ALT write
-applies. ID reads 0x53520001 in both releases, so the host can't tell them
-apart by a register.
+applies. Four cases also differ from release 1.0.1, which broke the
+specification's rules there: a step fired in the last core cycle of a
+front-end reset gets no window and is counted as voided, a TRACK_LIMITS.misses
+of 15 drops a track at the 16th scan without an update, a code slot that
+another reply's amplitude claims is not garbled, and steps stopped by clearing
+CONTROL.run never resume. ID reads 0x53520001 in both releases, so the host
+can't tell them apart by a register.
 
 Resets
 ------

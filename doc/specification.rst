@@ -17,13 +17,15 @@ model and the testbench check, and the physical plan with its budgets.
 Releases
 --------
 
-This document describes release 1.1. It differs from release 1.0.1 in one
-function only. At sensitivity level 7 the vertical thresholds ZTHR_TA and
-ZTHR_RA take a second row above FL420 (row 7+ in the table of thresholds by
-sensitivity level). Ports, registers, packets and report formats are the same.
-The RTL of release 1.1 is that of 1.0.1 with the patch in eco/, and its layout
-is an ECO of the routed database of 1.0.1, with the same placement, clock trees
-and pins.
+This document describes release 1.1. Ports, registers, packets and report
+formats are those of release 1.0.1. At sensitivity level 7 the vertical
+thresholds ZTHR_TA and ZTHR_RA take a second row above FL420 (row 7+ in the
+table of thresholds by sensitivity level). Release 1.1 also keeps four rules of
+this specification that release 1.0.1 broke: a step fired in the last core
+cycle of a front-end reset, a TRACK_LIMITS.misses of 15, a code slot that one
+reply claims and a third reply garbles, and CONTROL.run cleared and set again
+inside a scan. Release 1.1 is laid out anew from its RTL with the flow of
+release 1.0.1.
 
 Units and pipeline
 ------------------
