@@ -410,6 +410,7 @@ def modec_replies(entries, window_len, margins=None):
             garbled[name] = 0
             if pulse is None:
                 continue
+            claimed = False
             for other in framed:
                 if other is reply or abs(other["time"] - reply["time"]) > 489:
                     continue
@@ -421,9 +422,14 @@ def modec_replies(entries, window_len, margins=None):
                 if abs(pulse["amplitude"] - own) <= 3 and abs(pulse["amplitude"] - foreign) > 3:
                     continue
                 if abs(pulse["amplitude"] - foreign) <= 3 and abs(pulse["amplitude"] - own) > 3:
-                    code_bits[name] = 0
+                    claimed = True
                     continue
                 garbled[name] = 1
+
+            # A slot that another reply claims is neither R's bit nor garbled
+            if claimed:
+                code_bits[name] = 0
+                garbled[name] = 0
         phantom = False
         for other in framed:
             if other is reply:

@@ -16,6 +16,8 @@ ACTION_RESET_CORE = 2
 ACTION_RESET_BOTH = 3
 ACTION_SEND = 4
 ACTION_CAPTURE_FE = 5
+ACTION_RESET_FE_EDGE = 6
+ACTION_RESTART = 7
 
 STREAM_WAIT = 1
 STREAM_RESET_CORE = 2
@@ -270,10 +272,14 @@ def expect_advisory(variants):
 
 
 def expect_status(scan, voided, tracks, replies, rx_errors=(0, 0), overflows=0):
+    """voided, tracks and replies are a count or a (low, high) pair."""
+    def span(value):
+        return value if isinstance(value, tuple) else (value, value)
+
     expected = Expected(model.REPORT_STATUS)
-    expected.exact(1, 16, 16, scan).exact(1, 8, 8, voided).exact(1, 0, 8, overflows)
-    expected.exact(2, 24, 7, tracks).interval(2, 16, 8, rx_errors[0], rx_errors[1])
-    expected.exact(2, 0, 16, replies)
+    expected.exact(1, 16, 16, scan).interval(1, 8, 8, *span(voided)).exact(1, 0, 8, overflows)
+    expected.interval(2, 24, 7, *span(tracks)).interval(2, 16, 8, rx_errors[0], rx_errors[1])
+    expected.interval(2, 0, 16, *span(replies))
     return expected
 
 
@@ -302,6 +308,7 @@ class Case:
         self.final_stream = None
         self.host = model.HostLink()
         self.core_fresh = True
+        self.tracks_known = True
         self.variants = []
         self.scan_count = 0
         self.true_bearings = {}
@@ -386,6 +393,11 @@ def run_radar(case, epoch_spec):
     bearing)]), actions (list of dicts), end, abort_at ((scan, step) of a core reset, or None),
     reset_core (a core reset ahead of the start packets).
 
+    A RESET_FE_EDGE action releases a front-end reset release_ps from the trigger edge of the
+    step after its own. That step may get its window or a voided count, so its STATUS allows
+    either, and the track file is unknown afterwards. A RESTART action clears run after delay
+    and sets it again gap clk_core cycles later, and the rest of its scan's steps never fire.
+
     A SEND action with own_alt and meets_track is an OWN_ALT write that lands in its scan's
     threat pass. The model applies it from track meets_track on, and the TRACK reports of the
     tracks listed in near may show the level at either own altitude.
@@ -421,11 +433,13 @@ def run_radar(case, epoch_spec):
     gates = registers[0x0B]
     limits = registers[0x0C]
     # track file and scan count survive everything but a core reset
+    assert case.core_fresh or case.tracks_known, "the track file is unknown: reset the core"
     if case.core_fresh:
         case.variants = [model.Tracker() for _ in range(JITTER_VARIANTS)]
         case.scan_count = 0
         case.true_bearings = {}
         case.core_fresh = False
+        case.tracks_known = True
     variants = case.variants
     for tracker in variants:
         tracker.range_gate, tracker.alt_gate = gates & 0xFF, (gates >> 8) & 0xFF
@@ -435,11 +449,31 @@ def run_radar(case, epoch_spec):
         tracker.own_altitude = model.signed(registers[0x0D], 16)
 
     voided_steps = set()
+    either_steps = set()
+    stopped_after = {}
     writes = {}
     pass_writes = {}
     for action in epoch_spec.get("actions", []):
         key = action["scan"] * steps + action["step"]
         delay = action.get("delay", 0)
+        if action["kind"] == ACTION_RESET_FE_EDGE:
+            assert steps == 1 and not control & 6, "a swept step needs one step a scan and no reports"
+            case.actions.append([ACTION_RESET_FE_EDGE, (epoch_index << 16) | key,
+                                 action["release_ps"] & 0xFFFFFFFF, action["length"], 0, 0])
+            case.pulse_writes = None
+            either_steps.add(key + 1)
+            continue
+        if action["kind"] == ACTION_RESTART:
+            stop = case.packets_stream(model.write_packets([(0x01, control & ~1)]), wait_first=False)
+            start = case.packets_stream(model.write_packets([(0x01, control)]), wait_first=False)
+            case.host_apply(stop)
+            case.host_apply(start)
+            window_end = registers[0x02] + model.WINDOW_EXT + 190
+            case.actions.append([ACTION_RESTART, (epoch_index << 16) | key, delay, action["gap"],
+                                 window_end, stop])
+            assert start == stop + 1
+            stopped_after[action["scan"]] = action["step"]
+            continue
         if action["kind"] == ACTION_SEND:
             packets = model.write_packets(action["pairs"])
             if "own_alt" in action:
@@ -471,9 +505,14 @@ def run_radar(case, epoch_spec):
     for scan in range(scans):
         replies_filed = 0
         voided = 0
+        either = 0
+        either_replies = 0
         aborted = False
         for step in range(steps):
             key = scan * steps + step
+            if step > stopped_after.get(scan, steps):
+                assert not epoch_spec["schedule"].get((scan, step)), "replies after a stop"
+                continue
             if abort_at is not None and (scan, step) == abort_at:
                 for reply, bearing in epoch_spec["schedule"].get((scan, step), []):
                     for pulse in reply.pulses:
@@ -537,6 +576,9 @@ def run_radar(case, epoch_spec):
                                   "bearing": message["bearing"] or 0,
                                   "address": passed["address"], "true_bearing": true_bearing})
             replies_filed += len(filed)
+            if key in either_steps:
+                either += 1
+                either_replies += len(filed)
             for number, tracker in enumerate(variants):
                 shift = (number >> (case.scan_count % 5)) & 1
                 for reply in filed:
@@ -578,8 +620,12 @@ def run_radar(case, epoch_spec):
                 ident = group[0]["id"]
                 case.expected.append(expect_track(group, true_bearings.get(ident), near.get(ident)))
         case.scan_count += 1
-        case.expected.append(expect_status(case.scan_count, voided, len(snapshots[0]),
-                                           replies_filed))
+        if either:
+            # a swept step's replies may be missing, and with them any track in the file
+            case.tracks_known = False
+        tracks = len(snapshots[0]) if case.tracks_known else (0, len(snapshots[0]))
+        case.expected.append(expect_status(case.scan_count, (voided, voided + either), tracks,
+                                           (replies_filed - either_replies, replies_filed)))
         scans_done += 1
 
     end_kind = END_ABORT if abort_at is not None else epoch_spec.get("end", END_STOP)
@@ -587,6 +633,7 @@ def run_radar(case, epoch_spec):
         case.host_apply(stop_stream)
     if end_kind in (END_ABORT, END_SCAN_TEST):
         case.core_fresh = True
+        case.tracks_known = True
         case.pulse_writes = 0
     case.epochs.append([start_stream, stop_stream, scans_done, steps, registers[0x03],
                         registers[0x06], registers[0x05], end_kind])
@@ -672,7 +719,29 @@ def case_formation():
                                phased_reply(650 + scan, 110, 9, -1, -13),
                                phased_reply(1150, 150, 8, 1, 7)]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 2, "schedule": schedule})
-    final_reads(case, [0x0B])
+
+    # At the largest miss limit, 15, a near target that replies in the first three scans only
+    # is dropped at the 16th scan end without an update, the 19th in all, while a far one
+    # replies throughout. The jitter variants cover only five scans, so the period is set to
+    # 10,416 cycles, exactly 3,125 ticks, and every window takes its stamp at the same phase.
+    scans = 20
+    pairs, _ = radar_config(1000, 1, limits=(2 << 4) | 15)
+    pairs = [(address, 10416 if address == 0x06 else value) for address, value in pairs]
+    schedule = {}
+    for scan in range(scans):
+        schedule[(scan, 0)] = [target_reply(case, 900, 150, 300.0)]
+        if scan < 3:
+            schedule[(scan, 0)].insert(0, target_reply(case, 200, 60, 100.0))
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": scans, "schedule": schedule,
+                     "reset_core": True})
+
+    # check that the near track is reported up to its 15th missed scan and no further
+    reported = [[s["range"] for s in snapshots] for snapshots in case.passes[-scans:]]
+    last = max(n for n, ranges in enumerate(reported) if any(abs(r - 200) <= 2 for r in ranges))
+    assert last == 17 and all(len(ranges) == 1 for ranges in reported[18:]), reported
+    print("  misses allowed 15: near track last reported at scan end %d of %d" % (last + 1, scans),
+          flush=True)
+    final_reads(case, [0x0B, 0x0C])
     return case
 
 
@@ -814,6 +883,35 @@ def case_modec_garble():
         schedule.setdefault((0, number // 4), []).extend(moved)
     run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 1, "schedule": schedule,
                      "clean": False})
+
+    # Three replies, each with its own amplitude: R at 60 with D4 alone, S whose F1 lies in
+    # R's A2 slot, and T whose A1 slot lies on that F1. S's amplitude claims R's A2 slot, so
+    # it reads 0 and is not garbled, although T alone would garble it. With S at R's own
+    # amplitude, R claims the slot against T but S garbles it, so it reads 1 and is garbled.
+    pairs, _ = radar_config(2000, 1)
+    scenes = [(0, 450), (1000, 250)]
+    schedule = {(0, 0): []}
+    for start, s_amplitude in scenes:
+        schedule[(0, 0)] += [
+            (modec_reply(start + 60, 0, 250, 30.0, case.random.random(), code=0x004), 30.0),
+            (modec_reply(start + 199, 0, s_amplitude, 150.0, case.random.random(), code=0x006), 150.0),
+            (modec_reply(start + 129, 0, 340, 260.0, case.random.random(), code=0x000), 260.0),
+        ]
+    first = len(case.expected)
+    run_radar(case, {"pairs": pairs, "control": 0x3, "scans": 1, "schedule": schedule,
+                     "clean": False})
+
+    # check R's code and garble mask in both scenes
+    a2 = 1 << (11 - model.CODE_ORDER.index("A2"))
+    reports = {}
+    for expected in case.expected[first:]:
+        if expected.kind == model.REPORT_MODEC:
+            fields = {(c[0], c[1]): c[5] for c in expected.checks}
+            reports[fields[(1, 18)] + 2] = (fields[(2, 4)], fields[(2, 20)])
+    assert reports[60] == (0x004, 0), reports
+    assert reports[1060][0] & a2 and reports[1060][1] & a2, reports
+    print("  R claimed by S: code %03x mask %03x; R garbled by S: code %03x mask %03x"
+          % (reports[60] + reports[1060]), flush=True)
     final_reads(case, [0x08])
     return case
 
@@ -1015,7 +1113,26 @@ def case_whisper_shout():
 
     # check that every pulse was kept, so the F2 and the end entry follow entry 15 (mod 16)
     assert case.pulse_writes % 16 == 2, case.pulse_writes
-    final_reads(case, [0x05])
+
+    # Clear run 1,500 cycles into a scan's first window and set it again 100 cycles later,
+    # before that window ends. The scan's other steps never fire, and the new scan starts in
+    # the cycle after the stopped one ends. In the next scan run is cleared in the second
+    # window and set again once the STATUS is in, so the new scan starts 16 cycles after the
+    # sequencer reads run. The third scan runs all three steps.
+    pairs, _ = radar_config(900, 3)
+    pairs = [(address, {0x03: 14843, 0x06: 51529}.get(address, value)) for address, value in pairs]
+    clear = int(1500 * FE_CYCLES_PER_CORE_CYCLE)
+    schedule = {(0, 0): [target_reply(case, 400, 120, 75.0)],
+                (1, 0): [target_reply(case, 400, 120, 75.0)],
+                (1, 1): [target_reply(case, 700, 90, 190.0)]}
+    for step in range(3):
+        schedule[(2, step)] = [target_reply(case, 300 + 200 * step, [120, 90, 60][step],
+                                                   75.0 + 115 * step)]
+    actions = [{"kind": ACTION_RESTART, "scan": 0, "step": 0, "delay": clear, "gap": 100},
+               {"kind": ACTION_RESTART, "scan": 1, "step": 1, "delay": clear, "gap": 10000}]
+    run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 3, "schedule": schedule,
+                     "actions": actions})
+    final_reads(case, [0x05, 0x01])
     return case
 
 
@@ -1037,6 +1154,21 @@ def case_resets_fe():
     ]
     run_radar(case, {"pairs": pairs, "control": 0x7, "scans": 5, "schedule": schedule,
                      "actions": actions})
+
+    # Release a 100 ns front-end reset in 1 ns steps from 55.3 ns to 6.3 ns ahead of the
+    # clk_core edge that registers a step's trigger, one release per scan. The clk_fe phase
+    # moves from scan to scan, so a release may give the step its window or a voided count,
+    # but never neither. The 0.3 ns keeps every release off the clk_core edges.
+    releases = [-55300 + 1000 * n for n in range(50)]
+    pairs, _ = radar_config(300, 1)
+    pairs = [(address, 5000 if address == 0x06 else value) for address, value in pairs]
+    schedule = {}
+    for scan in range(len(releases) + 1):
+        schedule[(scan, 0)] = [target_reply(case, 120, 100, 30.0)]
+    actions = [{"kind": ACTION_RESET_FE_EDGE, "scan": scan, "step": 0, "release_ps": release,
+                "length": 100} for scan, release in enumerate(releases)]
+    run_radar(case, {"pairs": pairs, "control": 0x1, "scans": len(releases) + 1,
+                     "schedule": schedule, "actions": actions, "reset_core": True})
     final_reads(case, [0x07, 0x02])
     return case
 

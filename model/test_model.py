@@ -342,6 +342,61 @@ def test_degarbler_resolves_by_amplitude():
     assert weak["code"] & clean == code_r & clean
 
 
+def three_reply_window(s_amplitude):
+    config = model.FrontEndConfig(window_len=2000, amp_threshold=500, modes_threshold=8000)
+    pulses = []
+    for start, code, amplitude, bearing in ((60, 0x004, 250, 30.0), (199, 0x006, s_amplitude, 150.0),
+                                            (129, 0x000, 340, 260.0)):
+        slots = model.slots_from_code(code)
+        pulses += [model.Pulse(start, 10, amplitude, bearing, 0.2),
+                   model.Pulse(start + 487, 10, amplitude, bearing, 0.2)]
+        for k, name in enumerate(model.SLOT_NAMES):
+            if name != "X" and slots[name]:
+                pulses.append(model.Pulse(start + model.SLOT_OFFSETS[k], 10, amplitude, bearing, 0.2))
+    entries, _, _, _ = model.front_end_window(pulses, config)
+    return {r["time"]: r for r in model.modec_replies(entries, 2000)}
+
+
+def test_slot_claimed_by_another_reply_is_not_garbled():
+    # S's F1 in R's A2 slot has S's amplitude, and T's A1 slot lies on it
+    replies = three_reply_window(450)
+    assert sorted(replies) == [60, 129, 199]
+    r = replies[60]
+    assert (r["code"], r["garble_mask"], r["phantom"]) == (0x004, 0, False)
+    t = replies[129]
+    assert t["garble_mask"] == 0 and t["code"] == 0
+
+
+def test_slot_claimed_by_own_amplitude_is_still_garbled_by_a_third():
+    # S at R's amplitude: R claims A2 against T, and S garbles it
+    a2 = 1 << (11 - model.CODE_ORDER.index("A2"))
+    r = three_reply_window(250)[60]
+    assert r["code"] & a2 and r["garble_mask"] & a2 and not r["alt_valid"]
+
+
+def test_tracker_drops_at_sixteenth_miss_with_limit_15():
+    tracker = model.Tracker(limits=(15, 2))
+    reply = {"kind": 0, "range": 200, "alt_valid": True, "altitude": 240,
+             "bearing_valid": True, "bearing": 20, "address": 0}
+    reported = []
+    for scan in range(20):
+        if scan < 3:
+            tracker.file_reply(reply)
+        _, snapshots = tracker.scan_end()
+        reported.append(len(snapshots))
+    # updated in scans 0 to 2, then 15 scans without an update are kept and the 16th drops it
+    assert reported == [1] * 18 + [0] * 2
+
+
+def test_tracker_drops_at_first_miss_with_limit_0():
+    tracker = model.Tracker(limits=(0, 2))
+    reply = {"kind": 0, "range": 200, "alt_valid": False, "altitude": 0,
+             "bearing_valid": False, "bearing": 0, "address": 0}
+    tracker.file_reply(reply)
+    assert len(tracker.scan_end()[1]) == 1
+    assert tracker.scan_end()[1] == []
+
+
 def test_report_framing():
     words = model.report_words(model.REPORT_CONFIG, [0x00000000, 0x53520001])
     assert words == [0x5A830002, 0x00000000, 0x53520001, 0x787F69A6]

@@ -20,6 +20,8 @@ module citrine_srp_tb;
   localparam int ACTION_RESET_BOTH = 3;
   localparam int ACTION_SEND = 4;
   localparam int ACTION_CAPTURE_FE = 5;
+  localparam int ACTION_RESET_FE_EDGE = 6;
+  localparam int ACTION_RESTART = 7;
 
   localparam int END_STOP = 0;
   localparam int END_SCAN_TEST = 1;
@@ -108,6 +110,25 @@ module citrine_srp_tb;
   longint last_trigger_cycle = -1;
   longint scan_start_cycle = -1;
   logic [4:0] last_step_value = '0;
+  realtime trigger_edge_time = 0;
+
+  // Run restart state
+  longint stream_done_cycle = -1;
+  longint start_latency = -1;
+  logic run_cleared = 1'b0;
+  logic restart_due = 1'b0;
+  longint restart_set_cycle = -1;
+  int restart_scan = 0;
+  int restart_window_end = 0;
+  logic restart_status_first = 1'b0;
+
+  // Last STATUS report
+  int status_voided = 0;
+  int status_replies = 0;
+
+  // Front-end reset sweep results
+  int sweep_windows = 0;
+  int sweep_voids = 0;
 
   // Figure registers
   longint wait_cycles = -1;
@@ -321,6 +342,11 @@ module citrine_srp_tb;
       if (xmtr_trigger) begin
         int step_in_scan;
         int expected_power;
+        trigger_edge_time = $realtime - 6.25;
+        if (run_cleared) fail($sformatf("step %0d fired while CONTROL.run is clear", step_counter));
+        if (restart_due) check_restart();
+        if (step_counter == 0 && start_latency < 0 && stream_done_cycle >= 0)
+          start_latency = core_cycle - stream_done_cycle;
         step_in_scan = step_counter % epoch_steps;
         expected_power = (epoch_power & 31) + step_in_scan * ((epoch_power >> 5) & 31);
         if (expected_power > 31) expected_power = 31;
@@ -401,8 +427,94 @@ module citrine_srp_tb;
         capture_bursts = case_word(base + 4);
         capture_armed = 1'b1;
       end
+      ACTION_RESET_FE_EDGE: reset_at_step_edge(case_word(base + 1) & 16'hFFFF, delay, length);
+      ACTION_RESTART: restart_run(case_word(base + 1) & 16'hFFFF, length, case_word(base + 4),
+                                  case_word(base + 5));
       default: fail($sformatf("unknown action %0d", kind));
     endcase
+  endtask
+
+  // Release a front-end reset release_ps from the trigger edge of the next step
+  // Scans of one step keep each STATUS to the swept step, which must get its window or a voided count.
+  task automatic reset_at_step_edge(input int step, input int release_ps, input int length_ns);
+    realtime release_time;
+    longint start;
+    string outcome;
+    if (epoch_steps != 1) fail("front-end reset sweep needs one step a scan");
+    release_time = trigger_edge_time + real'(epoch_period) * 12.5 + real'(release_ps) / 1000.0;
+    #(release_time - real'(length_ns) - $realtime);
+    rst_fe_n = 1'b0;
+    #(real'(length_ns));
+    rst_fe_n = 1'b1;
+    if (status_in_epoch != step + 1) fail($sformatf("STATUS of step %0d not in before the next step", step));
+
+    // wait for the swept step's STATUS
+    start = core_cycle;
+    while (status_in_epoch == step + 1 && core_cycle - start < epoch_period) @(negedge clk_core);
+    if (status_in_epoch == step + 1) begin
+      fail($sformatf("front-end reset released %0.3f ns from the step edge: no STATUS in %0d cycles",
+                     real'(release_ps) / 1000.0, epoch_period));
+      return;
+    end
+    if (status_voided + status_replies != 1) begin
+      fail($sformatf("front-end reset released %0.3f ns from the step edge: %0d voided, %0d replies",
+                     real'(release_ps) / 1000.0, status_voided, status_replies));
+      return;
+    end
+    if (status_voided != 0) begin
+      sweep_voids++;
+      outcome = "voided";
+    end else begin
+      sweep_windows++;
+      outcome = "window";
+    end
+    $display("[%0t] front-end reset released %0.3f ns from the step edge: %s", $time,
+             real'(release_ps) / 1000.0, outcome);
+  endtask
+
+  // Clear run, and set it again gap cycles after the clearing write
+  task automatic restart_run(input int step, input int gap, input int window_end, input int stream);
+    restart_scan = step / epoch_steps;
+    restart_window_end = window_end;
+    queue_stream(stream);
+    wait_host_idle(10000);
+    run_cleared = 1'b1;
+    $display("[%0t] CONTROL.run cleared in scan %0d, after step %0d", $time, restart_scan, step);
+    repeat (gap) @(negedge clk_core);
+    run_cleared = 1'b0;
+    queue_stream(stream + 1);
+    wait_host_idle(10000);
+    restart_set_cycle = stream_done_cycle;
+    restart_status_first = status_in_epoch > restart_scan;
+    restart_due = 1'b1;
+    $display("[%0t] CONTROL.run set again %0s the stopped scan's STATUS", $time,
+             restart_status_first ? "after" : "before");
+  endtask
+
+  // Check the first step after run was set again
+  // The new scan starts start_latency cycles after the run write, or in the cycle after the stopped scan ends. That
+  // scan cannot end before the front end has seen its window's last Mode S tick, and its STATUS follows the end
+  // through association and the tracker, so it is still missing when the new scan starts.
+  task automatic check_restart();
+    longint delay;
+    restart_due = 1'b0;
+    delay = core_cycle - restart_set_cycle;
+    step_counter = ((step_counter + epoch_steps - 1) / epoch_steps) * epoch_steps;
+    scan_start_cycle = -1;
+    if (restart_status_first) begin
+      if (delay != start_latency)
+        fail($sformatf("new scan %0d cycles after run was set again, expected %0d", delay, start_latency));
+    end else begin
+      if (delay < start_latency)
+        fail($sformatf("new scan %0d cycles after run was set again, expected at least %0d", delay,
+                       start_latency));
+      if (status_in_epoch > restart_scan) fail("new scan started after the stopped scan's STATUS");
+      if (fe_tick - reference_tick <= longint'(restart_window_end))
+        fail($sformatf("new scan at tick %0d of the stopped scan's window, before its last Mode S tick %0d",
+                       fe_tick - reference_tick, restart_window_end));
+    end
+    $display("[%0t] new scan %0d cycles after run was set again, at tick %0d of the stopped window", $time, delay,
+             fe_tick - reference_tick);
   endtask
 
   // Port rules while the core is in reset
@@ -479,6 +591,7 @@ module citrine_srp_tb;
             @(negedge clk_core);
           end
         end
+        stream_done_cycle = core_cycle;
       end
       host_busy = 1'b0;
     end
@@ -587,6 +700,8 @@ module citrine_srp_tb;
       check_record(found, kind, length);
     end
     if (kind == REPORT_STATUS) begin
+      status_voided = int'(report_words[1][15:8]);
+      status_replies = int'(report_words[2][15:0]);
       status_in_epoch++;
       $display("[%0t] epoch %0d: STATUS scan %0d, voided %0d, tracks %0d, replies %0d, %0d reports so far",
                $time, epoch, report_words[1][31:16], report_words[1][15:8], report_words[2][30:24],
@@ -758,6 +873,9 @@ module citrine_srp_tb;
       epoch_abort = 1'b0;
       last_trigger_cycle = -1;
       scan_start_cycle = -1;
+      start_latency = -1;
+      run_cleared = 1'b0;
+      restart_due = 1'b0;
       $display("[%0t] epoch %0d: %0d scans of %0d steps, interval %0d, period %0d", $time, e,
                epoch_scans, epoch_steps, epoch_interval, epoch_period);
       queue_stream(start_stream);
@@ -800,6 +918,11 @@ module citrine_srp_tb;
         end
       end
       if (missing > 0) fail($sformatf("%0d expected reports missing", missing));
+    end
+
+    if (sweep_windows + sweep_voids > 0) begin
+      $display("[%0t] front-end reset sweep: %0d windows, %0d voided", $time, sweep_windows, sweep_voids);
+      if (sweep_windows == 0 || sweep_voids == 0) fail("front-end reset sweep did not cross the step edge");
     end
 
     if (want_figure) begin
