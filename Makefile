@@ -86,10 +86,10 @@ $(BUILD)/route/global.odb: $(BUILD)/route/global.sha
 global_route: $(BUILD)/route/global.odb
 
 # Detailed routing
-$(BUILD)/route/routed.sha: $(BUILD)/route/global.odb flow/detailed_route.tcl flow/views.tcl FORCE
+$(BUILD)/route/routed.sha: $(BUILD)/route/global.odb flow/detailed_route.sh flow/detailed_route.tcl flow/views.tcl FORCE
 	$(call hash,Global route|Detailed route)
 $(BUILD)/route/routed.odb: $(BUILD)/route/routed.sha
-	$(OPENROAD) -log $(BUILD)/route/detailed_route.log flow/detailed_route.tcl
+	flow/detailed_route.sh $(BUILD)/route $(OPENROAD)
 detailed_route: $(BUILD)/route/routed.odb
 
 # Timing ECO on the routed database

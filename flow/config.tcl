@@ -161,6 +161,8 @@ set antenna_margin 30
 # Rounds of check, repair and incremental detailed route after the first detailed route
 set antenna_rounds 1
 set drt_iterations 64
+# Attempts of the route, each after the last stopped with DRT-1231 on a pin whose net then loses its wires
+set route_attempts 4
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 

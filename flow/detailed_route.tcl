@@ -37,6 +37,26 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
   if {$violations == 0} break
   set start [clock seconds]
   repair_antennas -iterations 1 -ratio_margin $antenna_margin
+
+  # Take the wires off the nets of the pins that an earlier attempt could not reach
+  # The incremental route finds no access point for a pin whose net kept its wires and is ripped up later
+  # (DRT-1231); routed afresh, such a net gets its access points computed with the rest.
+  set pins_file $route_dir/reroute_pins.txt
+  if {[file exists $pins_file]} {
+    set block [ord::get_db_block]
+    foreach pin [split [string trim [exec cat $pins_file]] \n] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "detailed_route: no cell for the pin $pin" }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} { error "detailed_route: no pin $pin" }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "detailed_route: wires of [$net getName] taken off for $pin"
+      }
+    }
+  }
   detailed_route {*}$route_args -output_drc $build_dir/reports/detailed_route_drc_$round.rpt
   puts "detailed_route: antenna round $round [expr {[clock seconds] - $start}] s"
   write_db $route_dir/antenna_$round.odb
