@@ -58,14 +58,10 @@ build (``[[rebuilt]]`` in ``signoff/citrine_srp.toml``, Liberty figures within
      - yes
      - flow/handoff_sdc.tcl
 
-The views in ``handoff/`` are release 1.0.1's: ``make views`` inside ``make
-signoff`` of the release run (a clean checkout of commit 77a28f2,
-runs/release-1.0.1.rst) built every one of them byte for byte, from the same
-layout as signoff-12 (commit 1cf32a4), the layout run of the clock trees that
-replace release 1.0's, and ``signoff``'s rebuilt check holds the committed files
-equal to that build's. ``make views``
-took 797 s at 4 threads on signoff-7's build, and a second build from the same
-database gave byte-identical files.
+The views in ``handoff/`` are release 1.1's, built by ``make views`` from
+signoff-14's final database (runs/signoff-14.rst), and ``signoff``'s rebuilt
+check holds the committed files equal to that build's. ``make views`` takes
+about 15 minutes at 4 threads.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -220,11 +216,12 @@ vssd1 half a pitch later.
 
 Static IR drop is limited to 3% per rail, 48 mV at 1.60 V, as the block's
 share, because the chip grid's drop up to the block's pins adds to the block's
-own. signoff-12 and release-1.0.1 measured 0.165% (2.97 mV) at the workload's 150.5 mW. Each
-fed every met5 strap at its west end, its middle and its east end (x = 0.8,
-989.692 and 1,978.585 um, signoff/citrine_srp.power.toml), so the figure holds
-for a chip grid that reaches the met5 straps there. The chip's own drop to
-those points must be added to it.
+own. signoff-14 measured 0.41% (6.53 mV on vssd1, 6.50 mV on vccd1) at ss,
+1.60 V and 100 C, at the workload's power. Each rail was fed only where your
+grid meets it: the met5 straps at their west and east ends (x = 0.8 and
+1,982.115 um) and the met4 straps of the table at their south and north ends
+(y = 0.8 and 2,570.99 um), 104 points a rail (signoff/citrine_srp.power.toml).
+The chip's own drop to those points must be added to it.
 
 Clocks
 ------
@@ -234,7 +231,7 @@ either reset. scan_clk clocks every scan flop in shift only. Each fast clock
 passes its own controller at the port before its tree, and the controller's
 delay counts in the insertion.
 
-.. list-table:: Clocks as built in signoff-12 and again in release-1.0.1 (tools/clock_tree_report.py, ss, the kit's maximum extraction, memory pins included)
+.. list-table:: Clocks as built in signoff-14 (tools/clock_tree_report.py, ss, the kit's maximum extraction, memory pins included)
    :header-rows: 1
    :widths: 20 10 14 14 14 14 14
 
@@ -248,30 +245,27 @@ delay counts in the insertion.
    * - clk_fe
      - west
      - 10.416
-     - 1.471
-     - 2.944
-     - 0.150
+     - 1.461
+     - 3.006
+     - 0.206
      - 3.5, 0.6
    * - clk_core
      - east
      - 12.5
-     - 1.191
-     - 3.394
-     - 0.425
+     - 1.201
+     - 3.380
+     - 0.389
      - 3.5, 0.6
    * - scan_clk in shift
      - east
      - 40
-     - 1.829
-     - 3.430
-     - 0.425
+     - 1.832
+     - 3.415
+     - 0.389
      - 3.5, 0.6
 
-The latest sink of clk_core and of scan_clk is
-``u_association.range_capture[28]_reg``. Release 1.0's trees, on the same
-extraction, reached 3.513 ns for clk_core and 3.547 ns for scan_clk at
-``u_tracker.held_last_alt[9]_reg``, so release 1.0 passed the ``signoff``
-command but missed the 3.5 ns insertion limit and is not signed off on it.
+The latest sink of clk_core and of scan_clk is the clock pin ``clk1`` of
+``u_track_range.u_macro``.
 
 Balance your tree against these figures, so that the chip's registers that
 exchange data with the block are clocked where the block's port budgets
@@ -281,7 +275,7 @@ their arrivals on the flat block at each corner, late and early, and the
 Liberty models state each clock's latest and earliest sink from the pin,
 without derate or driver delay, at the neighbor's transition on the pin.
 
-.. list-table:: Clock arrival in func and capture mode, ns (signoff-12, hand-off parasitics)
+.. list-table:: Clock arrival in func and capture mode, ns (signoff-14, hand-off parasitics)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -289,27 +283,27 @@ without derate or driver delay, at the neighbor's transition on the pin.
      - ss
      - tt
      - ff
-   * - clk_fe, ``u_modes_receiver.recent_time[0][17]_reg/CLK``, late and early
+   * - clk_fe, ``detected_east_west[15]_reg/CLK``, late and early
      - 2.857, 2.582
-     - 1.578, 1.427
-     - 1.059, 0.958
-   * - clk_core, ``u_host_link.u_config_register.copy_a[98]_reg/CLK``, late and early
-     - 3.077, 2.781
-     - 1.699, 1.537
-     - 1.117, 1.011
+     - 1.579, 1.428
+     - 1.060, 0.959
+   * - clk_core, ``u_threat_detector.vertical_product_ra[9]_reg/CLK``, late and early
+     - 3.096, 2.798
+     - 1.710, 1.547
+     - 1.122, 1.015
    * - clk_fe ``max_clock_tree_path`` in the model
-     - 2.696
-     - 1.483
-     - 0.990
+     - 2.755
+     - 1.513
+     - 1.010
    * - clk_core ``max_clock_tree_path`` in the model
-     - 3.116
-     - 1.726
-     - 1.126
+     - 3.103
+     - 1.719
+     - 1.111
 
-The model figures are from the views of views-1 (signoff-12's final database).
+The model figures are from the rising edge in handoff/'s models.
 The earliest sinks in the models (``min_clock_tree_path``, 0.12 to 0.38 ns)
 are the controllers' own flops, which sit ahead of the trees. In shift the reference
-register of scan_clk is ``u_reply_path.u_degarbler.b_slot_amplitude[38]_reg/CLK``.
+register of scan_clk is ``u_reply_path.u_degarbler.r_mine[0]_reg/CLK``.
 
 Modes
 -----
@@ -400,7 +394,7 @@ of a domain runs from ``scan_fe_in[i]`` to ``scan_fe_out[i]`` or from
 ``scan_core_in[i]`` to ``scan_core_out[i]``, and the scan outputs are held low
 while scan_mode is low.
 
-.. list-table:: Scan chains (signoff-12; counts and lengths as in release-1.0)
+.. list-table:: Scan chains (signoff-14)
    :header-rows: 1
    :widths: 16 12 16 20 36
 
@@ -416,8 +410,8 @@ while scan_mode is low.
      - scan_fe_in[11:0], scan_fe_out[11:0], west edge
    * - clk_core
      - 24
-     - 6,783
-     - 274 to 283
+     - 6,786
+     - 277 to 283
      - scan_core_in[23:0], scan_core_out[23:0], east edge
 
 To shift, set scan_mode and scan_en high and run scan_clk at up to 25 MHz. The
@@ -491,20 +485,18 @@ that ``write_timing_model`` writes, which were 0.13 to 0.38 ns optimistic at ss
 on every input, and a fast model that carries the slow corner's delays
 (xmtr_trigger's clock-to-output at 24 fF is 2.43 ns at ff and 6.95 ns at ss).
 
-On the views of views-1 (the models written again by the current flow from
-signoff-12's final database and hand-off parasitics; every other view is
-unchanged), the check gave, for the 484 port checks at each corner (model
-against flat, positive where the model is optimistic):
+On handoff/'s views, the check gave, for the 484 port checks at each corner
+(model against flat, positive where the model is optimistic):
 
 .. code-block:: text
 
-   integration_check: ss_100C_1v60: 484 port checks compared, model against flat worst setup -0.030 ns (host_rx_data[16]), hold +0.027 ns (host_rx_data[16])
-   integration_check: tt_025C_1v80: 484 port checks compared, model against flat worst setup -0.020 ns (host_rx_data[16]), hold +0.018 ns (host_rx_data[16])
-   integration_check: ff_n40C_1v95: 484 port checks compared, model against flat worst setup -0.013 ns (host_rx_data[16]), hold +0.005 ns (host_rx_data[16])
+   integration_check: ss_100C_1v60: 484 port checks compared, model against flat worst setup -0.020 ns (host_rx_data[8]), hold +0.016 ns (host_rx_data[8])
+   integration_check: tt_025C_1v80: 484 port checks compared, model against flat worst setup -0.013 ns (host_rx_data[8]), hold +0.007 ns (bus_in[2])
+   integration_check: ff_n40C_1v95: 484 port checks compared, model against flat worst setup -0.008 ns (host_rx_data[8]), hold -0.003 ns (bus_in[1])
    integration_check: PASS
 
 The worst port is now an input whose pin net is long: the model reads its
-hold up to 0.027 ns optimistic at ss. The flat session and the model's own
+hold up to 0.016 ns optimistic at ss. The flat session and the model's own
 session compute the slew along that net from a ramp slightly differently
 (0.186 ns at the input buffer for 0.2 ns at the pin from the netlist, more
 from the database); this is not traced further and stays inside the
@@ -520,59 +512,58 @@ model) and requires each to be seen:
    integration_check: self-test: pin_layer caught: bus_in[5]: LEF pin on met3, pin order gives met2
    integration_check: self-test: supply_offset caught: vccd1: met5 pin at (0.0, 91.68, 1982.915, 93.28) off the chip grid's vccd1 lines (1.6 um every 54.4 um from 10.88 um)
    integration_check: self-test: size caught: GDS citrine_srp is 1982.915 x 2571.790 um, LEF SIZE 1983.375 x 2571.790 um
-   integration_check: self-test: setup_arc caught: ss_100C_1v60: host_rx_valid setup slack 1.884 ns with the model and 2.405 ns flat differ by 0.521 ns (at most 0.1 ns)
+   integration_check: self-test: setup_arc caught: ss_100C_1v60: host_rx_valid setup slack 2.111 ns with the model and 2.613 ns flat differ by 0.502 ns (at most 0.1 ns)
    integration_check: self-test PASS (all 4 faults caught)
 
-Both outputs above are from ``tools/integration_check.py`` on the views of
-views-1. The check does not place the block in a chip floorplan, run a
+Both outputs above are from ``tools/integration_check.py`` on handoff/'s
+views in signoff-14. The check does not place the block in a chip floorplan, run a
 top-level grid generator or router on the LEF, or time shift and capture mode
 through the model.
 
 Release 1.1
 -----------
 
-Release 1.1 changes the function only: at sensitivity level 7 the vertical
-thresholds take a second row above FL420 (doc/eco.rst and the specification's
-threat detection). Its layout is an ECO of release 1.0.1's routed database, so
-you keep the same outline, pins, pin order, supply pins, placement of every
-released cell, clock trees and power grid. Its views are in
-``handoff/release-1.1/``, built by ``make eco1_views`` and copied by ``make
-eco1_views_commit``, and ``signoff/citrine_srp_eco1.toml`` holds them equal to a
-fresh build. The LEF and the pin order are byte-equal to release 1.0.1's.
+Release 1.1 changes the function (the specification's Releases) and is laid
+out anew from its RTL on the floorplan of release 1.0.1. The outline, pins, pin
+order and supply straps are those of 1.0.1, and the LEF differs from 1.0.1's
+only in the antenna areas of 111 pins. The placement and clock trees are new,
+so every table of the timing models changed. Take every view of release 1.1
+from handoff/ and time the block again at the top. The table gives the largest
+moves at ss against release 1.0.1's models, compared table by table with
+``flow/handoff_compare.py`` (1,126 tables a corner). The moves at tt and ff are
+about half and a third of these.
 
-The ECO added 259 cells (three of them registers, stitched into clk_core chain
-10, which grows from 283 to 286 flops) and removed 247, in the threat detector
-near the east memory column. The timing models moved as follows, compared
-table by table with ``flow/handoff_compare.py`` (1,126 tables a corner).
-
-.. list-table:: Timing model changes from release 1.0.1
+.. list-table:: Timing model changes from release 1.0.1 at ss_100C_1v60
    :header-rows: 1
-   :widths: 16 14 35 35
+   :widths: 30 35 35
 
-   * - Corner
-     - Tables changed
-     - Largest change, scan inputs
-     - Largest change, other arcs
-   * - ss_100C_1v60
-     - 295
-     - 0.0105 ns, scan_core_in[8] against clk_core
-     - 0.0074 ns, clk_core's clock tree path
-   * - tt_025C_1v80
-     - 250
-     - 0.0055 ns, scan_core_in[8]
-     - 0.0034 ns, clk_core's clock tree path
-   * - ff_n40C_1v95
-     - 247
-     - 0.0028 ns, scan_core_in[8]
-     - 0.0019 ns, clk_core's clock tree path
+   * - Ports
+     - Setup or output delay
+     - Hold
+   * - bus_in
+     - -1.430 to +0.864 ns
+     - -0.780 to +1.287 ns
+   * - host_rx_data, host_rx_valid
+     - -1.160 to +1.008 ns
+     - -0.291 to +0.505 ns
+   * - host_tx_ready
+     - up to -0.559 ns
+     - up to +0.690 ns
+   * - host_tx_data, host_rx_ready, xmtr_step, xmtr_trigger, bus_out
+     - -0.468 to +0.697 ns
+     - none
+   * - adc_*, rst_fe_n, rst_core_n
+     - up to +0.355 ns
+     - up to -0.315 ns
+   * - scan inputs and outputs
+     - -0.384 to +0.513 ns
+     - -0.514 to +0.340 ns
+   * - clk_core, clk_fe clock tree paths
+     - up to +0.030 and +0.109 ns
+     - none
 
-The clock tree path is the clock insertion that the model gives, so clk_core's
-insertion in the model differs from release 1.0.1's by up to 7.4 ps at ss. The
-SDC files name another reference register for the port budgets, since the new
-registers moved the mean clock arrival at the block's registers by a few
-picoseconds. Take the reference pin from the release's own SDC. ID reads
-0x53520001 in both releases, so the host can't tell them apart by a register.
-Carry the release in the chip's own identification.
+ID reads 0x53520001 in both releases, so the host can't tell them apart by a
+register. Carry the release in the chip's own identification.
 
 Open items
 ----------
@@ -595,8 +586,8 @@ These items stand open with their figures.
        ``set_max_delay`` only
      - constraints/
    * - Timing models
-     - functional mode only; at ss input setup up to 0.030 ns pessimistic
-       and input hold up to 0.027 ns optimistic (views-1); clock arcs hold
+     - functional mode only; at ss input setup up to 0.020 ns pessimistic
+       and input hold up to 0.016 ns optimistic (signoff-14); clock arcs hold
        for the neighbor's transition on the clock pins; crossings and
        ``set_max_delay`` bounds not modeled
      - this document
