@@ -62,3 +62,5 @@ ci-6,2026-12-26,d32cabe,".ci/run on a fresh clone with an empty HOME: pass in 15
 eco1-1,2026-12-27,"e63186d's ECO scripts without the new nets' slew repair, on release-1.0.1's final database, 8 threads","ECO to final and sign-off: SIGNOFF FAIL (electrical: 243 pins over the slew limit and 8 over the load limit on new cells' nets at ss; slack: -2.727 ns setup at ss on u_threat_detector.level_change_reg); frozen and equiv pass; 259 cells added, 247 removed, 0 moved, 1,069 nets rerouted; own scripts 14 of 14",-2.727,,-4.888,+0.030 (shift ff),0,"0 router violations, 0 antenna nets",,,runs/eco1-1.rst
 eco1-2,2026-12-27,"3ed4ab8 (slew and load repair of the new nets before routing), on release-1.0.1's final database, 8 threads","ECO to final; signoff --only without coverage, mutants, rtl, drc, rebuilt and record: SIGNOFF FAIL, 25 pass, electrical fails (143 pins over the slew limit at ss on released nets that new cells load, worst 0.739 ns); frozen, equiv, slack, LVS, gatesim and goals pass; 299 cells added, 247 removed, 0 moved, 1,070 nets rerouted",0.191,,0.000,+0.030 (shift ff),0,"0 router violations, 0 antenna nets",726360,,runs/eco1-2.rst
 ci-7,2026-12-27,646db6b,".ci/run on a fresh clone with an empty HOME: pass in 16:15 (beside the ECO's route and sign-off)",,,,,,,,,runs/eco1-1.rst
+ci-8,2026-12-27,540cc8b,".ci/run on a fresh clone with an empty HOME: pass in 11:09 (niced, beside signoff-14's detailed route)",,,,,,,,,runs/signoff-14.rst
+signoff-14,2026-12-27,"layout 667a243 (first make at 331abd4 stopped with DRT-1231 in the antenna round), sign-off 4f1fdf2, 8 threads","release 1.1 laid out anew to GDS and views; make signoff --record: SIGNOFF PASS, 30 checks; own scripts 15 of 15; IR 0.41% at ss fed at the straps' ends",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/signoff-14.rst
