@@ -95,7 +95,8 @@ except where a row names another run.
   built in two make runs of one clone (the first stopped with DRT-1231 in the antenna round,
   and commit 667a243 added the retry), so the order in which a clean run meets the two
   DRT-1231 pins, and its byte-equality with signoff-14, are not checked.
-@RELEASE_OPEN@- No tag v1.1.
+- No `signoff run --release` result of release 1.1 at this commit.
+- No tag v1.1.
 
 These are weaknesses, not failed checks:
 
