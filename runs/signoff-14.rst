@@ -120,3 +120,16 @@ controller and voter netlist simulations, the clock report (above), the floorpla
 targets (starting utilization 45.0%, aspect 1.299) and the integration check (model within
 0.020 ns of flat at ss) pass, each with its self-test. What was not run: a clean ``make
 signoff`` from an empty build folder of the final commit.
+
+The release bars
+----------------
+
+``signoff run signoff/citrine_srp.toml --release -j 6`` on the same build, from the checkout at
+commit 7f5045d (runs/signoff.csv holding signoff-14's recorded figures), took 32 minutes beside
+a clean layout run at 8 threads:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1709 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS citrine_srp: 31 passed; not applicable: frozen, levels, faults

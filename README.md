@@ -24,7 +24,9 @@ never resume. It is laid out anew from its RTL with the release flow on release 
 floorplan (runs/signoff-14.rst gives the reason), so its outline, pins, pin order and supply
 straps are 1.0.1's and its placement, clock trees and timing models are new. `make signoff
 SIGNOFF_ARGS=--record` on signoff-14's build (commit 4f1fdf2) gave SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable), and all
-14 own-script runs passed. Static IR drop is now measured at ss (1.60 V, 100 C), with each
+14 own-script runs passed. `signoff run signoff/citrine_srp.toml --release` on the same build
+(commit 7f5045d, alone but for a layout run at 8 threads, `-j 6`) gave SIGNOFF PASS with 31 checks
+passed (record 16 of 16, mutants 27 of 30 and 17 of 20). Static IR drop is now measured at ss (1.60 V, 100 C), with each
 rail fed only at the straps' die-edge ends, where a chip grid can meet them: 0.41% (6.53 mV).
 
 The release 1.1 ECO on release 1.0.1's database (doc/eco.rst: flow/eco1.mk, flow/eco1_*.py
@@ -73,7 +75,8 @@ except where a row names another run.
 - Release 1.1's function and four repairs, each with a bench case that fails on the RTL before
   its repair and passes after (resets_fe, formation, modec_garble, whisper_shout), and the
   model's degarbling brought to the specification's rule.
-- Release 1.1's layout, SIGNOFF PASS in signoff-14 with every own script passing, and its hand-off views in handoff/ with integration
+- Release 1.1's layout, SIGNOFF PASS in signoff-14 with every own script passing and under
+  the release bars, and its hand-off views in handoff/ with integration
   notes on what changed from 1.0.1 (doc/integration.rst, Release 1.1).
 - IR drop at the slow corner (the locked limits' [power] corner) with feed points where a chip
   grid meets the block (tools/power_sources.py).
@@ -95,7 +98,6 @@ except where a row names another run.
   built in two make runs of one clone (the first stopped with DRT-1231 in the antenna round,
   and commit 667a243 added the retry), so the order in which a clean run meets the two
   DRT-1231 pins, and its byte-equality with signoff-14, are not checked.
-- No `signoff run --release` result of release 1.1 at this commit.
 - No tag v1.1.
 
 These are weaknesses, not failed checks:
