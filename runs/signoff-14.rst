@@ -118,8 +118,8 @@ strap's middle is gone.
 Own scripts: scan shift through all 36 chains (9,885 scan flops), the four-state reset, the
 controller and voter netlist simulations, the clock report (above), the floorplan and scan
 targets (starting utilization 45.0%, aspect 1.299) and the integration check (model within
-0.020 ns of flat at ss) pass, each with its self-test. What was not run: a clean ``make
-signoff`` from an empty build folder of the final commit.
+0.020 ns of flat at ss) pass, each with its self-test. A clean ``make signoff`` from an empty build
+folder was made afterwards as release-1.1 (runs/release-1.1.rst).
 
 The release bars
 ----------------

@@ -15,19 +15,24 @@ red, met3 green, met4 yellow, the met5 straps gray (flow/routed_picture.py, from
 
 ## Status
 
-**Release 1.1 is signed off on signoff-14, pending its tag.**** Release 1.1 is release 1.0.1 with level 7's second row of
-vertical thresholds above FL420 and four repaired rules of the specification: a step fired in
-the last core cycle of a front-end reset gets no window and is counted as voided, a
-TRACK_LIMITS.misses of 15 drops a track at the 16th scan without an update, a code slot that
-another reply's amplitude claims is not garbled, and steps stopped by clearing CONTROL.run
-never resume. It is laid out anew from its RTL with the release flow on release 1.0.1's
-floorplan (runs/signoff-14.rst gives the reason), so its outline, pins, pin order and supply
-straps are 1.0.1's and its placement, clock trees and timing models are new. `make signoff
-SIGNOFF_ARGS=--record` on signoff-14's build (commit 4f1fdf2) gave SIGNOFF PASS with 30 checks passed (frozen, levels, faults and record not applicable), and all
-14 own-script runs passed. `signoff run signoff/citrine_srp.toml --release` on the same build
-(commit 7f5045d, alone but for a layout run at 8 threads, `-j 6`) gave SIGNOFF PASS with 31 checks
-passed (record 16 of 16, mutants 27 of 30 and 17 of 20). Static IR drop is now measured at ss (1.60 V, 100 C), with each
-rail fed only at the straps' die-edge ends, where a chip grid can meet them: 0.41% (6.53 mV).
+**Release 1.1 (v1.1, commit aff9f7d) is signed off.** Release 1.1 is release 1.0.1 with
+level 7's second row of vertical thresholds above FL420 and four repaired rules of the
+specification: a step fired in the last core cycle of a front-end reset gets no window and is
+counted as voided, a TRACK_LIMITS.misses of 15 drops a track at the 16th scan without an
+update, a code slot that another reply's amplitude claims is not garbled, and steps stopped by
+clearing CONTROL.run never resume. It is laid out anew from its RTL with the release flow on
+release 1.0.1's floorplan (runs/signoff-14.rst gives the reason), so its outline, pins, pin
+order and supply straps are 1.0.1's and its placement, clock trees and timing models are new.
+
+Its release run, release-1.1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit aff9f7d with an empty build folder, runs/release-1.1.rst), gave SIGNOFF PASS with 30
+checks passed and all 14 own-script runs passing in 2 h 1 min, and built the same GDS,
+netlist and views byte for byte as signoff-14, the layout run before it (layout commit 667a243,
+sign-off at 4f1fdf2). `signoff run signoff/citrine_srp.toml --release -j 6` on signoff-14's
+build (commit 7f5045d, beside the release run's layout) gave SIGNOFF PASS with 31 checks passed
+(record 16 of 16, mutants 27 of 30 and 17 of 20). Static IR drop is now measured at ss (1.60 V,
+100 C), with each rail fed only at the straps' die-edge ends, where a chip grid can meet them:
+0.41% (6.53 mV).
 
 The release 1.1 ECO on release 1.0.1's database (doc/eco.rst: flow/eco1.mk, flow/eco1_*.py
 and .tcl, eco/release-1.1.patch, signoff/citrine_srp_eco1.toml) is no longer built: its
@@ -41,8 +46,9 @@ with 30 checks and 15 own-script runs passing, and `--release` gave SIGNOFF PASS
 its middle as well as its ends, which a chip grid cannot do. Release 1.0 (v1.0, commit 283d4e9)
 missed the 3.5 ns clock insertion limit on the kit's extraction (runs/cts-trial-9.rst).
 
-The figures below come from signoff-14 (layout at commit 667a243, sign-off at 4f1fdf2),
-except where a row names another run.
+The figures below come from signoff-14 (layout at commit 667a243, sign-off at 4f1fdf2), which
+the clean release run release-1.1 (commit aff9f7d) repeated byte for byte in its GDS and views
+and figure for figure in runs/signoff.csv, except where a row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +56,7 @@ except where a row names another run.
 | Line and branch coverage | 90% | 98.5%, 97.1% | signoff-14, 4f1fdf2 |
 | Mutants caught (all modules, control logic) | 85%, 70% | 27 of 30 (90%; two proved equivalent, one set aside), 17 of 20 (85%) | signoff-14, 4f1fdf2 |
 | Association cycles per reply | at most 8.0 | 4.609 | signoff-14, 4f1fdf2 |
-| Cells after synthesis | at most 74,000 | 58,440 | signoff-14, 667a243 |
+| Cells after synthesis | at most 74,000 | 58,432 | signoff-14, 4f1fdf2 |
 | Starting utilization; outline aspect | 45%; 1.3 | 45.0%; 1.299 | signoff-14, 4f1fdf2 |
 | Die area | at most 5,100,000 um2 | 5,099,641 um2 | signoff-14, 4f1fdf2 |
 | Scan chains (clk_fe, clk_core) | at most 300 flops each | 12 of at most 259, 24 of at most 283 | signoff-14, 4f1fdf2 |
@@ -68,7 +74,7 @@ except where a row names another run.
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass; DRC 0 markers from 236 rules, LVS 11 of 11 | signoff-14, 4f1fdf2 |
 | Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal, 8 of 8 | signoff-14, 4f1fdf2 |
 | Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 14 of 14 runs pass (integration_check: model within 0.020 ns of flat) | signoff-14, 4f1fdf2 |
-| CI on a fresh clone, empty HOME | 20 minutes aimed | 11:09 (niced, beside the layout run) | ci-8, 540cc8b |
+| CI on a fresh clone, empty HOME | 20 minutes aimed | 10:04 (niced, beside the clean release run) | ci-9, eae316e |
 
 ### Closed
 
@@ -76,8 +82,9 @@ except where a row names another run.
   its repair and passes after (resets_fe, formation, modec_garble, whisper_shout), and the
   model's degarbling brought to the specification's rule.
 - Release 1.1's layout, SIGNOFF PASS in signoff-14 with every own script passing and under
-  the release bars, and its hand-off views in handoff/ with integration
-  notes on what changed from 1.0.1 (doc/integration.rst, Release 1.1).
+  the release bars, and again in a clean `make signoff` (release-1.1) with a byte-equal GDS;
+  its hand-off views in handoff/ with integration notes on what changed from 1.0.1
+  (doc/integration.rst, Release 1.1).
 - IR drop at the slow corner (the locked limits' [power] corner) with feed points where a chip
   grid meets the block (tools/power_sources.py).
 - Release 1.0.1 (v1.0.1, commit 77a28f2): SIGNOFF PASS in its clean run and under the release
@@ -94,11 +101,7 @@ except where a row names another run.
 
 ### Open
 
-- No clean `make signoff` of release 1.1 from an empty build folder: signoff-14's layout was
-  built in two make runs of one clone (the first stopped with DRT-1231 in the antenna round,
-  and commit 667a243 added the retry), so the order in which a clean run meets the two
-  DRT-1231 pins, and its byte-equality with signoff-14, are not checked.
-- No tag v1.1.
+Nothing of release 1.1's sign-off is open; signoff/pending is empty.
 
 These are weaknesses, not failed checks:
 
@@ -136,7 +139,7 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair (an antenna round that stops with DRT-1231 is retried with the named pins' nets routed afresh) and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, delay cells ahead of early clock leaves, the changed nets and the reset nets routed again with the others kept, antennas and fill), and the final database, netlist, DEF and GDS |
-| `make signoff` | rebuilds release 1.1 from the RTL to the GDS (each stage only where the content of its inputs changed), builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; the layout takes about 1 h 50 min at 8 threads and the sign-off about 80 min |
+| `make signoff` | rebuilds release 1.1 from the RTL to the GDS (each stage only where the content of its inputs changed), builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; from a clean checkout it takes about 2 h at 8 threads (release-1.1) |
 | `signoff run signoff/citrine_srp.toml --release --out DIR` | the release bars on a finished build: every check, nothing open |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make views`, `make views_commit`, `make integration_check` | the hand-off views from the final database, the copy of the committed ones into handoff/, and the integration check with its self-test |
