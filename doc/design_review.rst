@@ -100,7 +100,9 @@ updated as they run.
      - Packets have a header with sync pattern, type and length and end with a
        CRC. A packet is applied only after its CRC checks, and the parser
        hunts for a header after a reset or an error.
-     - test=host_errors (truncated packet, core reset mid-packet, bad CRC)
+     - test=host_errors (truncated packet, core reset mid-packet, bad CRC,
+       every allowed packet length and disallowed ones of each type, with the
+       receive errors counted in a STATUS)
      - passes on the RTL
    * - R1-8
      - A core reset drives bus_out to zero while the display processor keeps

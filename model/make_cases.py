@@ -393,6 +393,10 @@ def run_radar(case, epoch_spec):
     bearing)]), actions (list of dicts), end, abort_at ((scan, step) of a core reset, or None),
     reset_core (a core reset ahead of the start packets).
 
+    The first scan's STATUS expects the receive errors that the model counts in the start
+    stream. The model starts that count at zero, while the core counts from its own reset or
+    its last STATUS, so an epoch whose start stream drops words needs reset_core.
+
     A RESET_FE_EDGE action releases a front-end reset release_ps from the trigger edge of the
     step after its own. That step may get its window or a voided count, so its STATUS allows
     either, and the track file is unknown afterwards. A RESTART action clears run after delay
@@ -423,6 +427,7 @@ def run_radar(case, epoch_spec):
         case.pulse_writes = None
     case.host.reset()
     case.host_apply(start_stream)
+    start_errors = min(case.host.rx_errors, 255)
     stop_stream = case.packets_stream(model.write_packets([(0x01, control & ~1)]))
 
     registers = case.host.registers
@@ -624,8 +629,10 @@ def run_radar(case, epoch_spec):
             # a swept step's replies may be missing, and with them any track in the file
             case.tracks_known = False
         tracks = len(snapshots[0]) if case.tracks_known else (0, len(snapshots[0]))
+        rx_errors = start_errors if scans_done == 0 else 0
         case.expected.append(expect_status(case.scan_count, (voided, voided + either), tracks,
-                                           (replies_filed - either_replies, replies_filed)))
+                                           (replies_filed - either_replies, replies_filed),
+                                           (rx_errors, rx_errors)))
         scans_done += 1
 
     end_kind = END_ABORT if abort_at is not None else epoch_spec.get("end", END_STOP)
@@ -1332,6 +1339,79 @@ def case_host_errors():
     # STATUS_FLAGS holds run-time state, so only its window_open bit may be set
     case.expected[-1] = expect_config(0x0E, 0, 0, 0x4)
     case.epochs.append([stream, 0xFFFFFFFF, 0, 1, 0, 0, 0, END_STOP])
+
+    # Packet lengths go into a new epoch after a core reset, so that the STATUS of its one
+    # scan counts exactly the words that the parser drops.
+    entries = []
+    shadow = model.HostLink()
+
+    def send(words):
+        for n, word in enumerate(words):
+            entries.append((STREAM_WAIT if n == 0 else 0, word))
+            shadow.word(word)
+
+    def send_read(address):
+        send(model.host_packet(model.PACKET_READ, [address]))
+
+    def changed(address, step):
+        present = shadow.read(address)
+        value = (present + step) & model.REGISTER_MASK[address]
+        while value == present or (address == 0x0A and value == 0):
+            value = (value + 1) & model.REGISTER_MASK[address]
+        return value
+
+    def send_unchecked(header, payload):
+        words = [header] + payload
+        crc = model.crc32_words(words)
+        assert not model.header_checks(header), hex(header)
+        assert not any(model.header_checks(word) for word in payload + [crc]), hex(header)
+        send(words + [crc])
+
+    # write two, four, six and eight words and read back every pair
+    for addresses in ([0x0C], [0x03, 0x0B], [0x04, 0x05, 0x0D], [0x06, 0x0A, 0x0C, 0x03]):
+        pairs = [(address, changed(address, 0x35 + 7 * n)) for n, address in enumerate(addresses)]
+        send(model.write_packets(pairs)[0])
+        for address, value in pairs:
+            assert shadow.read(address) == value, hex(address)
+            send_read(address)
+
+    # send WRITE lengths that are not allowed, each pair a change if it were applied
+    # A length above 18 is sent with two pairs only. The parser drops every word up to the
+    # next checking header, so the rest of such a payload would test nothing more.
+    targets = [0x03, 0x04, 0x05, 0x06, 0x0A, 0x0B, 0x0C, 0x0D]
+    for number, length in enumerate((0, 1, 3, 5, 7, 9, 10, 16, 0x0012, 0x0106, 0x8002, 0x1004)):
+        count = length if length <= 18 else 4
+        addresses = [targets[(number + k) % len(targets)] for k in range((count + 1) // 2)]
+        payload = []
+        for address in addresses:
+            payload.append(address)
+            if len(payload) < count:
+                payload.append(changed(address, number + 1))
+        before = {address: shadow.read(address) for address in addresses}
+        send_unchecked(0xA5010000 | length, payload)
+        for address in dict.fromkeys(addresses):
+            assert shadow.read(address) == before[address], (hex(length), hex(address))
+            send_read(address)
+
+    # send OWN_ALT, READ and ALARM_CLEAR with lengths not allowed
+    send_unchecked(0xA5020000, [])
+    send_read(0x0D)
+    send_unchecked(0xA5020002, [changed(0x0D, 0x100), changed(0x0D, 0x200)])
+    send_read(0x0D)
+    send_unchecked(0xA5040000, [])
+    send_read(0x0B)
+    send_unchecked(0xA5040002, [0x0D, 0x03])
+    send_read(0x0B)
+    send_unchecked(0xA5030001, [0x0D])
+    send_read(0x0D)
+    assert 0 < shadow.rx_errors < 255, shadow.rx_errors
+
+    # run one empty scan for the STATUS
+    pairs, _ = radar_config(300, 1)
+    for packet in model.write_packets(pairs) + model.write_packets([(0x01, 0x1)]):
+        send(packet)
+    run_radar(case, {"pairs": pairs, "control": 0x1, "scans": 1, "schedule": {},
+                     "start_entries": entries, "reset_core": True})
     final_reads(case, [0x03, 0x0B])
     return case
 
