@@ -66,3 +66,5 @@ ci-8,2026-12-27,540cc8b,".ci/run on a fresh clone with an empty HOME: pass in 11
 signoff-14,2026-12-27,"layout 667a243 (first make at 331abd4 stopped with DRT-1231 in the antenna round), sign-off 4f1fdf2, 8 threads","release 1.1 laid out anew to GDS and views; make signoff --record: SIGNOFF PASS, 30 checks; own scripts 15 of 15; IR 0.41% at ss fed at the straps' ends",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/signoff-14.rst
 ci-9,2026-12-27,eae316e,".ci/run on a fresh clone with an empty HOME: pass in 10:04 (niced, beside release-1.1's layout)",,,,,,,,,runs/release-1.1.rst
 release-1.1,2026-12-27,"aff9f7d, clean checkout, 8 threads","make signoff --record from an empty build folder: GDS, netlist and views byte-equal to signoff-14's; SIGNOFF PASS, 30 checks; own scripts 15 of 15; 2 h 1 min",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/release-1.1.rst
+ci-10,2026-12-28,ea071b9,.ci/run on a fresh clone with an empty HOME: pass in 16:53 (beside signoff-15's layout run),,,,,,,,,runs/signoff-15.rst
+signoff-15,2026-12-28,"layout from a clean checkout of 9bda739, sign-off ea071b9, 8 threads","make signoff --record: views byte-equal to handoff/; SIGNOFF PASS, 30 checks; own scripts 15 of 15; mutants 26 of 30 and 17 of 20",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/signoff-15.rst

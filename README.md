@@ -24,6 +24,13 @@ clearing CONTROL.run never resume. It is laid out anew from its RTL with the rel
 release 1.0.1's floorplan (runs/signoff-14.rst gives the reason), so its outline, pins, pin
 order and supply straps are 1.0.1's and its placement, clock trees and timing models are new.
 
+Commit ea071b9 adds bench traffic for every host packet length rule to test=host_errors. The
+RTL, flow and views are release 1.1's. Its sign-off run, signoff-15 (`make signoff
+SIGNOFF_ARGS=--record` on commit ea071b9, with the layout built from a clean checkout of
+9bda739, whose layout inputs are the same), gave SIGNOFF PASS with 30 checks and all 14
+own-script runs passing, rebuilt every view byte-equal to handoff/, and wrote the same
+runs/signoff.csv (runs/signoff-15.rst).
+
 Its release run, release-1.1 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit aff9f7d with an empty build folder, runs/release-1.1.rst), gave SIGNOFF PASS with 30
 checks passed and all 14 own-script runs passing in 2 h 1 min, and built the same GDS,
@@ -48,14 +55,15 @@ missed the 3.5 ns clock insertion limit on the kit's extraction (runs/cts-trial-
 
 The figures below come from signoff-14 (layout at commit 667a243, sign-off at 4f1fdf2), which
 the clean release run release-1.1 (commit aff9f7d) repeated byte for byte in its GDS and views
-and figure for figure in runs/signoff.csv, except where a row names another run.
+and figure for figure in runs/signoff.csv, and signoff-15 (commit ea071b9) repeated in its
+views and runs/signoff.csv, except where a row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 (17 items), 21 s | signoff-14, 4f1fdf2 |
-| Line and branch coverage | 90% | 98.5%, 97.1% | signoff-14, 4f1fdf2 |
-| Mutants caught (all modules, control logic) | 85%, 70% | 27 of 30 (90%; two proved equivalent, one set aside), 17 of 20 (85%) | signoff-14, 4f1fdf2 |
-| Association cycles per reply | at most 8.0 | 4.609 | signoff-14, 4f1fdf2 |
+| Testbench, twelve runs under `signoff` | all pass, under 40 s | 12 of 12 (17 items); the runs took 48 s in all beside the other checks, 28.7 s alone on the idle machine after it | signoff-15, ea071b9 |
+| Line and branch coverage | 90% | 98.5%, 97.1% | signoff-15, ea071b9 |
+| Mutants caught (all modules, control logic) | 85%, 70% | 26 of 30 (86.7%; one proved equivalent, one set aside), 17 of 20 (85%) | signoff-15, ea071b9 |
+| Association cycles per reply | at most 8.0 | 4.609 | signoff-15, ea071b9 |
 | Cells after synthesis | at most 74,000 | 58,432 | signoff-14, 4f1fdf2 |
 | Starting utilization; outline aspect | 45%; 1.3 | 45.0%; 1.299 | signoff-14, 4f1fdf2 |
 | Die area | at most 5,100,000 um2 | 5,099,641 um2 | signoff-14, 4f1fdf2 |
@@ -74,10 +82,13 @@ and figure for figure in runs/signoff.csv, except where a row names another run.
 | DRC, LVS, placement, routing, grid, macros, netlist checks | pass | pass; DRC 0 markers from 236 rules, LVS 11 of 11 | signoff-14, 4f1fdf2 |
 | Hand-off views equal to the rebuilt ones | Liberty within 1% | every view byte-equal, 8 of 8 | signoff-14, 4f1fdf2 |
 | Own scripts: scan shift, four-state reset, controller and voter simulations, clock insertion and skew, floorplan and scan targets, integration check | pass | 14 of 14 runs pass (integration_check: model within 0.020 ns of flat) | signoff-14, 4f1fdf2 |
-| CI on a fresh clone, empty HOME | 20 minutes aimed | 10:04 (niced, beside the clean release run) | ci-9, eae316e |
+| CI on a fresh clone, empty HOME | 20 minutes aimed | 16:53 (beside signoff-15's layout run, on a slower machine than ci-9's 10:04) | ci-10, ea071b9 |
 
 ### Closed
 
+- Every host packet length rule in test=host_errors: WRITEs of two, four, six and eight payload
+  words read back, headers of disallowed lengths of every type sent with matching CRCs and
+  without effect, and the receive errors counted in a STATUS (runs/signoff-15.rst).
 - Release 1.1's function and four repairs, each with a bench case that fails on the RTL before
   its repair and passes after (resets_fe, formation, modec_garble, whisper_shout), and the
   model's degarbling brought to the specification's rule.
@@ -115,7 +126,15 @@ These are weaknesses, not failed checks:
   (doc/specification.rst, Memories); so do the memories' power and the IR drop.
 - Review findings R3-4 (the functional clock gate's enable takes scan_mode untimed) and R3-5
   (scan_en's spread is bounded by tester rules in doc/interface.rst), both minor.
-- Mutants: 27 of 30 caught, 17 of 20 in control logic (signoff-14). The six survivors are
+- The bench runs took 48 s in all beside the sign-off's other checks in signoff-15, over the
+  40 s that the sign-off's bench guidance asks for (the check passes with a note). Alone on
+  the idle machine they take 28.7 s.
+- Mutants: 26 of 30 caught, 17 of 20 in control logic (signoff-15). The check's proof
+  of mutant 30 (degarbler.sv:258, r_index never reset) was undecided within the
+  check's CPU limit, so it counts as a survivor. It was not among signoff-14's survivors, and
+  signoff-14 counted two mutants proved equivalent where signoff-15 counts one.
+  r_index is read only in states entered through IDLE's start branch, which loads it with 0.
+  The other six survivors are
   a voter input of the advisory state (shows only with an upset inside the block), pulse_ready
   held at 1 in list_writer (no pulse entry follows an end entry before the Mode S end entry),
   the scan clock gate's enable held at 1 (shows only if scan_clk is high while scan_en changes,
@@ -139,7 +158,7 @@ platform files in `$FLOW_HOME` are read for the technology LEF and setRC.
 | `make ci` | the test command: the model's self-test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, the floorplan check and its deliberate failures, and `signoff run --early` on the placed database |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, rerun only when the content of its inputs changes |
 | `make cts`, `make global_route`, `make detailed_route`, `make eco`, `make final` | clock trees and repair, global routing with repair, detailed routing with antenna repair (an antenna round that stops with DRT-1231 is retried with the named pins' nets routed afresh) and fill, the ECO on the routed database (parasitics extracted per corner, slew, capacitance, setup and hold repair, a buffer at the driver of each net still over a limit, delay cells ahead of early clock leaves, the changed nets and the reset nets routed again with the others kept, antennas and fill), and the final database, netlist, DEF and GDS |
-| `make signoff` | rebuilds release 1.1 from the RTL to the GDS (each stage only where the content of its inputs changed), builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; from a clean checkout it takes about 2 h at 8 threads (release-1.1) |
+| `make signoff` | rebuilds release 1.1 from the RTL to the GDS (each stage only where the content of its inputs changed), builds the hand-off views, and runs `signoff run signoff/citrine_srp.toml` beside the project's own scripts on the final results; from a clean checkout it takes about 2 h at 8 threads on release-1.1's machine and 4 h on signoff-15's |
 | `signoff run signoff/citrine_srp.toml --release --out DIR` | the release bars on a finished build: every check, nothing open |
 | `make power_sources` | rewrites the supply feed points for sign-off from the power grid |
 | `make views`, `make views_commit`, `make integration_check` | the hand-off views from the final database, the copy of the committed ones into handoff/, and the integration check with its self-test |
