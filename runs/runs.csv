@@ -68,3 +68,4 @@ ci-9,2026-12-27,eae316e,".ci/run on a fresh clone with an empty HOME: pass in 10
 release-1.1,2026-12-27,"aff9f7d, clean checkout, 8 threads","make signoff --record from an empty build folder: GDS, netlist and views byte-equal to signoff-14's; SIGNOFF PASS, 30 checks; own scripts 15 of 15; 2 h 1 min",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/release-1.1.rst
 ci-10,2026-12-28,ea071b9,.ci/run on a fresh clone with an empty HOME: pass in 16:53 (beside signoff-15's layout run),,,,,,,,,runs/signoff-15.rst
 signoff-15,2026-12-28,"layout from a clean checkout of 9bda739, sign-off ea071b9, 8 threads","make signoff --record: views byte-equal to handoff/; SIGNOFF PASS, 30 checks; own scripts 15 of 15; mutants 26 of 30 and 17 of 20",0.145,,0.000,+0.055 (shift ff),0,"0 router violations, 0 DRC markers, 0 antenna nets",725812,"58,432 after synthesis, 77,537 placed",runs/signoff-15.rst
+ci-11,2026-12-28,3732467,.ci/run on a fresh clone with an empty HOME: pass in 15:42 (alone),,,,,,,,,runs/signoff-15.rst
